@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan followed with five more cases. Each row below is a fault
+that a case showed, the fix that the plan and the specification now carry,
+and the test or run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``). No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A registered ``llr_ready`` loses a word at the first stall: word B is
+       shown while ready falls, the stale registered ready advances to C,
+       and B is never taken. Advancing only on a confirmed ready halves the
+       rate.
+     - high
+     - ``llr_ready`` drives the load enables of a two-entry output buffer at
+       the east pins directly. Its input delay is the stream's 3.75 ns.
+     - ``backpressure`` (random ``llr_ready`` with single-cycle stalls,
+       checked word by word) and ``workload`` (the throughput figure)
+   * - 2
+     - Flushing the commit queue at a register access breaks the update
+       distance (symbol m+1 sees the updates of m-10 to m) and costs about
+       27 issue cycles, so 128 readbacks in traffic stall the input for
+       about 3,300 cycles.
+     - high
+     - No flush. Readbacks and point writes take one issue cycle.
+       Configuration writes wait until the symbols ahead have finished
+       their update.
+     - ``slots`` (readbacks and point writes in gaps and in traffic with
+       queue entries pending, and the throughput check with readbacks)
+   * - 3
+     - Forwarding keyed to the two previous symbols undoes a point write:
+       m decides p, a write sets p to W and clears its count, m+1 decides p
+       and takes m's forwarded mean, so W is lost in the memory and, 11
+       symbols later, in the register file.
+     - high
+     - Forwarding registers age by cycles and carry a valid bit. A point
+       write loads them like an update and discards the pending commit
+       entries of that point from earlier symbols.
+     - ``slots`` (directed case: symbol, point write, symbol, all on one
+       point)
+   * - 4
+     - A geometry or step write that lands while symbols are between the
+       selector's stages lets one symbol mix old thresholds with a new ring
+       base, and the switch point depends on the crossing's timing.
+     - medium
+     - Configuration writes hold issue until the symbols ahead have passed
+       the update, so every symbol sees the old set or the new one, and the
+       place is reported in ``PLACE``.
+     - ``slots`` (geometry and step writes in traffic, checked at their
+       place)
+   * - 5
+     - A ``cfg_clk`` reset during a pending access hands the core's late
+       acknowledge, with the old access's data, to the first access after
+       the reset.
+     - high
+     - The ``cfg_clk`` side raises a request only when the synchronized
+       acknowledge and the synchronized core busy flag are both low. The
+       minimum ``cfg_rst_n`` length covers the busy flag's return.
+     - ``cfg_reset`` (reset at minimum length in each cycle of a
+       handshake, then an access in the first cycle after it)
+   * - 6
+     - ``core_rst_n`` asserted while the acknowledge crosses lets
+       ``reg_ack`` pulse with the core in reset, with read data of 0.
+     - medium
+     - The core reset reaches the ``cfg_clk`` side through a reset
+       synchronizer that clears its acknowledge synchronizer and holds new
+       requests. The read-data register has no reset.
+     - ``ack_reset`` (core reset in each cycle of the acknowledge's
+       crossing)
+   * - 7
+     - One clock gate per 16-flop register-file word drives about 65 fF, a
+       0.27 ns clock slew at the typical corner against the 150 ps limit,
+       and a fanout of 16 against the library's 8.
+     - medium
+     - At most 8 flops behind each clock gate. The I and Q halves and the
+       label of a word have gates of their own.
+     - sign-off checks ``electrical`` and ``clocks``
+   * - 8
+     - The plan's flop count (4,700) missed about 750 flops of its own
+       units, and its area sum gave 53.5% utilization, or 56% with the real
+       flops.
+     - medium
+     - Estimates corrected to about 5,600 flops and 650,000 um2 of cells.
+       The outline is derived from the first synthesis.
+     - first synthesis counts in ``runs/``, and the floorplan check in CI
+   * - 9
+     - The north-east clock tap falls inside the LLR FIFO low macro, and
+       the channel between the LLR FIFO halves is reached only through its
+       west mouth.
+     - low
+     - Taps in open regions, and the channel gets its own branch from the
+       trunk at its mouth.
+     - insertion-delay script at both corners, channel sinks included
+   * - 10
+     - A throughput figure that counts LLRs meets 1,000 per kcycle at one
+       word every seven cycles.
+     - low
+     - ``FIGURE llr_per_kcycle`` counts output transfers with ``llr_valid``
+       and ``llr_ready`` high.
+     - ``workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The divider takes its snapshot at symbol s, software writes new ring
+       weights at s+100, and at s+512 the old snapshot's weights replace
+       them and stay for another 1,024 tracked symbols.
+     - medium
+     - A ``RING_WEIGHT`` write cancels that ring's pending refresh, clears
+       the ring's hit count so that its variance restarts, and restarts the
+       count of 1,024 tracked symbols.
+     - ``refresh`` (weight write while a refresh is pending)
+   * - 12
+     - An asynchronous core reset near a clock edge during a point-memory
+       write can corrupt the word, and the reset also drops commit entries
+       whose means are already in the memory. Software that restores only
+       the configuration then tracks from a bad mean.
+     - medium
+     - A core reset leaves the means and hit counts undefined and clears
+       ``CTRL.run``, so no symbol issues until software has rewritten the
+       points and set ``run``.
+     - ``core_reset`` (no symbol issues before ``run``; points rewritten
+       first)
+   * - 13
+     - Changing from one constellation to another takes 128 point writes
+       and the ring registers, over 2,700 symbol times, and the symbols in
+       between are demapped against a mixed set.
+     - medium
+     - ``CTRL.hold`` stops issue in front of the next frame-start symbol
+       while register accesses are still served. Software releases it once
+       the whole set is written.
+     - ``hold``
+   * - 14
+     - A ``cfg_clk`` reset asserted while the core captures a request's
+       address and data clears them during the capture, so the core can
+       write a mixture of old and cleared bits.
+     - medium
+     - The address, write data and ``reg_we`` are held in registers without
+       reset, apart from the pin registers, and loaded only when a new
+       request is raised.
+     - ``cfg_reset`` (a point write cut by the reset lands whole or not at
+       all)
+   * - 15
+     - With every SRAM clock pin tapped 0.5 ns early, the single-cycle
+       update path that drives the point memories' write ports loses
+       0.5 ns of its budget.
+     - medium
+     - The write-port clock pins of the point-state and hit-count memories
+       are balanced with the flops. Only the read-port clock pins may be
+       early, and hold into the write ports is fixed with delay cells.
+     - placed and routed setup of the update path, and the insertion-delay
+       script
+
+Checked and found sound by the first review: the memory word widths, the
+update-distance margin (an entry is ready 7 cycles after its register-file
+read and needed 11 cycles after it), two forwarding registers for the
+read-to-write distance, the pin counts (27 west, 53 east, 185 south), the
+macro rows' widths, the SRAM read path at the slow corner, the insertion
+delay estimate, the power grid against the 3% limit, and the scan segment
+with its lockup latch.

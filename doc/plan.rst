@@ -1,0 +1,261 @@
+Demapper design plan
+====================
+
+The demapper ``sdm`` is the soft demapper of the DVB-S2X demodulator. It sits
+between carrier recovery on its west side and the LDPC decoder on its east
+side, and it is hardened as one flat block in IHP SG13G2. For every received
+symbol it picks a few candidate constellation points, measures the weighted
+squared distance to each, and gives seven 6-bit max-log LLRs. It also tracks
+where every point really lands and how noisy every ring is, so that
+amplifier compression and rotation of the outer rings cost little decoding
+margin. The ports, registers and every bit-exact rule are in the
+specification's interface document (Demapper interface). This page is the
+implementation plan: units, pipeline, memories, clocks, floorplan, power and
+the budgets behind them.
+
+Units
+-----
+
+=================== ================= ============================================
+Unit                Module            Work
+=================== ================= ============================================
+input               ``sdm_sym_in``    pin registers, 256-word input FIFO in SRAM,
+                                      ``sym_ready`` from its fill level
+issue and registers ``sdm_regs``      core side of the register port, register
+                                      bank, issue of symbols and register slots
+register port       ``sdm_cfg_port``  the ``cfg_clk`` side and its four-phase
+                                      handshake
+selector            ``sdm_select``    squared amplitude, CORDIC angle, ring
+                                      choice, position on the ring, candidate
+                                      indices
+register file       ``sdm_regfile``   128 centroids of 8-bit I and Q and 128
+                                      labels in flops, ``LANES`` read ports,
+                                      one write port
+metric lanes        ``sdm_lane``      squared distance to one candidate, times
+                                      the weight of its ring
+LLR unit            ``sdm_llr``       least metric per bit and value, LLR,
+                                      decision
+update unit         ``sdm_update``    mean and hit-count read-modify-write in
+                                      SRAM, forwarding, commit queue
+ring statistics     ``sdm_ring_stats`` ring variance, weight refresh by a
+                                      sequential divider, weight registers
+output              ``sdm_llr_out``   256-word LLR FIFO in two SRAMs, two-entry
+                                      output buffer at the east pins
+BIST access         ``sdm_bist``      registers the BIST port and steers it to
+                                      one memory port
+wrappers            ``sdm_sram_*``,   the only modules that name kit cells and
+                    ``sdm_clock_gate``, macros
+                    ``sdm_sync``,
+                    ``sdm_reset_sync``
+=================== ================= ============================================
+
+``LANES`` (3 to 5) sets the number of candidates and so the size. It is 4,
+the planned value; the first full synthesis (runs/) confirmed that 4 lanes
+come nearest the planned 32,500 cells.
+
+Pipeline
+--------
+
+One item enters the core pipeline in every cycle: a symbol, a register slot
+or a bubble. The pipeline never stalls. A symbol issues only when the LLR
+FIFO has a word reserved for it, so back-pressure stops at the issue stage
+and the two FIFOs absorb it. Cycle numbers count from the cycle in which the
+item leaves the issue register.
+
+======= ========= ==========================================================
+Cycle   Stage     Work
+======= ========= ==========================================================
+0       I         issue register: symbol from the FIFO head, or a slot
+1 to 6  S1 to S6  selector: amplitude, ten CORDIC steps, ring choice,
+                  position, candidate indices
+6       R         register file and label read, ring weights; commit or
+                  point write into the register file at the end of the cycle
+7, 8    M1, M2    differences and squares; sum times weight
+9       D1        least metrics per bit and overall, decided point
+10      D2        LLR difference, shift, saturation; decided point addresses
+                  the point memories
+11      U1        point memories read
+12      U2        forwarding, subtract, shift, add, write back
+13      Q         rounded mean enters the commit queue
+======= ========= ==========================================================
+
+Data registers load only behind a valid bit, through clock gates.
+
+The update loop
+---------------
+
+The decided point's mean and hit count are read in U1 and written at the end
+of U2, by the memories' two ports, which have no collision handling. The
+next symbol's read was taken a cycle before that write, and the read of the
+symbol after it in the same edge as the write. Two forwarding registers
+therefore hold the results written in the last two cycles, and U2 uses the
+newest one that matches its point. They age by cycles, and a bubble shifts
+in an empty entry.
+
+The update distance is K = 12 symbols. Each issued symbol puts one entry in
+the commit queue (the published centroid, or an empty entry). When a symbol
+is in R and 11 older symbols have passed R with their entries not yet
+written, the oldest entry is written into the register file at the end of
+that cycle. The symbol in R therefore does not see it, and the next symbol
+does. An entry is ready 7 cycles after its own R cycle and is needed no
+sooner than 11 cycles after it, which leaves 4 cycles of margin. While the
+input is idle the entries wait, so the distance counts symbols whatever the
+gaps.
+
+A register slot passes the pipeline like a symbol but is not counted. A
+point write writes the register file in its R cycle, when no symbol is in R
+and the write port is free. It clears the queued entries of its point,
+remembers the point, and marks every item between R and U2, so that an
+entry of that point from an earlier symbol is emptied when it reaches Q. In
+U2 it writes the memories and loads the forwarding register like an update.
+Because a register access takes at least eight ``cfg_clk`` cycles (21
+``core_clk`` cycles), two point writes are always more than 12 cycles
+apart, and one register for the last point is enough. A configuration write
+stops symbol issue until no symbol is left between issue and U2, then lands.
+
+The weight refresh is counted in symbols at R: the 1,024th tracked symbol to
+pass R marks the snapshot, its variance update in U2 starts the divider, and
+the weights change at the end of the R cycle of the 511th symbol after it.
+The divider needs 72 steps, far fewer than the 505 symbols that follow the
+snapshot before the change.
+
+Memories
+--------
+
+=============== ============================================ ========== =========
+Memory          Macro                                        Port A     Port B
+=============== ============================================ ========== =========
+point state     ``RM_IHPSG13_2P_256x32_c2_bm_bist``          read       write
+hit counts      ``RM_IHPSG13_2P_256x16_c2_bm_bist``          read       write
+input FIFO      ``RM_IHPSG13_2P_256x32_c2_bm_bist``          read       write
+LLR FIFO low    ``RM_IHPSG13_2P_256x32_c2_bm_bist``          read       write
+LLR FIFO high   ``RM_IHPSG13_2P_256x32_c2_bm_bist``          read       write
+=============== ============================================ ========== =========
+
+Words 128 to 255 of the point memories are unused, because the kit has no
+128-word two-port macro of these widths. ``A_DLY`` and ``B_DLY`` are tied to
+1 and the bit masks to all ones. Every output is registered at the macro
+before any logic. The BIST clock pins share the functional clock net, so
+BIST runs at speed.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks everything but the ``cfg_clk`` side of the register
+port. The two clocks are asynchronous. The handshake is four-phase with
+two-flop synchronizers both ways. The request's address, data and direction
+are held in registers without reset that load only when a new request is
+raised, so a ``cfg_clk`` reset never changes them while the core captures
+them. The core raises a busy flag while it serves a request, and the
+``cfg_clk`` side raises a new request only when the synchronized
+acknowledge and busy flag are both low.
+
+Each reset is asserted asynchronously and released through a two-flop
+reset synchronizer. ``core_rst_n`` also reaches the ``cfg_clk`` side through
+a synchronizer of its own there, which clears the acknowledge synchronizer
+and holds new requests. ``scan_mode`` bypasses every reset synchronizer.
+
+The longest service of a register access is a configuration write behind a
+full pipeline: 14 cycles to drain to U2, 3 to synchronize the request and 2
+to answer, about 19 ``core_clk`` cycles (143 ns, or 8 ``cfg_clk`` cycles).
+The busy flag then needs 3 ``cfg_clk`` cycles to cross back. The minimum
+reset length of 32 ``cfg_clk`` cycles (640 ns) covers both with a margin of
+more than two.
+
+Test
+----
+
+Every flop is a scan flop, in eight chains balanced within one flop and
+stitched by location after the first global placement. The ``cfg_clk``
+flops form one segment of one chain, behind a lockup latch. No chain ends on
+a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with
+``scan_en`` on their test input. In the ``shift`` mode both clocks run at
+40 ns from one tester clock.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.4:1, wide from west to east, sized for 53%
+utilization (standard cells and macros over the core). The floorplan script
+derives it from the synthesized netlist's cell area and the macros' area, so
+that a change of the netlist moves the outline with it until RTL freeze.
+The figures of the current outline are in the README and in runs/.
+
+============== ============================= =========== =====================
+Macro          Place                         Orientation Pins face
+============== ============================= =========== =====================
+input FIFO     north edge, west end          R0          south, to the
+                                                         selector
+LLR FIFO high  north edge, east end          R0          south
+LLR FIFO low   below LLR FIFO high, flush    MX          north, into the
+               east, 100 um channel                      channel
+point state    south edge, west end          MX          north, to the update
+                                                         unit
+hit counts     south edge, east of a 260 um  MX          north
+               gap
+============== ============================= =========== =====================
+
+Two 256x32 macros and the 256x16 one are 1,826 um wide together, so no edge
+holds three. The data flow runs from west to east through the middle: the
+input registers at the west pins, the selector, the register file with the
+lanes beside it, the LLR unit, and the LLR FIFO with the east pins in the
+channel between its two halves. The update unit lies between the register
+file and the two point memories. The south pins stand in the gap between the
+point-state and hit-count macros, with ``core_clk`` at its centre, and the
+register bank and the ``cfg_clk`` side sit just north of that gap. Macros
+keep a 20 um halo.
+
+Signals route on Metal1 to Metal5, and only Metal5 crosses a macro. The grid
+is Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical
+straps, which are also the block's supply pins for the chip's TopMetal2.
+Each macro gets Metal5 straps across its Metal4 supply pins. Nothing is
+drawn on TopMetal2.
+
+Clock tree
+----------
+
+``core_clk`` runs from its pin north on a buffered trunk to the core centre,
+then as an H-tree to four quadrant taps placed in open regions, and the tree
+builder completes the branches below them. The channel between the LLR FIFO
+halves gets its own branch from the trunk, tapped at its west mouth. The
+write-port clock pins of the point-state and hit-count memories are balanced
+with the flops, because the single-cycle update path drives those write
+ports. The read-port clock pins may be tapped up to 0.5 ns early, which
+helps the read path and the read address's hold. Insertion delay stays at or
+under 2.7 ns at the slow corner for every sink, SRAM clock pins included.
+``cfg_clk`` has its own small tree.
+
+Budgets
+-------
+
+Stage
+    7.5 ns less 225 ps of uncertainty leaves 7.275 ns. The flop's clock to
+    output (about 0.4 ns at the slow corner) and setup (about 0.15 ns) leave
+    6.7 ns, and the 5% late derate on the data path about 6.4 ns, or 15 to
+    20 gate levels. Scan flops cost each path about 0.18 ns more.
+
+SRAM read
+    The macro's read takes 5.25 to 5.5 ns from the clock at the slow corner
+    (5.8 ns with the derate). With 0.225 ns of uncertainty, 0.15 ns of setup
+    and 0.1 ns of wire, the read path to the capture flop at the macro needs
+    about 6.3 ns, which fits the period without an early clock.
+
+Update path (U2)
+    The forwarding choice, a 17-bit subtract, a shift by up to 15 and a
+    16-bit add drive the write port, whose setup is taken before a clock
+    balanced with the flops. The shift amount is found from the hit count
+    in parallel with the subtract.
+
+Ports
+    Symbols arrive 3.4 ns after the clock and LLRs must leave 3.75 ns before
+    it, so both streams are registered at their pins. ``llr_ready`` has
+    3.75 ns of input delay and drives about 100 load enables in the
+    remaining 3.5 ns. The register port has 8 ns of its 20 ns each way.
+
+Insertion delay
+    2.7 ns at most at the slow corner: trunk and H-tree about 1.2 ns,
+    branches and clock gates about 1.2 ns.
+
+IR drop
+    3% of each rail at most for the block alone, static, at the workload's
+    power.
