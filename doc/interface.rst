@@ -355,7 +355,8 @@ Reset           Effect                                       Minimum length
 =============== ============================================ ================
 
 While ``core_rst_n`` is low, ``sym_ready`` and ``llr_valid`` are 0, and the
-register port accepts no request and raises no ``reg_ack``. While
+register port accepts no request and starts no ``reg_ack`` pulse (a pulse
+that began at the edge before the reset may finish its one cycle). While
 ``cfg_rst_n`` is low, ``reg_ack`` is 0. The minimum lengths cover the
 two-flop synchronizers of both clocks and the longest service of a
 register access already taken by the core, whose busy flag must have
@@ -371,9 +372,11 @@ SRAM test
 With ``bist_en`` high, every SRAM takes its BIST pins and runs on
 ``core_clk``. ``bist_sel`` selects the memory, ``bist_port`` its port, and
 the strobes, address and data go to that port. The other ports see no
-access. ``bist_dout`` returns the selected port's read data three cycles
-after the read's address is at the pins. Set ``run`` to 0 and let the
-pipeline empty before you raise ``bist_en``. The memories' contents are
+access. ``bist_dout`` carries the selected port's read data from the third
+``core_clk`` edge after the edge that takes the read's address at the pins.
+Set ``run`` to 0, stop the symbol input and let the pipeline and the LLR
+FIFO empty before you raise ``bist_en``, because symbols accepted during a
+test are lost. The memories' contents are
 undefined after a test, and the rules for the cycles around a change of
 ``bist_en`` are those of the SRAM datasheet.
 
