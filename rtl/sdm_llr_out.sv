@@ -205,8 +205,8 @@ module sdm_llr_out (
   assign empty = (stored == 9'd0) & ~read_sram & ~read_dout & ~valid[0] & ~llr_valid;
 
   // check the flow control
-  assert property (@(posedge clk) !reserve || has_room);
-  assert property (@(posedge clk) !wr_valid || stored < 9'd256);
-  assert property (@(posedge clk) !read_dout || !kept[PREFETCH-1]);
+  assert property (@(posedge clk) disable iff (!rst_n) !reserve || has_room);
+  assert property (@(posedge clk) disable iff (!rst_n) !wr_valid || stored < 9'd256);
+  assert property (@(posedge clk) disable iff (!rst_n) !read_dout || !kept[PREFETCH-1]);
 
 endmodule

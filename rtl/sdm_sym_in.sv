@@ -165,8 +165,8 @@ module sdm_sym_in (
   assign fifo_empty = ~in_valid & (stored == 9'd0) & ~read_sram & ~read_dout & ~valid[0];
 
   // check the flow control
-  assert property (@(posedge clk) !head_pop || head_valid);
-  assert property (@(posedge clk) !in_valid || stored < 9'd256);
-  assert property (@(posedge clk) !read_dout || !kept[PREFETCH-1]);
+  assert property (@(posedge clk) disable iff (!rst_n) !head_pop || head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || stored < 9'd256);
+  assert property (@(posedge clk) disable iff (!rst_n) !read_dout || !kept[PREFETCH-1]);
 
 endmodule
