@@ -1,0 +1,26 @@
+# Simulator rules for the project's own checks
+
+POPPY ?= poppy
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+               $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+               $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+XCHECK_SEED ?= 1
+
+# Four-state check that no control output is unknown after reset
+.PHONY: xcheck xcheck-fault
+xcheck:
+	@echo "xcheck: four-state simulation of the RTL after reset"
+	$(POPPY) sim -DFUNCTIONAL $$(cat rtl/sdm_files.f) tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	  tb/sdm_xcheck_tb.sv --top sdm_xcheck_tb --seed $(XCHECK_SEED)
+
+# Show that the check fails when a control register loses its reset
+xcheck-fault:
+	@echo "xcheck-fault: the check must fail on RTL with a lost reset"
+	rm -rf build/xcheck-fault && mkdir -p build/xcheck-fault
+	cp -r rtl tb build/xcheck-fault/
+	patch -d build/xcheck-fault -p1 < tests/faults/xcheck_lost_reset.patch
+	cd build/xcheck-fault && if $(POPPY) sim -DFUNCTIONAL $$(cat rtl/sdm_files.f) tb/cells/sg13g2_slgcp_1.v \
+	  $(SRAM_MODELS) tb/sdm_xcheck_tb.sv --top sdm_xcheck_tb --seed $(XCHECK_SEED); then \
+	  echo "xcheck-fault: the check passed on a bad input"; exit 1; \
+	else echo "xcheck-fault: failed as expected"; fi
