@@ -25,3 +25,91 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after the first global placement"
+
+# Port budgets beyond the specification's
+# The specification budgets the two streams and the register port in function. These
+# entries give sym_ready, llr_ready, the test ports and the shift mode the figures that
+# constraints/func.sdc and constraints/shift.sdc use, and every port its driver and load.
+[[timing.port]]
+name = "sym_ready"
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "llr_ready"
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req", "u_regs.ack", "u_regs.busy"]
+reason = "four-phase handshake flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage", "u_core_reset_cfg.stage"]
+reason = "asynchronous core reset, released through a synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.stage"]
+reason = "asynchronous register port reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_we", "u_cfg_port.hold_addr", "u_cfg_port.hold_wdata"]
+to = ["u_regs.access_we", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "held stable while the request is up; captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata"]
+to = ["u_cfg_port.reg_rdata"]
+reason = "held stable while the acknowledge is up; captured on the synchronized acknowledge"

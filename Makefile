@@ -1,0 +1,206 @@
+# Demapper build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 8
+DESIGN_NAME := sdm
+BUILD ?= build
+RESULTS_DIR ?= $(BUILD)/$(DESIGN_NAME)
+STAMPS := $(BUILD)/stamps
+FILE_LIST ?= rtl/sdm_files.f
+
+include tools/tools.mk
+
+# Kit
+# Standard cells come from the flow platform's copy of the kit, which sign-off reads too.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+ADDITIONAL_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+# Constraints
+SDC_FILE := constraints/func.sdc
+SHIFT_SDC_FILE := constraints/shift.sdc
+
+# Floorplan
+CORE_UTILIZATION := 53
+CORE_ASPECT_RATIO := 1.4
+CORE_MARGIN := 11.5
+MACRO_HALO := 20
+LLR_CHANNEL := 100
+SOUTH_GAP := 260
+MACRO_INPUT_FIFO := u_sym_sram.*
+MACRO_LLR_HIGH := u_llr_high_sram.*
+MACRO_LLR_LOW := u_llr_low_sram.*
+MACRO_POINT_STATE := u_point_sram.*
+MACRO_HIT_COUNTS := u_hits_sram.*
+IO_PLACER_H := Metal3
+IO_PLACER_V := Metal2
+
+# Scan
+SCAN_TWINS := sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+	sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+SCAN_CHAINS := 8
+SCAN_LOCKUP_CELL := sg13g2_dllrq_1
+# The database escapes the brackets of register names, so the patterns match a backslash
+# and a bracket there.
+SCAN_FIRST_STAGES := *_sync.meta* *_reset*.stage\\\[0\\\]*
+
+# Power grid
+PDN_M5_WIDTH := 1.2
+PDN_M5_PITCH := 75.6
+PDN_TM1_WIDTH := 2.2
+PDN_TM1_PITCH := 75.6
+PDN_SRAM_M5_WIDTH := 2.0
+PDN_SRAM_M5_PITCH := 20.0
+
+# Placement and routing layers
+MIN_ROUTING_LAYER := Metal1
+MAX_ROUTING_LAYER := Metal5
+PLACE_DENSITY := 0.62
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
+
+export DESIGN_NAME RESULTS_DIR NUM_THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES \
+	SDC_FILE SHIFT_SDC_FILE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO LLR_CHANNEL \
+	SOUTH_GAP MACRO_INPUT_FIFO MACRO_LLR_HIGH MACRO_LLR_LOW MACRO_POINT_STATE MACRO_HIT_COUNTS \
+	IO_PLACER_H IO_PLACER_V SCAN_TWINS SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_FIRST_STAGES \
+	PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY DONT_USE_CELLS
+
+# Content stamps
+# A stage depends on the checksums of its inputs, so that it runs again only when their
+# content changes; each checksum file is rewritten only when the sum differs.
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ 2>/dev/null || md5sum $< > $@
+
+# Settings stamps
+# Each stage also depends on a file of its settings, rewritten only when they change.
+$(STAMPS)/%.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SETTINGS)' | cmp -s - $@ 2>/dev/null || echo '$(SETTINGS)' > $@
+
+$(STAMPS)/synth.settings: SETTINGS = $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(NUM_THREADS)
+$(STAMPS)/floorplan.settings: SETTINGS = $(ADDITIONAL_LEFS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) \
+	$(CORE_MARGIN) $(MACRO_HALO) $(LLR_CHANNEL) $(SOUTH_GAP) $(MACRO_INPUT_FIFO) $(MACRO_LLR_HIGH) \
+	$(MACRO_LLR_LOW) $(MACRO_POINT_STATE) $(MACRO_HIT_COUNTS) $(IO_PLACER_H) $(IO_PLACER_V) $(SCAN_TWINS)
+$(STAMPS)/scan.settings: SETTINGS = $(SCAN_TWINS)
+$(STAMPS)/pdn.settings: SETTINGS = $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) \
+	$(PDN_SRAM_M5_WIDTH) $(PDN_SRAM_M5_PITCH)
+$(STAMPS)/place.settings: SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_FIRST_STAGES) \
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(DONT_USE_CELLS)
+
+.PHONY: FORCE
+FORCE:
+
+RTL_FILES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_LIST) 2>/dev/null)
+
+.PHONY: all synth floorplan scan pdn place ci-flow check-floorplan check-floorplan-fault \
+	early equivalence picture clean
+
+all: ci-flow
+
+# Synthesis
+NETLIST := $(RESULTS_DIR)/synth.v
+export NETLIST
+
+synth: $(NETLIST)
+
+$(NETLIST): $(call stamp,$(FILE_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl) $(STAMPS)/synth.settings
+	@mkdir -p $(RESULTS_DIR)
+	rm -rf $(RESULTS_DIR)/synth_stages
+	$(SYNTHESIZE) $(FILE_LIST) $(SDC_FILE) $@ $(RESULTS_DIR)/synth_stages $(NUM_THREADS) \
+		> $(RESULTS_DIR)/synth.log 2>&1 || (tail -20 $(RESULTS_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|^wns|^tns" $(RESULTS_DIR)/synth.log
+
+# Floorplan, scan flops and power grid
+floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call stamp,$(NETLIST) flow/floorplan.tcl $(SDC_FILE)) $(STAMPS)/floorplan.settings
+	$(LAYOUT) -log $(RESULTS_DIR)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
+	@grep "^floorplan:" $(RESULTS_DIR)/2_1_floorplan.log
+
+scan: $(RESULTS_DIR)/2_2_scan.odb
+
+$(RESULTS_DIR)/2_2_scan.odb: $(call stamp,$(RESULTS_DIR)/2_1_floorplan.odb flow/scan_swap.tcl) $(STAMPS)/scan.settings
+	$(LAYOUT) -log $(RESULTS_DIR)/2_2_scan.log flow/scan_swap.tcl > /dev/null
+	@grep "^scan:" $(RESULTS_DIR)/2_2_scan.log
+
+pdn: $(RESULTS_DIR)/2_3_pdn.odb
+
+$(RESULTS_DIR)/2_3_pdn.odb: $(call stamp,$(RESULTS_DIR)/2_2_scan.odb flow/pdn.tcl) $(STAMPS)/pdn.settings
+	$(LAYOUT) -log $(RESULTS_DIR)/2_3_pdn.log flow/pdn.tcl > /dev/null
+	@grep "^pdn:" $(RESULTS_DIR)/2_3_pdn.log
+
+# Placement with scan stitching
+place: $(RESULTS_DIR)/3_place.odb
+
+$(RESULTS_DIR)/3_place.odb: $(call stamp,$(RESULTS_DIR)/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl \
+		$(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/place.settings
+	$(LAYOUT_CHECKED) $(RESULTS_DIR)/3_place.record.json -log $(RESULTS_DIR)/3_place.log \
+		flow/place.tcl > /dev/null || (grep -E "ERROR|fail" $(RESULTS_DIR)/3_place.log | tail; exit 1)
+	@grep -E "^(place|scan):" $(RESULTS_DIR)/3_place.log
+
+# Placed checks
+check-floorplan: $(RESULTS_DIR)/3_place.odb
+	$(LAYOUT) scripts/check_floorplan.tcl
+
+# Show that the check catches a flipped macro and a moved pin
+# Each faulty copy of the placed DEF must differ from it and must fail the check.
+FAULT_MACRO := $(subst .*,,$(MACRO_INPUT_FIFO))
+
+check-floorplan-fault: $(RESULTS_DIR)/3_place.odb
+	sed -E 's/^( *- $(FAULT_MACRO)[^ ]* [A-Za-z0-9_]+ \+ FIXED \( [0-9]+ [0-9]+ \) )N /\1FN /' \
+		$(RESULTS_DIR)/place.def > $(RESULTS_DIR)/fault_flip.def
+	awk '/^DIEAREA/ { width = $$7 } /^ *- sym_i\[0\] / { pin = 1 } \
+		pin && /PLACED/ { sub(/\( [0-9]+ /, "( " width " "); pin = 0 } { print }' \
+		$(RESULTS_DIR)/place.def > $(RESULTS_DIR)/fault_pin.def
+	@for fault in flip pin; do \
+		if cmp -s $(RESULTS_DIR)/place.def $(RESULTS_DIR)/fault_$$fault.def; then \
+			echo "check-floorplan-fault: the $$fault fault changed nothing"; exit 1; fi; \
+		if CHECK_DEF=$(RESULTS_DIR)/fault_$$fault.def $(LAYOUT) scripts/check_floorplan.tcl \
+				> $(RESULTS_DIR)/fault_$$fault.log 2>&1; then \
+			echo "check-floorplan-fault: the $$fault fault passed the check"; exit 1; fi; \
+		echo "check-floorplan-fault: the $$fault fault was caught:"; \
+		grep "check: FAIL" $(RESULTS_DIR)/fault_$$fault.log; \
+	done
+
+ci-flow: check-floorplan
+
+early: $(RESULTS_DIR)/3_place.odb
+	signoff run signoff/sdm.toml --early $(RESULTS_DIR)/place.def --out $(BUILD)/signoff-early
+
+equivalence: $(RESULTS_DIR)/3_place.odb
+	$(EQUIVALENCE) $(FILE_LIST) $(RESULTS_DIR)/place.v $(RESULTS_DIR)/synth_stages $(RESULTS_DIR)/equivalence
+
+# Layout picture
+picture: $(RESULTS_DIR)/place.png
+
+$(RESULTS_DIR)/place.png: $(call stamp,$(RESULTS_DIR)/3_place.odb flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
+
+# Back end and the simulator's own checks
+include flow/backend.mk
+include tools/sim.mk
+
+# Continuous integration
+# The function checks first, then the flow through placement with its checks, the
+# equivalence of the placed netlist, the early sign-off run and the reset check.
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function
+ci: ci-function ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff run signoff/sdm.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
+
+clean:
+	rm -rf $(RESULTS_DIR) $(STAMPS) $(BUILD)/signoff-early $(BUILD)/signoff-ci

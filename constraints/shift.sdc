@@ -1,0 +1,73 @@
+# Demapper scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# Clocks
+# Both clocks come from one tester clock in this mode and are timed together.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk cfg_clk}]
+if {$::clock_tree_built} {
+    set_propagated_clock [get_clocks {core_clk cfg_clk}]
+}
+
+# Test inputs held for shift
+# Every flop takes its scan input and every clock gate is open. The reset synchronizers
+# are bypassed, and the tester owns both resets.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk cfg_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+
+# Scan chains
+# Chain 0 begins with the cfg_clk flops, and its input counts from cfg_clk.
+set core_edge [at_mean_arrival core_clk]
+set cfg_edge [at_mean_arrival cfg_clk]
+set_input_delay {*}$cfg_edge -max 10.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$cfg_edge -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_edge -max 10.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay {*}$core_edge -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+
+# Functional ports during shift
+# The flops at the pins still launch and sample while the chains shift, so these ports keep
+# their functional budgets on the tester clock.
+set_input_delay {*}$core_edge -max 3.4 [get_ports {sym_valid sym_i[*] sym_q[*] sym_frame_start sym_modcod[*]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {sym_valid sym_i[*] sym_q[*] sym_frame_start sym_modcod[*]}]
+set_output_delay {*}$core_edge -max 3.4 [get_ports sym_ready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports sym_ready]
+set_output_delay {*}$core_edge -max 3.75 [get_ports {llr_valid llr_data[*] llr_frame_start llr_modcod[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {llr_valid llr_data[*] llr_frame_start llr_modcod[*]}]
+set_input_delay {*}$core_edge -max 3.75 [get_ports llr_ready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports llr_ready]
+set_input_delay {*}$core_edge -max 3.75 [get_ports {bist_en bist_sel[*] bist_port bist_men bist_wen bist_ren bist_addr[*] bist_din[*]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {bist_en bist_sel[*] bist_port bist_men bist_wen bist_ren bist_addr[*] bist_din[*]}]
+set_output_delay {*}$core_edge -max 3.75 [get_ports {bist_dout[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {bist_dout[*]}]
+
+set_input_delay {*}$cfg_edge -max 8.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$cfg_edge -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$cfg_edge -max 8.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$cfg_edge -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Asynchronous resets
+# With the synchronizers bypassed the resets reach every flop directly. They get a bound
+# instead of an input delay.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
