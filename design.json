@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -147,7 +147,8 @@ Angle
        shift right.
     #. theta = ((z + 8) mod 16384) >> 4.
 
-    x and y stay within 13 bits signed. The symbol (0, 0) gives theta = 0.
+    x and y stay within 13 bits signed. The symbol (0, 0) takes the first
+    branch at every step and gives theta = 284.
 
 Candidates
     On ring r the position is ``u = ((theta - phase(r)) mod 1024) *
