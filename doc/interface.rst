@@ -374,7 +374,8 @@ With ``bist_en`` high, every SRAM takes its BIST pins and runs on
 ``core_clk``. ``bist_sel`` selects the memory, ``bist_port`` its port, and
 the strobes, address and data go to that port. The other ports see no
 access. ``bist_dout`` carries the selected port's read data from the third
-``core_clk`` edge after the edge that takes the read's address at the pins.
+``core_clk`` edge after the edge that takes the read's address at the pins,
+and holds it until the data of the next read replaces it.
 Set ``run`` to 0, stop the symbol input and let the pipeline and the LLR
 FIFO empty before you raise ``bist_en``, because symbols accepted during a
 test are lost. The memories' contents are
