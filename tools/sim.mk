@@ -1,6 +1,10 @@
 # Simulator rules for the project's own checks
 
 POPPY ?= poppy
+
+# Cell models from Liberty, and a simulation of a file list: TOP -f FILES
+CELL_MODELS = $(GATESYN) models --lib
+SIMULATE = $(POPPY) sim --top
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
