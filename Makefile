@@ -202,5 +202,23 @@ ci: ci-function ci-flow check-floorplan-fault equivalence early xcheck xcheck-fa
 ci-function:
 	signoff run signoff/sdm.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
 
+# Sign-off from a clean build
+# Every stage is rebuilt, the sign-off command runs in full, and then the project's own
+# checks; make -k runs them all even when one fails.
+OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-delay-fault \
+	scan-shift scan-shift-fault xcheck xcheck-fault
+
+.PHONY: signoff layout own-checks
+signoff:
+	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR)
+	$(MAKE) layout
+	signoff run signoff/sdm.toml --out $(BUILD)/signoff/sdm
+	$(MAKE) -k own-checks
+
+layout: gds handoff
+
+own-checks: $(OWN_CHECKS)
+	@echo "own-checks: every check passed"
+
 clean:
-	rm -rf $(RESULTS_DIR) $(STAMPS) $(BUILD)/signoff-early $(BUILD)/signoff-ci
+	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-ci

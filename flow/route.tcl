@@ -1,0 +1,105 @@
+# Demapper routing
+
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_slack {stage} {
+    foreach scene {slow fast shift_slow shift_fast} {
+        set found [sta::find_scene $scene]
+        puts [format "%s: %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $scene \
+            [expr {1e9 * [sta::worst_slack_scene $found max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $found max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $found min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $found min]}]]
+    }
+}
+
+# Keep signals on Metal1 to Metal5
+# TopMetal1 carries the supply straps alone, and TopMetal2 belongs to the chip.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Set the routing capacity per layer
+# Metal1 holds the cell pins and rails and gives little room. The crowded lower layers get
+# the larger cuts so that detailed routing spreads onto Metal4 and Metal5.
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Route globally
+global_route -congestion_iterations 100 -congestion_report_file $::env(RESULTS_DIR)/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack route
+
+# Repair timing on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+foreach mode {func shift} {
+    set_mode $mode
+    unset_clock_uncertainty -hold $sram_clocks
+}
+set_mode func
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack route
+
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+
+# Route in detail
+detailed_route -output_drc $::env(RESULTS_DIR)/5_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+
+# Check antennas again
+# Detailed routing can change a net's layers, so the check is repeated on the real wires,
+# and a net that fails it is repaired and routed once more.
+set antennas [check_antennas -report_file $::env(RESULTS_DIR)/5_route_antenna.rpt]
+if {$antennas > 0} {
+    puts "route: $antennas antenna violations after detailed routing, repairing"
+    repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_placement
+    detailed_route -output_drc $::env(RESULTS_DIR)/5_route_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+    set antennas [check_antennas -report_file $::env(RESULTS_DIR)/5_route_antenna.rpt]
+}
+puts "route: $antennas antenna violations"
+
+# Count what the router left
+detailed_route -check_only -output_drc $::env(RESULTS_DIR)/5_route_drc.rpt -verbose 1
+
+# Write the routed database
+# It goes out before extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Report on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_slack route
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+report_design_area
