@@ -181,10 +181,16 @@ equivalence: $(RESULTS_DIR)/3_place.odb
 	$(EQUIVALENCE) $(FILE_LIST) $(RESULTS_DIR)/place.v $(RESULTS_DIR)/synth_stages $(RESULTS_DIR)/equivalence
 
 # Layout picture
+# doc/layout.png is this picture of the final layout, copied by make doc-picture.
 picture: $(RESULTS_DIR)/place.png
 
-$(RESULTS_DIR)/place.png: $(call stamp,$(RESULTS_DIR)/3_place.odb flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
+$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.def flow/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(RESULTS_DIR)/picture_$*.log 2>&1
+
+.PHONY: doc-picture
+doc-picture: $(RESULTS_DIR)/final.png
+	cp $< doc/layout.png
 
 # Back end and the simulator's own checks
 include flow/backend.mk

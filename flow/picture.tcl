@@ -5,7 +5,8 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/place.def
+set stage $::env(PICTURE_STAGE)
+read_def $::env(RESULTS_DIR)/$stage.def
 
-# Draw the placed layout
-save_image -resolution 2.0 $::env(RESULTS_DIR)/place.png
+# Draw the layout at about 3.6 um a pixel
+save_image -resolution 3.6 $::env(RESULTS_DIR)/$stage.png
