@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 25,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -127,7 +127,8 @@ Constellation layout
 Squared amplitude and ring choice
     For a symbol y = (i, q), ``a2 = i*i + q*q`` (0 to 32768). The nearest
     ring n is the number of rings r from 0 to ``rings - 2`` with
-    ``a2 >= threshold(r)``. You program the thresholds in ascending order.
+    ``a2 >= threshold(r)``. You normally program the thresholds in ascending
+    order, but the count holds for any order.
     The second ring m is:
 
     * n itself when ``rings`` is 1;

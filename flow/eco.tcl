@@ -84,6 +84,7 @@ foreach scene {slow fast shift_slow shift_fast} {
 # router's patches from the loaded wires.
 if {!$failing} {
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/eco.odb
+    file mtime $::env(RESULTS_DIR)/eco.odb [clock seconds]
     puts "eco: nothing to repair, the routed database is kept"
 } else {
     # Note each cell and each net's pins before the repair

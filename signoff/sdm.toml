@@ -113,3 +113,9 @@ scheme = "qualified"
 from = ["u_regs.rdata"]
 to = ["u_cfg_port.reg_rdata"]
 reason = "held stable while the acknowledge is up; captured on the synchronized acknowledge"
+
+# Scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the cfg_clk segment and the core_clk flops of scan chain 0"

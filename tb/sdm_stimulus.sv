@@ -42,12 +42,18 @@ package sdm_stimulus_pkg;
     int    centroid_i[128];
     int    centroid_q[128];
 
-    // Build one of the standard orders (4 to 128 points)
+    // Build one of the standard orders (4 to 128 points), 77 for rings of 1, 2 and 64 points, or
+    // a single ring of -order points
     function new(int order, int base_value);
       int counts[$];
       real radii[$];
       int phases[$];
-      case (order)
+      if (order < 0) begin
+        name = $sformatf("%0dPSK", -order);
+        counts = '{-order};
+        radii = '{100.0};
+        phases = '{$urandom_range(1023, 0)};
+      end else case (order)
         4:   begin name = "QPSK";    counts = '{4};  radii = '{90.0}; phases = '{128}; end
         8:   begin name = "8PSK";    counts = '{8};  radii = '{95.0}; phases = '{0}; end
         16:  begin name = "16APSK";  counts = '{4, 12}; radii = '{42.0, 100.0}; phases = '{128, 43}; end
@@ -55,6 +61,8 @@ package sdm_stimulus_pkg;
                    radii = '{30.0, 68.0, 110.0}; phases = '{128, 43, 0}; end
         64:  begin name = "64APSK";  counts = '{16, 16, 16, 16};
                    radii = '{30.0, 55.0, 82.0, 112.0}; phases = '{32, 0, 32, 0}; end
+        77:  begin name = "sparse rings"; counts = '{1, 2, 6, 2, 64, 2};
+                   radii = '{6.0, 24.0, 44.0, 64.0, 92.0, 120.0}; phases = '{0, 100, 20, 300, 5, 700}; end
         default: begin name = "128APSK"; counts = '{16, 16, 16, 16, 16, 48};
                    radii = '{22.0, 38.0, 54.0, 71.0, 89.0, 116.0}; phases = '{32, 0, 32, 0, 32, 11}; end
       endcase

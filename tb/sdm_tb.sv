@@ -141,6 +141,8 @@ module sdm_tb;
   int unsigned received_total = 0;
   int unsigned compared_total = 0;
   int unsigned compared_run = 0;
+  int unsigned llr_inside = 0;
+  int unsigned llr_total = 0;
   int unsigned frame_starts[$];
   bit          access_open = 0;
   int unsigned open_low = 0;
@@ -219,6 +221,11 @@ module sdm_tb;
         $display("  %s", note);
         fail($sformatf("LLR word %0d since the last core reset differs from the model", compared_total));
       end
+      for (int b = 0; b < 7; b++)
+        if (want.data[6*b +: 6] != 0) begin
+          llr_total++;
+          if ($signed(want.data[6*b +: 6]) > -31 && $signed(want.data[6*b +: 6]) < 31) llr_inside++;
+        end
       compared_total++;
       compared_run++;
     end
@@ -687,6 +694,7 @@ module sdm_tb;
     drain();
     $display("[%0.1f ns] %0d LLR words and %0d register accesses checked, %0d slot or configuration",
              $realtime, compared_run, access_count, slot_count);
+    $display("[%0.1f ns] %0d of %0d nonzero LLRs inside the clipping range", $realtime, llr_inside, llr_total);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
       $error("BENCH FAIL");
@@ -703,8 +711,10 @@ module sdm_tb;
       next_progress += 2000;
     end
 
+  // Pick steps and a shift. A shift of 12 to 14 keeps many LLRs of the larger shapes off the
+  // clip, where the candidate behind each minimum shows.
   task automatic pick_mode();
-    llr_shift = $urandom_range(12, 6);
+    llr_shift = (random_percent() < 70) ? $urandom_range(14, 12) : $urandom_range(11, 6);
     point_step = $urandom_range(8, 2);
     ring_step = $urandom_range(9, 3);
   endtask
@@ -842,21 +852,31 @@ module sdm_tb;
     if (figure < 1000) fail($sformatf("%0d transfers in 10000 cycles", measure_count));
   endtask
 
+  // Shift that leaves the LLRs of most symbols of an order inside the clipping range
+  function automatic int fitting_shift(int order);
+    if (order == 16) return 15;
+    if (order == 32) return 14;
+    if (order >= 64 || order == -64) return 12;
+    if (order == -2) return 18;
+    return 16;
+  endfunction
+
   // 2: every order with gaps, noise and tracking
   task automatic test_orders();
-    int orders[6] = '{4, 8, 16, 32, 64, 128};
+    int orders[9] = '{4, 8, 16, 32, 64, 77, 128, -2, -64};
     gap_percent = 30;
     stall_percent = 5;
     foreach (orders[o]) begin
       set_ctrl(0, 0, 0);
       pick_mode();
+      llr_shift = fitting_shift(orders[o]) + $urandom_range(1, 0);
       track_modcod = $urandom_range(255, 0);
       load_shape(orders[o], $urandom_range(127, 0));
       source.sigma = 2.5 + $urandom_range(15, 0) / 10.0;
       source.untracked_percent = 20;
       source.outlier_percent = 3;
       set_ctrl(1, 0, 0);
-      send(350);
+      send(300);
       register_traffic(20, 0, 0);
       drain();
       check_all_state();
@@ -888,6 +908,25 @@ module sdm_tb;
     drain();
     stall_percent = 0;
     check_all_state();
+  endtask
+
+  // Flip each address bit of a few named registers. Where that names nothing, a read must give 0
+  // and a write must leave the named register as it was.
+  task automatic unnamed_neighbours();
+    int named[6] = '{16'h0000, ADDR_CTRL, ADDR_MODE, ADDR_GEOM + 2, ADDR_RADIUS + 5, ADDR_POINT + shape.index(1, 3)};
+    logic [31:0] rdata;
+    int tried = 0;
+    foreach (named[n])
+      for (int b = 0; b < 16; b++) begin
+        int neighbour = named[n] ^ (1 << b);
+        if (sdm_model::kind(0, neighbour) != ACCESS_NONE) continue;
+        read(neighbour, rdata);
+        write(neighbour, (named[n] == ADDR_CTRL) ? ctrl_word ^ 32'h7 : $urandom);
+        check(named[n]);
+        if (named[n] >= ADDR_POINT) check(ADDR_POINT_PUB + (named[n] & 127));
+        tried++;
+      end
+    $display("[%0.1f ns] %0d unnamed neighbours checked", $realtime, tried);
   endtask
 
   // 4: slot accesses and configuration writes in traffic
@@ -970,6 +1009,9 @@ module sdm_tb;
       check(ADDR_POINT + index);
       check(ADDR_POINT_PUB + index);
     end
+
+    $display("[%0.1f ns] unnamed addresses one bit away from named registers", $realtime);
+    unnamed_neighbours();
 
     $display("[%0.1f ns] the same in traffic", $realtime);
     repeat (4) begin
@@ -1095,38 +1137,111 @@ module sdm_tb;
     check_weights();
   endtask
 
+  // STATUS of a drained, idle block
+  task automatic expect_idle_status();
+    logic [31:0] status;
+    read_status(status);
+    if (status[2:1] !== 2'b11)
+      fail($sformatf("STATUS %08h with no symbol waiting, expected an empty input and no symbol in flight", status));
+  endtask
+
+  // Check STATUS.empty against symbols accepted while run is 0
+  task automatic expect_waiting_status();
+    logic [31:0] status;
+    int unsigned accepted_before = accepted_total;
+    read_status(status);
+    if (accepted_before > 0 && status[1] !== 0)
+      fail($sformatf("STATUS %08h shows an empty input with %0d symbols waiting", status, accepted_before));
+  endtask
+
+  // Read every register before the first write after a core reset
+  task automatic check_reset_values();
+    logic [31:0] status;
+    int unsigned accepted_before = accepted_total;
+    check_config();
+    read_status(status);
+    if (status[0] !== 0 || status[2] !== 1 || status[3] !== 0)
+      fail($sformatf("STATUS %08h after core reset", status));
+    if (accepted_before == 0 && accepted_total == 0 && status[1] !== 1)
+      fail($sformatf("STATUS %08h shows a waiting symbol after core reset", status));
+    check_weights();
+    for (int n = 0; n < shape.size; n += 5) check(ADDR_POINT_PUB + ((shape.base0 + n) & 127));
+  endtask
+
   // 7: core reset in traffic
   task automatic test_core_reset();
     logic [31:0] status;
+    int index, number;
+    llr_shift = fitting_shift(16);
     load_shape(16, 9);
     set_ctrl(1, 0, 0);
+    expect_idle_status();
     for (int round = 0; round < 3; round++) begin
       gap_percent = 10 * round;
       stall_percent = 20 * round;
       stall_burst_percent = 30;
       send(400);
       wait (received_total > 100 + 50 * round);
-      $display("[%0.1f ns] core reset after %0d words", $realtime, received_total);
+      set_ctrl(1, 1, 1);
+      $display("[%0.1f ns] core reset after %0d words, with run, hold and freeze set", $realtime, received_total);
       assert_core_reset();
       repeat (RESET_CYCLES) @(posedge cfg_clk);
       no_output_expected = 1;
       release_core_reset();
       raise_now = 1;
+      check_reset_values();
       write(ADDR_POINT + shape.index(0, 0), shape.point_word(0));
-      check_config();
-      check_weights();
       load_shape(16, 9);
       expect_place(0);
       read_status(status);
       if (status[0] !== 0 || status[3] !== 0) fail($sformatf("STATUS %08h after core reset", status));
-      if (accepted_total > 0 && status[1] !== 0) fail("STATUS shows an empty input with symbols waiting");
+      expect_waiting_status();
       repeat (50) @(negedge core_clk);
       no_output_expected = 0;
       set_ctrl(1, 0, 0);
       expect_place(0);
       drain();
+      expect_idle_status();
     end
     stall_percent = 0;
+    gap_percent = 0;
+
+    $display("[%0.1f ns] symbols waiting while run is 0", $realtime);
+    set_ctrl(0, 0, 0);
+    send(30);
+    wait (stimulus_q.size() == 0 && !offer_active);
+    repeat (10) @(negedge core_clk);
+    expect_waiting_status();
+    set_ctrl(1, 0, 0);
+    drain();
+    expect_idle_status();
+
+    // Reset while one point is hit back to back, then count the update distance from the
+    // first symbol after the reset.
+    $display("[%0.1f ns] core reset in a run of symbols on one point", $realtime);
+    number = shape.number_of(1, 4);
+    repeat (60) send_symbol(shape.centroid_i[number] + 1, shape.centroid_q[number], 0, track_modcod);
+    wait (received_total > 20);
+    assert_core_reset();
+    stimulus_q.delete();
+    offer_active = 0;
+    repeat (RESET_CYCLES) @(posedge cfg_clk);
+    release_core_reset();
+    raise_now = 1;
+    check_reset_values();
+    load_shape(16, 9);
+    set_ctrl(1, 0, 0);
+    index = shape.index(1, 4);
+    send_symbol(shape.centroid_i[number] + 3, shape.centroid_q[number] - 2, 1, track_modcod);
+    drain();
+    if (model.last_decided != index) fail("directed symbol did not decide its point");
+    for (int place = 1; place <= 14; place++) begin
+      check(ADDR_POINT_PUB + index);
+      check(ADDR_POINT + index);
+      send_symbol(shape.centroid_i[number] + 3, shape.centroid_q[number] - 2, 0, track_modcod);
+      drain();
+    end
+    expect_idle_status();
   endtask
 
   // Start a handshake and assert cfg_rst_n after delay cycles unless it ends first
@@ -1383,6 +1498,7 @@ module sdm_tb;
       read_status(status);
       if (status[2] !== 1) fail("STATUS shows a symbol in flight while held");
       pick_mode();
+      if (round == 1) llr_shift = 13;
       load_shape((round == 0) ? 16 : 64, 40 + round);
       if (model.place != frame_place) fail("constellation rewrite not placed at the frame start");
       read_status(status);
@@ -1399,70 +1515,139 @@ module sdm_tb;
     send(100);
     repeat (100) @(negedge core_clk);
     if (received_total != model.place) fail("symbols issued past the frame start under hold");
+    expect_waiting_status();
     set_ctrl(1, 0, 0);
     drain();
+    expect_idle_status();
   endtask
 
-  // SRAM test port round trip
+  // SRAM test port, with a copy of every memory and the read data due at each edge
+  logic [31:0] bist_image[5][256];
+  logic [31:0] bist_pipe[4];
+  bit          bist_pipe_valid[4];
+  logic [31:0] bist_expect = 0;
+  bit          bist_expect_known = 0;
+  int unsigned bist_reads = 0;
+  bit          bist_watch = 0;
+
+  // bist_dout keeps the last read through functional traffic
+  always @(negedge core_clk)
+    if (bist_watch && core_rst_n && bist_dout !== bist_expect) begin
+      fail($sformatf("bist_dout changed to %08h with no test read, expected %08h", bist_dout, bist_expect));
+      bist_watch = 0;
+    end
+
+  // Drive the BIST pins for one cycle and check bist_dout against the read due now. A read driven
+  // at one falling edge is taken at the next rising edge and shows after the third edge after that.
+  task automatic bist_cycle(input int sel, input bit port, input bit men, input bit wen, input bit ren,
+                            input int addr, input logic [31:0] din);
+    @(negedge core_clk);
+    if (bist_pipe_valid[3]) begin
+      bist_expect = bist_pipe[3];
+      bist_expect_known = 1;
+    end
+    for (int s = 3; s > 0; s--) begin
+      bist_pipe[s] = bist_pipe[s - 1];
+      bist_pipe_valid[s] = bist_pipe_valid[s - 1];
+    end
+    bist_pipe_valid[0] = 0;
+    if (bist_expect_known && bist_dout !== bist_expect)
+      fail($sformatf("bist_dout %08h, expected %08h from the last read", bist_dout, bist_expect));
+
+    bist_sel = 3'(sel);
+    bist_port = port;
+    bist_men = men;
+    bist_wen = wen;
+    bist_ren = ren;
+    bist_addr = 8'(addr);
+    bist_din = din;
+    if (men && ren) begin
+      bist_pipe_valid[0] = 1;
+      bist_pipe[0] = (sel > 4) ? 32'd0 : bist_image[sel][addr & 255];
+      bist_reads++;
+    end
+    if (men && wen && sel <= 4) bist_image[sel][addr & 255] = (sel == 1) ? {16'd0, din[15:0]} : din;
+  endtask
+
+  // Change every BIST pin but the strobes, which must not disturb bist_dout
+  task automatic bist_idle(input int cycles);
+    repeat (cycles) bist_cycle($urandom_range(7, 0), 1'($urandom), 0, 0, 0, $urandom_range(255, 0), $urandom);
+  endtask
+
+  task automatic bist_write(input int sel, input bit port, input int addr, input logic [31:0] din);
+    bist_cycle(sel, port, 1, 1, 0, addr, din);
+    if (random_percent() < 30) bist_idle($urandom_range(3, 1));
+  endtask
+
+  // Read back to back or with idle cycles of any length around the read latency
+  task automatic bist_read(input int sel, input bit port, input int addr);
+    bist_cycle(sel, port, 1, 0, 1, addr, $urandom);
+    if (random_percent() < 50) bist_idle($urandom_range(6, 1));
+  endtask
+
   task automatic bist_check();
-    logic [31:0] pattern[16];
+    int addresses[12];
+    int choices[$];
+    logic [31:0] status;
     set_ctrl(0, 0, 0);
     drain();
     repeat (20) @(negedge core_clk);
+    read_status(status);
+    if (status[2:1] !== 2'b11)
+      fail($sformatf("STATUS %08h before the SRAM test, expected an empty input and no symbol", status));
     $display("[%0.1f ns] SRAM test port", $realtime);
+    bist_watch = 0;
     bist_en = 1;
+    bist_expect_known = 0;
+    foreach (bist_pipe_valid[s]) bist_pipe_valid[s] = 0;
     repeat (4) @(negedge core_clk);
-    for (int sel = 0; sel < 8; sel++) begin
-      for (int a = 0; a < 16; a++) begin
-        pattern[a] = $urandom;
-        @(negedge core_clk);
-        bist_sel = 3'(sel);
-        bist_port = 0;
-        bist_men = 1;
-        bist_wen = 1;
-        bist_ren = 0;
-        bist_addr = 8'(a * 3 + 1);
-        bist_din = pattern[a];
-      end
-      @(negedge core_clk);
-      bist_men = 0;
-      bist_wen = 0;
-      for (int a = 0; a < 16; a++) begin
-        logic [31:0] want = (sel == 1) ? {16'd0, pattern[a][15:0]} : (sel > 4) ? 32'd0 : pattern[a];
-        @(negedge core_clk);
-        bist_men = 1;
-        bist_ren = 1;
-        bist_addr = 8'(a * 3 + 1);
-        @(negedge core_clk);
-        bist_men = 0;
-        bist_ren = 0;
-        repeat (3) @(negedge core_clk);
-        if (bist_dout !== want)
-          fail($sformatf("SRAM %0d word %0d reads %08h, expected %08h", sel, a * 3 + 1, bist_dout, want));
-      end
+
+    // pick distinct addresses
+    for (int a = 0; a < 256; a++) choices.push_back(a);
+    choices.shuffle();
+    foreach (addresses[n]) addresses[n] = choices[n];
+
+    // fill all five memories through either port
+    for (int sel = 0; sel < 5; sel++)
+      foreach (addresses[n]) bist_write(sel, 1'($urandom), addresses[n], $urandom);
+
+    // write one memory through one port, then read every memory through both
+    for (int round = 0; round < 10; round++) begin
+      int sel = round / 2;
+      bit port = round % 2;
+      $display("[%0.1f ns] SRAM %0d written through port %s", $realtime, sel, port ? "B" : "A");
+      foreach (addresses[n]) bist_write(sel, port, addresses[n], $urandom);
+      for (int other = 0; other < 8; other++)
+        foreach (addresses[n]) bist_read(other, (n % 2 == 0) ? port : !port, addresses[n]);
     end
+    bist_idle(6);
+    $display("[%0.1f ns] %0d SRAM test reads checked", $realtime, bist_reads);
+
     @(negedge core_clk);
     bist_en = 0;
+    bist_men = 0;
     repeat (8) @(negedge core_clk);
+    bist_watch = bist_expect_known;
     for (int k = 0; k < 128; k++) model.point_known[k] = 0;
     load_points();
     set_ctrl(1, 0, 0);
   endtask
 
-  // Eight rings with counts of 1 and 64
+  // Eight rings with counts of 1, 2, 3 and 64
   task automatic load_eight_rings();
-    int counts[8] = '{1, 3, 8, 12, 16, 20, 64, 4};
+    int counts[8] = '{1, 2, 3, 2, 12, 20, 64, 4};
     real radii[8] = '{4.0, 16.0, 28.0, 42.0, 56.0, 72.0, 98.0, 124.0};
     shape = new(16, $urandom_range(127, 0));
     shape.name = "eight rings";
     shape.rings = 8;
-    shape.size = 128;
+    shape.size = 0;
     shape.bits = 7;
     for (int r = 0; r < 8; r++) begin
       shape.count[r] = counts[r];
       shape.radius[r] = radii[r];
       shape.phase[r] = $urandom_range(1023, 0);
-      shape.weight[r] = (r == 3) ? 0 : $urandom_range(255, 1);
+      shape.weight[r] = (r == 4) ? 0 : $urandom_range(255, 1);
+      shape.size += counts[r];
     end
     shape.place_points();
     source = new(shape);
@@ -1496,7 +1681,7 @@ module sdm_tb;
     stall_burst_percent = 10;
     for (int round = 0; round < 4; round++) begin
       $display("[%0.1f ns] mixed round %0d", $realtime, round);
-      llr_shift = (round == 1) ? 0 : (round == 2) ? 31 : $urandom_range(14, 4);
+      llr_shift = (round == 1) ? 0 : (round == 2) ? 31 : $urandom_range(14, 12);
       write(ADDR_MODE, mode_word((round == 3) ? 0 : $urandom_range(7, 1), 8, llr_shift, $urandom_range(15, 0),
                                  $urandom_range(15, 0), track_modcod));
       send(350);
@@ -1513,6 +1698,20 @@ module sdm_tb;
       drain();
       check_all_state();
     end
+
+    // The count of thresholds passed defines the nearest ring, whatever their order
+    $display("[%0.1f ns] thresholds out of order", $realtime);
+    llr_shift = 13;
+    load_mode();
+    for (int r = 0; r < 8; r++)
+      write(ADDR_RADIUS + r, {16'($urandom_range(16000, 0)), 16'($urandom_range(16000, 0))});
+    source.outlier_percent = 40;
+    send(300);
+    drain();
+    source.outlier_percent = 10;
+    restore_geometry();
+    check_all_state();
+
     bist_check();
     send(300);
     drain();
