@@ -249,6 +249,31 @@ puts "cts: [llength $read_clocks] read-port clock pins set 0.4 ns early"
 set root_nets [concat [lmap net $tap_nets { $net getName }] [list [$cfg_net getName]]]
 clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
 
+# Split tap nets over the fanout limit
+# The builder can hang more than eight branches on a tap, which breaks the library's fanout
+# limit of 8. The branches nearest the tap beyond seven go behind one more buffer there.
+foreach tap_net $tap_nets {
+    set driver [$tap_net getFirstOutput]
+    set loads [lmap iterm [$tap_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set by_distance [lsort -real -index 0 [lmap iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm
+    }]]
+    set moved [lrange $by_distance 0 [expr {[llength $loads] - 8}]]
+    set pins [lmap entry $moved {
+        set iterm [lindex $entry 1]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    set name [[$driver getInst] getName]_split
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [microns $driver_x] [microns $driver_y]] -buffer_name $name -net_name $name
+    puts "cts: [llength $pins] branches of [$tap_net getName] moved behind $name"
+}
+
 # Map each flop to its tap
 set tap_names [lmap tap [dict keys $taps] { string cat cts_tap_ $tap }]
 set tap_flops {}
