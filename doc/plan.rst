@@ -49,9 +49,20 @@ wrappers            ``sdm_sram_*``,   the only modules that name kit cells and
                     ``sdm_reset_sync``
 =================== ================= ============================================
 
-``LANES`` (3 to 5) sets the number of candidates and so the size. It is 4,
-the planned value; the first full synthesis (runs/) confirmed that 4 lanes
-come nearest the planned 32,500 cells.
+``LANES`` (3 to 5) sets the number of candidates and so the size. It is 3,
+because the trial synthesis of every allowed count (run 01 in runs/) gave
+33,481 cells at 3 lanes, 38,278 at 4 and 43,524 at 5, against the planned
+32,500.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 85116d6 with ``LANES`` = 3. Its synthesis at the
+slow corner gives 33,574 cells (five macros included), 7,453 registers and
+1,074,008 um2 (631,421 um2 of cells and 442,587 um2 of macros). The bench
+covers 90% or more of its lines and branches and catches 26 of 30 drawn
+mutants and 19 of 20 in control logic. A later change of the RTL must name,
+in its commit, the report, review case or failing test that asks for it.
 
 Pipeline
 --------
@@ -177,9 +188,22 @@ Floorplan
 
 The outline is a rectangle of 1.4:1, wide from west to east, sized for 53%
 utilization (standard cells and macros over the core). The floorplan script
-derives it from the synthesized netlist's cell area and the macros' area, so
-that a change of the netlist moves the outline with it until RTL freeze.
-The figures of the current outline are in the README and in runs/.
+derives it from the synthesized netlist: the cell area, with every flop
+counted at the area of its scan twin, plus the macros' area, over 0.53, gives
+the core area, and the core is 1.4 times as wide as high inside an 11.5 um
+margin, snapped to the 0.48 um site and the 3.78 um row. The RTL-freeze
+netlist gives 739,881 um2 of cells (scan flops counted) and 442,587 um2 of
+macros, so the core needs 2,230,000 um2.
+
+============= =========================== ==========================
+Outline       Core                        Die
+============= =========================== ==========================
+fixed         1,772.16 x 1,258.74 um      1,795.20 x 1,281.42 um
+              (3,692 sites, 333 rows)     (1.401:1)
+============= =========================== ==========================
+
+Since RTL freeze the script prints the derived outline and builds the fixed
+one (``CORE_SITES`` and ``CORE_ROWS`` in the Makefile).
 
 ============== ============================= =========== =====================
 Macro          Place                         Orientation Pins face

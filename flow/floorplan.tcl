@@ -52,6 +52,14 @@ set margin_x [expr {round($margin / $site_width) * $site_width}]
 set margin_y [expr {round($margin / $row_height) * $row_height}]
 set sites [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
 set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
+puts "floorplan: derived core of $sites sites by $rows rows"
+
+# Take the outline fixed at RTL freeze
+if {$::env(CORE_SITES) ne "" && $::env(CORE_ROWS) ne ""} {
+    set sites $::env(CORE_SITES)
+    set rows $::env(CORE_ROWS)
+    puts "floorplan: fixed core of $sites sites by $rows rows"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
