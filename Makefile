@@ -202,7 +202,7 @@ include tools/sim.mk
 # Continuous integration
 # The function checks first, then the flow through placement with its checks, the
 # equivalence of the placed netlist, the early sign-off run and the reset check.
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
 ci: ci-function ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
