@@ -305,7 +305,8 @@ Address     Name             Kind  Fields
 0x0001      ``CTRL``         rw    [0] run, [1] hold, [2] freeze; reset 0;
                                    writes are config
 0x0002      ``STATUS``       read  [0] held, [1] input FIFO empty, [2] no
-                                   symbol in flight, [3] refresh pending
+                                   symbol in flight and the LLR FIFO empty,
+                                   [3] a ring's refresh pending
 0x0003      ``MODE``         rw    [2:0] bits, [6:4] rings - 1, [12:8]
                                    llr_shift, [19:16] point_step, [23:20]
                                    ring_step, [31:24] track_modcod; reset 0;
