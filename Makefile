@@ -221,7 +221,7 @@ OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-de
 signoff:
 	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR)
 	$(MAKE) layout
-	signoff run signoff/sdm.toml --out $(BUILD)/signoff/sdm
+	signoff run signoff/sdm.toml --record --out $(BUILD)/signoff/sdm
 	$(MAKE) -k own-checks
 
 layout: gds handoff

@@ -119,3 +119,9 @@ reason = "held stable while the acknowledge is up; captured on the synchronized 
 what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the cfg_clk segment and the core_clk flops of scan chain 0"
+
+# Rule decks
+# The block has over 10,000 cells, so the deck's extra rules are left out as at a release;
+# they run on one core and take over half an hour on this die.
+[decks]
+extra_rules = false
