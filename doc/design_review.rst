@@ -50,8 +50,9 @@ First review
      - Forwarding registers age by cycles and carry a valid bit. A point
        write loads them like an update and discards the pending commit
        entries of that point from earlier symbols.
-     - ``slots`` (directed case: symbol, point write, symbol, all on one
-       point)
+     - ``slots`` (directed cases: symbol, point write, symbol, all on one
+       point, and a point write inside an unbroken burst of symbols on its
+       own point)
    * - 4
      - A geometry or step write that lands while symbols are between the
        selector's stages lets one symbol mix old thresholds with a new ring

@@ -1029,6 +1029,22 @@ module sdm_tb;
       check(ADDR_POINT_HITS + index);
       check(ADDR_POINT_PUB + index);
     end
+
+    $display("[%0.1f ns] point write inside an unbroken burst on its own point", $realtime);
+    gap_percent = 0;
+    stall_percent = 0;
+    repeat (3) begin
+      k = $urandom_range(shape.count[1] - 1, 0);
+      n = shape.number_of(1, k);
+      index = shape.index(1, k);
+      repeat (160) send_symbol(shape.centroid_i[n], shape.centroid_q[n], 0, track_modcod);
+      repeat ($urandom_range(40, 10)) @(negedge core_clk);
+      write(ADDR_POINT + index, shape.point_word(n) + 32'h0000_0202);
+      drain();
+      check(ADDR_POINT + index);
+      check(ADDR_POINT_HITS + index);
+      check(ADDR_POINT_PUB + index);
+    end
   endtask
 
   // 5: freeze and untracked MODCODs
