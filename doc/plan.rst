@@ -16,38 +16,38 @@ the budgets behind them.
 Units
 -----
 
-=================== ================= ============================================
-Unit                Module            Work
-=================== ================= ============================================
-input               ``sdm_sym_in``    pin registers, 256-word input FIFO in SRAM,
-                                      ``sym_ready`` from its fill level
-issue and registers ``sdm_regs``      core side of the register port, register
-                                      bank, issue of symbols and register slots
-register port       ``sdm_cfg_port``  the ``cfg_clk`` side and its four-phase
-                                      handshake
-selector            ``sdm_select``    squared amplitude, CORDIC angle, ring
-                                      choice, position on the ring, candidate
-                                      indices
-register file       ``sdm_regfile``   128 centroids of 8-bit I and Q and 128
-                                      labels in flops, ``LANES`` read ports,
-                                      one write port
-metric lanes        ``sdm_lane``      squared distance to one candidate, times
-                                      the weight of its ring
-LLR unit            ``sdm_llr``       least metric per bit and value, LLR,
-                                      decision
-update unit         ``sdm_update``    mean and hit-count read-modify-write in
-                                      SRAM, forwarding, commit queue
-ring statistics     ``sdm_ring_stats`` ring variance, weight refresh by a
-                                      sequential divider, weight registers
-output              ``sdm_llr_out``   256-word LLR FIFO in two SRAMs, two-entry
-                                      output buffer at the east pins
-BIST access         ``sdm_bist``      registers the BIST port and steers it to
-                                      one memory port
-wrappers            ``sdm_sram_*``,   the only modules that name kit cells and
-                    ``sdm_clock_gate``, macros
-                    ``sdm_sync``,
-                    ``sdm_reset_sync``
-=================== ================= ============================================
+===================== ====================== ==========================================
+Unit                  Module                 Work
+===================== ====================== ==========================================
+input                 ``sdm_sym_in``         pin registers, 256-word input FIFO in
+                                             SRAM, ``sym_ready`` from its fill level
+issue and registers   ``sdm_regs``           core side of the register port, register
+                                             bank, issue of symbols and register slots
+register port         ``sdm_cfg_port``       the ``cfg_clk`` side and its four-phase
+                                             handshake
+selector              ``sdm_select``         squared amplitude, CORDIC angle, ring
+                                             choice, position on the ring, candidates
+register file         ``sdm_regfile``        128 centroids of 8-bit I and Q and 128
+                                             labels in flops, ``LANES`` read ports,
+                                             one write port
+metric lanes          ``sdm_lane``           squared distance to one candidate, times
+                                             the weight of its ring
+LLR unit              ``sdm_llr``            least metric per bit and value, LLR,
+                                             decision
+update unit           ``sdm_update``         mean and hit-count read-modify-write in
+                                             SRAM, forwarding, commit queue
+ring statistics       ``sdm_ring_stats``     ring variance, weight refresh by a
+                                             sequential divider, weight registers
+output                ``sdm_llr_out``        256-word LLR FIFO in two SRAMs, two-entry
+                                             output buffer at the east pins
+BIST access           ``sdm_bist``           registers the BIST port and steers it to
+                                             one memory port
+memory wrappers       ``sdm_sram_256x32``,   the macros, with their outputs registered
+                      ``sdm_sram_256x16``
+cell wrappers         ``sdm_clock_gate``,    the clock-gate cell, the two-flop
+                      ``sdm_sync``,          synchronizer and the reset
+                      ``sdm_reset_sync``     synchronizer
+===================== ====================== ==========================================
 
 ``LANES`` (3 to 5) sets the number of candidates and so the size. It is 3,
 because the trial synthesis of every allowed count (run 01 in runs/) gave

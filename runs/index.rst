@@ -10,8 +10,14 @@ that decided something is linked in the last column.
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2) Record
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
-01  85116d6 synthesis      +0.02 *  -        -         -        -     1,073,471  r01_trial_synthesis
-02  (tree)  placement      +0.553   0        -0.624 ** -        -     1,278,944  r02_first_placement
+01  85116d6 synthesis      +0.02 a  -        -         -        -     1,073,471  r01_trial_synthesis
+02  (tree)  placement      +0.553   0        -0.624 b  -        -     1,278,944  r02_first_placement
+03  ad4a407 sign-off       +0.393 c 0        +0.055    79 d     -     1,322,758  r03_first_signoff
+04  8e897ee sign-off pass  +0.383   0        +0.050    81 d     0     1,326,485  r04_signoff_pass
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
-\* the synthesis tool's layout estimate. \*\* ideal clocks, before the tree.
+Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
+tree; (c) the flow's final report, since the sign-off run was cut short before
+its figures were written; (d) global-route tracks over the reduced capacities on
+20 and 22 gcell edges; detailed routing ended with no violation. Run 02 was at
+``LANES`` = 4, the others at 3.
