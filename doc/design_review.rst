@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-review of the plan followed with five more cases. Each row below is a fault
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. A second review of the plan
+added five more cases. Each row below is a fault
 that a case showed, the fix that the plan and the specification now carry,
 and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``). No requirement was eased.
@@ -176,7 +176,7 @@ Second review
      - placed and routed setup of the update path, and the insertion-delay
        script
 
-Checked and found sound by the first review: the memory word widths, the
+Checked and found sound in the first review: the memory word widths, the
 update-distance margin (an entry is ready 7 cycles after its register-file
 read and needed 11 cycles after it), two forwarding registers for the
 read-to-write distance, the pin counts (27 west, 53 east, 185 south), the
