@@ -37,8 +37,6 @@ PYTHON
 cp -r "$stages" "$work/stages"
 
 # Fill in the job
-# The reference's findings name x (reads past the end of an array), so the job takes an x
-# of the RTL as any value that serves.
 liberty=$(printf "'%s', " $cells $srams)
 sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" tools/eqcheck.yaml > "$work/job.yaml"
 echo "eqcheck: proving $netlist against the RTL in $work"
