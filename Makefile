@@ -213,7 +213,9 @@ ci-function:
 
 # Sign-off from a clean build
 # Every stage is rebuilt, the sign-off command runs in full, and then the project's own
-# checks; make -k runs them all even when one fails.
+# checks; make -k runs them all even when one fails. The run's main figures are held to
+# runs/signoff.csv; make signoff RECORD=--record writes them there instead.
+RECORD ?=
 OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-delay-fault \
 	scan-shift scan-shift-fault xcheck xcheck-fault
 
@@ -221,7 +223,7 @@ OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-de
 signoff:
 	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR)
 	$(MAKE) layout
-	signoff run signoff/sdm.toml --record --out $(BUILD)/signoff/sdm
+	signoff run signoff/sdm.toml $(RECORD) --out $(BUILD)/signoff/sdm
 	$(MAKE) -k own-checks
 
 layout: gds handoff
