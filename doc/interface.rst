@@ -380,7 +380,8 @@ access. ``bist_dout`` carries the selected port's read data from the third
 and holds it until the data of the next read replaces it.
 Set ``run`` to 0, stop the symbol input and let the pipeline and the LLR
 FIFO empty before you raise ``bist_en``, because symbols accepted during a
-test are lost. The memories' contents are
+test are lost. Make no slot access during a test either, since its readback
+would return whatever the memories' functional ports give. The memories' contents are
 undefined after a test, and the rules for the cycles around a change of
 ``bist_en`` are those of the SRAM datasheet.
 
