@@ -14,6 +14,7 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 02  (tree)  placement      +0.553   0        -0.624 b  -        -     1,278,944  r02_first_placement
 03  ad4a407 sign-off       +0.393 c 0        +0.055    79 d     -     1,322,758  r03_first_signoff
 04  8e897ee sign-off pass  +0.383   0        +0.050    81 d     0     1,326,485  r04_signoff_pass
+05  0a969c8 make signoff   +0.383   0        +0.050    81 d     0     1,326,485  r05_make_signoff
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
