@@ -60,6 +60,9 @@ module sdm_bist (
   logic [3:0]  target_dout;
   logic [31:0] selected;
   logic        dout_clk;
+  logic        target_load;
+  logic        target_sram_clk;
+  logic        target_dout_clk;
 
   // take the pins, the data only with an access
   assign pin_load = bist_en & bist_men;
@@ -117,16 +120,29 @@ module sdm_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access & test_ren) begin
-      target_sram <= {sel_q, port_q};
-    end
+  // the read's target, through a clock gate on each load
+  assign target_load = access & test_ren;
+
+  sdm_clock_gate u_target_sram_gate (
+    .clk         (clk),
+    .enable      (target_load),
+    .test_enable (scan_en),
+    .gated_clk   (target_sram_clk)
+  );
+
+  always_ff @(posedge target_sram_clk) begin
+    target_sram <= {sel_q, port_q};
   end
 
-  always_ff @(posedge clk) begin
-    if (read_sram) begin
-      target_dout <= target_sram;
-    end
+  sdm_clock_gate u_target_dout_gate (
+    .clk         (clk),
+    .enable      (read_sram),
+    .test_enable (scan_en),
+    .gated_clk   (target_dout_clk)
+  );
+
+  always_ff @(posedge target_dout_clk) begin
+    target_dout <= target_sram;
   end
 
   // return the selected word, zero for the unused selections
