@@ -197,6 +197,8 @@ doc-picture: $(RESULTS_DIR)/final.png
 
 # Back end and the simulator's own checks
 include flow/backend.mk
+include flow/handoff.mk
+include scripts/checks.mk
 include tools/sim.mk
 
 # Continuous integration
