@@ -59,3 +59,8 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_llr_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 1,795.20 x 1,281.42 um, 1.4:1 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2300410
