@@ -1,0 +1,14 @@
+# Scan enable fault
+
+read_db $::env(SCAN_ENABLE_DB)
+
+# Cut the first scan-enable pin off its net
+foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        break
+    }
+}
+puts "scan-enable-fault: cutting [$inst getName]/SCE off [[$iterm getNet] getName]"
+$iterm disconnect
+write_db $::env(SCAN_ENABLE_FAULT_DB)
