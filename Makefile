@@ -35,7 +35,8 @@ CORE_MARGIN := 11.5
 CORE_SITES := 3692
 CORE_ROWS := 333
 MACRO_HALO := 20
-LLR_CHANNEL := 100
+LLR_CHANNEL := 140
+LLR_EAST_GAP := 20
 SOUTH_GAP := 260
 MACRO_INPUT_FIFO := u_sym_sram.*
 MACRO_LLR_HIGH := u_llr_high_sram.*
@@ -53,6 +54,8 @@ SCAN_LOCKUP_CELL := sg13g2_dllrq_1
 # The database escapes the brackets of register names, so the patterns match a backslash
 # and a bracket there.
 SCAN_FIRST_STAGES := *_sync.meta* *_reset*.stage\\\[0\\\]*
+SCAN_ENABLE_LEAF_CELL := sg13g2_buf_4
+SCAN_ENABLE_BRANCH_CELL := sg13g2_buf_8
 
 # Power grid
 PDN_M5_WIDTH := 1.2
@@ -65,15 +68,17 @@ PDN_SRAM_M5_PITCH := 20.0
 # Placement and routing layers
 MIN_ROUTING_LAYER := Metal1
 MAX_ROUTING_LAYER := Metal5
-PLACE_DENSITY := 0.62
+PLACE_DENSITY := 0.55
+PLACE_ROUTABILITY_DRIVEN := 0
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
 
 export DESIGN_NAME RESULTS_DIR NUM_THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES \
-	SDC_FILE SHIFT_SDC_FILE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_SITES CORE_ROWS MACRO_HALO LLR_CHANNEL \
+	SDC_FILE SHIFT_SDC_FILE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_SITES CORE_ROWS MACRO_HALO LLR_CHANNEL LLR_EAST_GAP \
 	SOUTH_GAP MACRO_INPUT_FIFO MACRO_LLR_HIGH MACRO_LLR_LOW MACRO_POINT_STATE MACRO_HIT_COUNTS \
 	IO_PLACER_H IO_PLACER_V SCAN_TWINS SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_FIRST_STAGES \
+	SCAN_ENABLE_LEAF_CELL SCAN_ENABLE_BRANCH_CELL \
 	PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY DONT_USE_CELLS
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_ROUTABILITY_DRIVEN DONT_USE_CELLS
 
 # Content stamps
 # A stage depends on the checksums of its inputs, so that it runs again only when their
@@ -92,13 +97,14 @@ $(STAMPS)/%.settings: FORCE
 
 $(STAMPS)/synth.settings: SETTINGS = $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(NUM_THREADS)
 $(STAMPS)/floorplan.settings: SETTINGS = $(ADDITIONAL_LEFS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) \
-	$(CORE_MARGIN) $(CORE_SITES) $(CORE_ROWS) $(MACRO_HALO) $(LLR_CHANNEL) $(SOUTH_GAP) $(MACRO_INPUT_FIFO) $(MACRO_LLR_HIGH) \
+	$(CORE_MARGIN) $(CORE_SITES) $(CORE_ROWS) $(MACRO_HALO) $(LLR_CHANNEL) $(LLR_EAST_GAP) $(SOUTH_GAP) $(MACRO_INPUT_FIFO) $(MACRO_LLR_HIGH) \
 	$(MACRO_LLR_LOW) $(MACRO_POINT_STATE) $(MACRO_HIT_COUNTS) $(IO_PLACER_H) $(IO_PLACER_V) $(SCAN_TWINS)
 $(STAMPS)/scan.settings: SETTINGS = $(SCAN_TWINS)
 $(STAMPS)/pdn.settings: SETTINGS = $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) \
 	$(PDN_SRAM_M5_WIDTH) $(PDN_SRAM_M5_PITCH)
 $(STAMPS)/place.settings: SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_FIRST_STAGES) \
-	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(DONT_USE_CELLS)
+	$(SCAN_ENABLE_LEAF_CELL) $(SCAN_ENABLE_BRANCH_CELL) \
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_DRIVEN) $(DONT_USE_CELLS)
 
 .PHONY: FORCE
 FORCE:
@@ -145,7 +151,7 @@ $(RESULTS_DIR)/2_3_pdn.odb: $(call stamp,$(RESULTS_DIR)/2_2_scan.odb flow/pdn.tc
 # Placement with scan stitching
 place: $(RESULTS_DIR)/3_place.odb
 
-$(RESULTS_DIR)/3_place.odb: $(call stamp,$(RESULTS_DIR)/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl \
+$(RESULTS_DIR)/3_place.odb: $(call stamp,$(RESULTS_DIR)/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
 		$(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/place.settings
 	$(LAYOUT_CHECKED) $(RESULTS_DIR)/3_place.record.json -log $(RESULTS_DIR)/3_place.log \
 		flow/place.tcl > /dev/null || (grep -E "ERROR|fail" $(RESULTS_DIR)/3_place.log | tail; exit 1)
@@ -219,7 +225,7 @@ ci-function:
 # runs/signoff.csv; make signoff RECORD=--record writes them there instead.
 RECORD ?=
 OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-delay-fault \
-	scan-shift scan-shift-fault xcheck xcheck-fault
+	scan-shift scan-shift-fault scan-enable scan-enable-fault clock-gates clock-gates-fault xcheck xcheck-fault
 
 .PHONY: signoff layout own-checks
 signoff:

@@ -183,6 +183,14 @@ a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with
 ``scan_en`` on their test input. In the ``shift`` mode both clocks run at
 40 ns from one tester clock.
 
+``scan_en`` reaches about 8,000 pins. Because both modes hold it constant,
+timing repair would only string buffers for fanout, so the placement stage
+builds it as a tree of equal depth instead. The pins are split by location
+into groups of at most eight under ``sg13g2_buf_4`` leaves, and each level
+above joins up to eight branches under an ``sg13g2_buf_8``, so that every
+pin sits five buffers below the port buffer. Its arrival is checked against
+the shift period on the routed layout (``make scan-enable``).
+
 Floorplan
 ---------
 
@@ -210,9 +218,10 @@ Macro          Place                         Orientation Pins face
 ============== ============================= =========== =====================
 input FIFO     north edge, west end          R0          south, to the
                                                          selector
-LLR FIFO high  north edge, east end          R0          south
-LLR FIFO low   below LLR FIFO high, flush    MX          north, into the
-               east, 100 um channel                      channel
+LLR FIFO high  north edge, 20 um from the    R0          south
+               east edge
+LLR FIFO low   below LLR FIFO high, 140 um   MX          north, into the
+               channel                                   channel
 point state    south edge, west end          MX          north, to the update
                                                          unit
 hit counts     south edge, east of a 260 um  MX          north
@@ -228,6 +237,15 @@ file and the two point memories. The south pins stand in the gap between the
 point-state and hit-count macros, with ``core_clk`` at its centre, and the
 register bank and the ``cfg_clk`` side sit just north of that gap. Macros
 keep a 20 um halo.
+
+The LLR FIFO halves stand 20 um off the east core edge, and their channel is
+140 um high. With a 100 um channel against the edge, the LLR output registers
+and the FIFO's read registers spilled below the lower half, and their nets
+ran up the 11.5 um strip between the macro and the die edge, where global
+routing was 81 tracks over capacity on 21 gcell edges. The wider channel
+keeps that logic beside its pins, and the 20 um corridor carries the nets
+that still pass the macro. Placement aims at a density of 0.55, which keeps
+the register file's flops, whose pins crowd Metal2, from packing tighter.
 
 Signals route on Metal1 to Metal5, and only Metal5 crosses a macro. The grid
 is Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical

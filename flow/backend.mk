@@ -11,6 +11,7 @@ SRAM_HOLD_MARGIN := 0.1
 INSERTION_LIMIT := 2.7
 
 # Routing
+ROUTE_LAYER_ADJUSTMENTS := Metal1 0.8 Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15
 ROUTE_SETUP_MARGIN := 0.05
 ANTENNA_ITERATIONS := 5
 ANTENNA_RATIO_MARGIN := 30
@@ -30,37 +31,45 @@ PYTHON_EXE ?= python3
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
-export FAST_LIB_FILES CTS_SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN \
+export FAST_LIB_FILES CTS_SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN \
 	ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES GDS_LAYER_MAP GDS_FILES \
 	ECO_SPEF_SLOW ECO_SPEF_FAST
 
 .PHONY: cts route eco finish gds
 
+# Settings of each stage
+$(STAMPS)/cts.settings: SETTINGS = $(FAST_LIB_FILES) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) \
+	$(INSERTION_LIMIT) $(LLR_EAST_GAP)
+$(STAMPS)/route.settings: SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) \
+	$(SRAM_HOLD_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(RCX_RULES)
+$(STAMPS)/eco.settings: SETTINGS = $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+$(STAMPS)/finish.settings: SETTINGS = $(FILL_CELLS) $(RCX_RULES)
+
 # Clock tree
 cts: $(RESULTS_DIR)/4_cts.odb
 
-$(RESULTS_DIR)/4_cts.odb: $(call stamp,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(RESULTS_DIR)/4_cts.odb: $(call stamp,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/cts.settings
 	$(LAYOUT) flow/cts.tcl > $(RESULTS_DIR)/4_cts.log 2>&1 || (tail -20 $(RESULTS_DIR)/4_cts.log; exit 1)
 	@grep "^cts:" $(RESULTS_DIR)/4_cts.log
 
 # Routing
 route: $(RESULTS_DIR)/5_route.odb
 
-$(RESULTS_DIR)/5_route.odb: $(call stamp,$(RESULTS_DIR)/4_cts.odb flow/route.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(RESULTS_DIR)/5_route.odb: $(call stamp,$(RESULTS_DIR)/4_cts.odb flow/route.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/route.settings
 	$(LAYOUT) flow/route.tcl > $(RESULTS_DIR)/5_route.log 2>&1 || (tail -20 $(RESULTS_DIR)/5_route.log; exit 1)
 	@grep "^route:" $(RESULTS_DIR)/5_route.log
 
 # Timing ECO on the routed database
 eco: $(RESULTS_DIR)/eco.odb
 
-$(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/eco.settings
 	$(LAYOUT) flow/eco.tcl > $(RESULTS_DIR)/eco.log 2>&1 || (tail -20 $(RESULTS_DIR)/eco.log; exit 1)
 	@grep "^eco:" $(RESULTS_DIR)/eco.log
 
 # Fill, final database, netlist and parasitics
 finish: $(RESULTS_DIR)/final.odb
 
-$(RESULTS_DIR)/final.odb: $(call stamp,$(RESULTS_DIR)/eco.odb flow/finish.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(RESULTS_DIR)/final.odb: $(call stamp,$(RESULTS_DIR)/eco.odb flow/finish.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/finish.settings
 	$(LAYOUT) flow/finish.tcl > $(RESULTS_DIR)/final.log 2>&1 || (tail -20 $(RESULTS_DIR)/final.log; exit 1)
 	@grep "^finish:" $(RESULTS_DIR)/final.log
 
@@ -73,3 +82,25 @@ gds: $(RESULTS_DIR)/final.gds
 $(RESULTS_DIR)/final.gds: $(call stamp,$(RESULTS_DIR)/final.odb flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py > $(RESULTS_DIR)/gds.log 2>&1 || (tail -20 $(RESULTS_DIR)/gds.log; exit 1)
 	@grep "^gds:" $(RESULTS_DIR)/gds.log
+
+# Global routing alone, to judge a floorplan or placement change
+.PHONY: global-route
+global-route: $(RESULTS_DIR)/4_cts.odb $(STAMPS)/route.settings
+	ROUTE_GLOBAL_ONLY=1 $(LAYOUT) flow/route.tcl > $(RESULTS_DIR)/5_global_route.log 2>&1 || \
+		(tail -20 $(RESULTS_DIR)/5_global_route.log; exit 1)
+	@grep -E "GRT-9010|GRT-9011|^route:" $(RESULTS_DIR)/5_global_route.log
+
+# Congestion map of the clock tree database
+# The viewer's global router fills the heat map, and the edges that the flow's own global
+# route left over capacity are marked white.
+$(RESULTS_DIR)/4_cts.def: $(RESULTS_DIR)/4_cts.odb ;
+$(RESULTS_DIR)/5_route_congestion.rpt: $(RESULTS_DIR)/5_route.odb ;
+
+$(RESULTS_DIR)/congestion.png: $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/5_route_congestion.rpt flow/congestion_map.tcl flow/congestion_map.py
+	MAP_DEF=$(RESULTS_DIR)/4_cts.def MAP_TABLE=$(RESULTS_DIR)/congestion.csv QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit flow/congestion_map.tcl > $(RESULTS_DIR)/congestion.log 2>&1
+	$(PYTHON_EXE) flow/congestion_map.py $(RESULTS_DIR)/congestion.csv $(RESULTS_DIR)/4_cts.def \
+		$(RESULTS_DIR)/5_route_congestion.rpt $@ $(ADDITIONAL_LEFS)
+
+.PHONY: congestion-map
+congestion-map: $(RESULTS_DIR)/congestion.png

@@ -74,14 +74,15 @@ proc open_point {x y toward_x toward_y} {
 }
 
 # Find the LLR FIFO channel
-# It is the gap between two macros that are stacked against the east edge of the core.
+# It is the gap between two macros that are stacked by the east edge of the core.
 set channel {}
 set channel_gap 0.0
 foreach lower $macros {
     foreach upper $macros {
         lassign $lower - lx0 ly0 lx1 ly1
         lassign $upper - ux0 uy0 ux1 uy1
-        if {$uy0 <= $ly1 || $lx1 < $core_x1 - 1.0 || $ux1 < $core_x1 - 1.0} {
+        set east_limit [expr {$core_x1 - $::env(LLR_EAST_GAP) - 1.0}]
+        if {$uy0 <= $ly1 || $lx1 < $east_limit || $ux1 < $east_limit} {
             continue
         }
         if {min($lx1, $ux1) - max($lx0, $ux0) <= 0} {
@@ -384,3 +385,4 @@ report_clock_skew
 report_design_area
 
 write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def

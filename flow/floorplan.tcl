@@ -119,7 +119,7 @@ proc snap {value} {
 }
 
 set north_y [snap [expr {$core_y1 - $macro_height}]]
-set east_x [snap [expr {$core_x1 - $wide_width}]]
+set east_x [snap [expr {$core_x1 - $::env(LLR_EAST_GAP) - $wide_width}]]
 set low_y [snap [expr {$north_y - $channel - $macro_height}]]
 set hits_x [snap [expr {$core_x0 + $wide_width + $gap}]]
 place_macro -macro_name [$input_fifo getName] -location [list $core_x0 $north_y] -orientation R0 -exact

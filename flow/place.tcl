@@ -40,10 +40,19 @@ foreach query $queries {
 }
 
 # Place again with the chains and timing
-global_placement -density $::env(PLACE_DENSITY) -skip_io -incremental -timing_driven
+set placement_options {}
+if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
+    lappend placement_options -routability_driven
+}
+global_placement -density $::env(PLACE_DENSITY) -skip_io -incremental -timing_driven {*}$placement_options
 
 # Buffer the ports
 buffer_ports -inputs -outputs
+
+# Build the scan enable tree
+# The constraints hold scan_en constant, so the repair below would only string a chain of
+# buffers for fanout; a tree of equal depth keeps its arrival even over the die.
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # Repair slew, capacitance and fanout
 # scan_en is held at 0 by the constraints, which would leave its net of every scan flop

@@ -33,16 +33,24 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Set the routing capacity per layer
 # Metal1 holds the cell pins and rails and gives little room. The crowded lower layers get
 # the larger cuts so that detailed routing spreads onto Metal4 and Metal5.
-set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route globally
-global_route -congestion_iterations 100 -congestion_report_file $::env(RESULTS_DIR)/5_route_congestion.rpt -verbose
+# The router writes its congestion report only when edges stay over capacity, so an empty
+# one is left in its place first.
+set congestion_report $::env(RESULTS_DIR)/5_route_congestion.rpt
+close [open $congestion_report w]
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 report_slack route
+
+# Stop here when only the global routes are judged
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
+    write_db $::env(RESULTS_DIR)/5_global_route.odb
+    exit
+}
 
 # Repair timing on the global routes
 global_route -start_incremental

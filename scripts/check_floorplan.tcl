@@ -77,8 +77,8 @@ set wide RM_IHPSG13_2P_256x32_c2_bm_bist
 set narrow RM_IHPSG13_2P_256x16_c2_bm_bist
 set plan [list \
     input_fifo $wide $::env(MACRO_INPUT_FIFO) R0 {north west} \
-    llr_high $wide $::env(MACRO_LLR_HIGH) R0 {north east} \
-    llr_low $wide $::env(MACRO_LLR_LOW) MX {east} \
+    llr_high $wide $::env(MACRO_LLR_HIGH) R0 {north {east 20}} \
+    llr_low $wide $::env(MACRO_LLR_LOW) MX {{east 20}} \
     point_state $wide $::env(MACRO_POINT_STATE) MX {south west} \
     hit_counts $narrow $::env(MACRO_HIT_COUNTS) MX {south}]
 set tolerance [expr {round(1.0 * $dbu)}]
@@ -91,14 +91,20 @@ foreach {role master pattern orient edges} $plan {
     set inst [lindex $found 0]
     set box($role) [$inst getBBox]
     judge [expr {[$inst getOrient] eq $orient}] "$role [$inst getName] orientation [$inst getOrient] ($orient)"
-    foreach edge $edges {
+    foreach edge_offset $edges {
+        lassign $edge_offset edge offset
+        if {$offset eq ""} {
+            set offset 0
+        }
+        set offset [expr {round($offset * $dbu)}]
         set gap [dict get [list \
             north [expr {[$core yMax] - [$box($role) yMax]}] \
             south [expr {[$box($role) yMin] - [$core yMin]}] \
             east [expr {[$core xMax] - [$box($role) xMax]}] \
             west [expr {[$box($role) xMin] - [$core xMin]}]] $edge]
-        judge [expr {$gap >= 0 && $gap <= $tolerance}] \
-            [format "%s on the %s core edge (%.2f um off)" $role $edge [expr {$gap / double($dbu)}]]
+        judge [expr {$gap >= $offset && $gap <= $offset + $tolerance}] \
+            [format "%s %.0f um from the %s core edge (%.2f um)" $role [expr {$offset / double($dbu)}] $edge \
+            [expr {$gap / double($dbu)}]]
     }
 
     # Keep standard cells out of the halo
@@ -123,7 +129,7 @@ foreach {role master pattern orient edges} $plan {
 # Check the channel and the gap
 if {[info exists box(llr_high)] && [info exists box(llr_low)]} {
     set channel [expr {([$box(llr_high) yMin] - [$box(llr_low) yMax]) / double($dbu)}]
-    judge [near $channel 100 1] [format "LLR FIFO channel %.2f um (100 um)" $channel]
+    judge [near $channel 140 1] [format "LLR FIFO channel %.2f um (140 um)" $channel]
     judge [expr {[$box(llr_high) xMax] == [$box(llr_low) xMax]}] "LLR FIFO halves flush east"
 }
 if {[info exists box(point_state)] && [info exists box(hit_counts)]} {
