@@ -225,7 +225,8 @@ ci-function:
 # runs/signoff.csv; make signoff RECORD=--record writes them there instead.
 RECORD ?=
 OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-delay-fault \
-	scan-shift scan-shift-fault scan-enable scan-enable-fault clock-gates clock-gates-fault xcheck xcheck-fault
+	scan-shift scan-shift-fault scan-enable scan-enable-fault clock-gates clock-gates-fault \
+	handoff-lef-fault handoff-timing-fault xcheck xcheck-fault
 
 .PHONY: signoff layout own-checks
 signoff:

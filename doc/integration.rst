@@ -1,99 +1,392 @@
-Integration notes
-=================
+Demapper integration
+====================
 
-``sdm`` is delivered as a hard block for the top level of the demodulator.
-These notes give what you need to place it, connect it and time it. The
-ports and registers are in the interface document (Demapper interface), and
-the implementation in the design plan.
+``sdm`` is delivered as a flat hard block of 1,795.20 x 1,281.42 um in IHP
+SG13G2 for the top level of the demodulator. It runs ``core_clk`` at 7.5 ns
+and the register port's ``cfg_clk`` at 20 ns, takes its symbols from carrier
+recovery on the west edge and gives its LLRs to the decoder on the east edge.
+This guide tells you what your top level must provide and keep. The ports,
+registers and their behaviour are in the interface document (Demapper
+interface), and the implementation is in the design plan (Demapper design
+plan).
+
+Unless a table says otherwise, the figures come from run 05 at commit 0a969c8
+(``runs/r05_make_signoff.rst``): the sign-off report of that build, the
+project's own checks on it, and ``make handoff`` on its routed layout. Figures
+marked as estimates rest on the SRAMs' abstracts or on their Liberty tables
+at the typical corner.
 
 Views
 -----
 
-``make handoff`` builds every view from the routed database into
-``build/handoff/``.
+``make handoff`` writes every view from the final routed database into
+``build/handoff/`` (set ``HANDOFF_DIR`` to write elsewhere). A timing view
+is written in a session that holds one corner alone.
 
-=============== ===================== =========================================
-View            File                  Notes
-=============== ===================== =========================================
-layout          ``sdm.gds``           merged with the kit's cells and SRAMs
-abstract        ``sdm.lef``           pins, obstructions on Metal1 to Metal5,
-                                      supply pins on TopMetal1
-timing, slow    ``sdm_slow.lib``      1.08 V, 125 C, written in a session with
-                                      only that corner loaded
-timing, fast    ``sdm_fast.lib``      1.32 V, -40 C, written alike
-netlist         ``sdm.v``             the routed netlist, without supply pins
-parasitics      ``sdm_slow.spef``,    extracted from the routed layout
-                ``sdm_fast.spef``
-constraints     ``sdm_func.sdc``,     the block's own constraints by mode
-                ``sdm_shift.sdc``
-=============== ===================== =========================================
+======================================== =====================================================
+File                                     Contents
+======================================== =====================================================
+``sdm.gds``                              the final layout, merged with the kit's cells and
+                                         SRAMs
+``sdm.lef``                              abstract with pins, antenna figures, obstructions
+                                         and the supply straps as pins
+``sdm_slow_1p08V_125C.lib``              timing model, 1.08 V, 125 C
+``sdm_fast_1p32V_m40C.lib``              timing model, 1.32 V, -40 C
+``sdm.v``                                routed netlist for timing, without supply pins
+``sdm_lvs.v``                            routed netlist for your LVS, with ``VDD`` and ``VSS``
+                                         on every cell and SRAM
+``sdm_slow.spef``, ``sdm_fast.spef``     parasitics of the routed layout at each corner
+``sdm_func.sdc``, ``sdm_shift.sdc``      the block's constraints for the ``func`` and
+                                         ``shift`` modes
+``boundary_timing.txt``                  the models' boundary figures against the routed
+                                         block, port by port
+======================================== =====================================================
 
-Each timing view is written from constraints without a driving cell on the
-clock ports, because such a cell would be counted into every arc and hide
-hold misses at the top.
+``make handoff`` fails unless the abstract's antenna figures equal the sums
+taken from the cells' LEFs, Metal1 to Metal5 are closed apart from the pins,
+the supply pins lie on TopMetal1 alone and nothing lies on TopMetal2. It
+also fails unless each model's boundary timing agrees with the routed block
+(see Boundary timing below).
 
-Placement and pins
-------------------
+Both netlists leave out the fill cells, which hold no devices. The kit has
+no tap cells, and tie cells stay in. In ``sdm_lvs.v`` the SRAMs' ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins are on ``VDD`` and ``VSS``. The netlists
+hold 43,666 cells, the five SRAMs included.
 
-The block is a rectangle of 1.4:1, wide from west to east. Its symbol input
-faces carrier recovery on the west edge, its LLR output faces the decoder on
-the east edge, in the channel between the two LLR FIFO macros, and every
-other pin stands on the south edge between the two point memories, with
-``core_clk`` at the centre of that group. The block draws nothing on
-TopMetal2, which belongs to the chip. Its supplies ``VDD`` and ``VSS`` are
-the vertical TopMetal1 straps, and the chip's TopMetal2 grid connects to
-them from above.
+The two SDC files are written from the routed database. They name the
+register that each port budget counts from, so they need no helper script.
+On run 05's layout (commit 0a969c8) each gave the same worst setup and hold
+slack as the block's own constraints of its mode.
 
-Timing at the boundary
+The models are written from the ``func`` constraints with the port drivers
+taken out, so that your own drivers are the only ones counted.
+
+Outline and pins
+----------------
+
+The origin is the lower left corner. Every signal pin is 0.20 x 0.72 um and
+touches the die edge, and you reach it from outside the die on its own
+layer.
+
+====== ====== ===== ============================ ====================================
+Edge   Layer  Pins  Span (um)                    Ports
+====== ====== ===== ============================ ====================================
+west   Metal3 27    y 985.74 to 1,125.18         ``sym_*`` and ``sym_ready``
+east   Metal3 53    y 1,033.62 to 1,106.70       ``llr_*`` and ``llr_ready``
+south  Metal2 185   x 714.72 to 973.92           clocks, resets, register port, BIST
+                                                 and scan
+====== ====== ===== ============================ ====================================
+
+``core_clk`` is at x 844.32 and ``cfg_clk`` at x 917.28 on the south edge.
+The LEF gives every pin's position. These figures are from ``sdm.lef`` of
+run 05's layout (commit 0a969c8).
+
+Each input pin carries ``ANTENNAGATEAREA``, the sum of the gate areas of the
+cell inputs on its net, and each output pin carries ``ANTENNADIFFAREA``, that
+of its driver. Most ports have one ``sg13g2_buf_1`` at the pin, so 116 of
+the 139 inputs give 0.1807 um2 and every output gives 0.7086 um2. The largest
+are ``cfg_clk`` (1.521 um2) and ``core_clk`` (1.451 um2). The pins also
+carry the block's own metal on their nets (``ANTENNAPARTIALMETALAREA`` and
+``ANTENNAMAXAREACAR``). Let your router's antenna repair read these figures,
+and put any diode it needs on your side of the pin.
+
+Supplies and layers
+-------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+SRAMs' periphery and array supplies are joined to ``VDD`` inside.
+
+====== ========== ====== ============== =========================================
+Net    Layer      Straps Width (um)     Place
+====== ========== ====== ============== =========================================
+VDD    TopMetal1  24     2.2            vertical, x 29.32 to 1,768.12 every
+                                        75.6 um, y 11.12 to 1,270.71
+VSS    TopMetal1  23     2.2            vertical, x 67.12 to 1,730.32 every
+                                        75.6 um, y 10.71 to 1,270.3
+====== ========== ====== ============== =========================================
+
+The straps are the block's supply pins. Join them from your TopMetal2 grid
+with TopVia2, for example with a macro grid that holds only
+``add_pdn_connect`` between TopMetal2 and TopMetal1.
+
+============ ============================================ =======================
+Layer        Use inside the block                         In the abstract
+============ ============================================ =======================
+Metal1       cell rails and signals                       closed
+Metal2       signals, south pins                          closed apart from pins
+Metal3       signals, west and east pins                  closed apart from pins
+Metal4       signals, SRAM supply pins                    closed
+Metal5       signals, grid straps                         closed
+TopMetal1    supply straps only                           closed between straps
+TopMetal2    nothing                                      free
+============ ============================================ =======================
+
+Each pin is opened by 0.21 um, its layer's minimum spacing. Route your
+signals over the block on TopMetal2 only. The sign-off run of run 05
+(commit 0a969c8) found no signal wire of the block above Metal5.
+
+Clocks and constraints
 ----------------------
 
-================ ========== ===============================================
-Interface        Clock      Budget at the pins
-================ ========== ===============================================
-symbol input     core_clk   inputs arrive 3.4 ns after the clock; every
-                            input is registered at its pin
-``sym_ready``    core_clk   registered at its pin
-LLR output       core_clk   outputs must leave 3.75 ns before the clock;
-                            every output is registered at its pin
-``llr_ready``    core_clk   arrives 3.75 ns after the clock and drives the
-                            output buffer's load enables directly, so it is
-                            the one unregistered input
-register port    cfg_clk    8 ns of the 20 ns period each way
-BIST port        core_clk   3.75 ns each way, registered at the pins
-scan             40 ns      10 ns each way in the shift mode
-================ ========== ===============================================
+Both clocks are asynchronous to each other. In the ``shift`` mode they come
+from one tester clock.
 
-Port delays count from the mean clock arrival at the block's own port
-registers. Both neighbours balance their interface flops to the block's
-``core_clk`` insertion delay, which the specification caps at 2.7 ns at the
-slow corner. The measured figures from the routed database, per clock and
-corner, are in the README and in ``runs/``.
+============ ========== ============ ============ =================
+Clock        Period     Setup        Hold         Shift mode
+                        uncertainty  uncertainty
+============ ========== ============ ============ =================
+``core_clk`` 7.5 ns     0.225 ns     0.05 ns      40 ns
+``cfg_clk``  20 ns      0.6 ns       0.05 ns      40 ns
+============ ========== ============ ============ =================
 
-``core_clk`` and ``cfg_clk`` are asynchronous. The block synchronizes
-everything that crosses between them, so the top needs no exception between
-them beyond those in the block's own constraints.
+The block is signed off with a derate of 0.95 early and 1.05 late on cell
+and net delays. Time the models with the same derates. The models' setup
+and hold arcs already hold the block's derate, and their clock-to-output
+arcs take it from your constraints. Without it, the slow model's
+clock-to-output reads optimistic on both sides, 198 ps too early for setup
+and 190 ps too late for hold at ``llr_data[29]`` (run 05's layout, commit
+0a969c8).
+
+The port budgets below count from the mean clock arrival at the block's own
+port registers, and every minimum delay is 0. The block's constraints drive
+every input with ``sg13g2_buf_4`` and load every output with 10 fF.
+
+=================================== =========== ========= ========= =======
+Ports                               Clock       Input     Output    Mode
+=================================== =========== ========= ========= =======
+``sym_*`` inputs, ``sym_ready``     core_clk    3.4 ns    3.4 ns    both
+``llr_*`` outputs, ``llr_ready``    core_clk    3.75 ns   3.75 ns   both
+``reg_*``                           cfg_clk     8.0 ns    8.0 ns    both
+``bist_*``                          core_clk    3.75 ns   3.75 ns   both
+``scan_in[0]``                      cfg_clk     3.75 ns   none      func
+``scan_in[7:1]``, ``scan_out``      core_clk    3.75 ns   3.75 ns   func
+``scan_in[0]``                      cfg_clk     10 ns     none      shift
+``scan_in[7:1]``, ``scan_out``      core_clk    10 ns     10 ns     shift
+=================================== =========== ========= ========= =======
+
+Inside the block, every path that crosses between the clocks goes through a
+synchronizer or is qualified by one. These paths, the lockup latch and the
+resets are bounded to one ``core_clk`` period with the clock latency
+ignored, and have no hold check. You need these bounds
+only when you time the block flat from ``sdm.v``, the SPEF files and
+``sdm_func.sdc``. The models already hold their effect, and none of their
+arcs relates one clock to the other.
+
+================================================= ======= =================================
+Path                                              Bound   Reason
+================================================= ======= =================================
+``u_cfg_port.hold_*`` to ``core_clk``             7.5 ns  request address, data and write
+                                                          flag, held while the request is
+                                                          up and taken on its synchronized
+                                                          copy
+``core_clk`` to ``u_cfg_port.reg_rdata*``         7.5 ns  read data, held while the
+                                                          acknowledge is up
+to ``*sync.meta*/D``                              7.5 ns  first stage of each two-flop
+                                                          synchronizer
+from ``scan_lockup``                              7.5 ns  the lockup latch feeds only a
+                                                          deselected scan input in ``func``
+from ``core_rst_n`` and ``cfg_rst_n``             7.5 ns  asynchronous assertion, release
+                                                          through synchronizers
+================================================= ======= =================================
+
+The bound is shorter than either synchronizer's latency, so the held values
+are stable whenever they are taken.
+
+Boundary timing
+---------------
+
+The table gives the block's own routed timing at its pins, at each corner,
+under ``func.sdc``, from run 05's layout (commit 0a969c8). Times are from the clock edge at the block's clock pin
+and include the clock uncertainty. Setup is the time an input must arrive
+before the capturing edge (negative where the block's clock latency gives
+room past it), hold the time it must stay stable after the edge, and the
+clock-to-output times are the latest and earliest arrival at the output pin.
+Each entry is the worst port of its group.
+
+==================== ======================= =========== ===========
+Ports                Figure                  Slow (ns)   Fast (ns)
+==================== ======================= =========== ===========
+``sym_*`` inputs     setup                   -0.590      -0.155
+``sym_*`` inputs     hold                    1.580       0.707
+``llr_ready``        setup                   1.167       0.552
+``llr_ready``        hold                    1.562       0.689
+``reg_*`` inputs     setup                   0.891       0.710
+``reg_*`` inputs     hold                    0.430       0.224
+``sym_ready``        clock to output, late   3.139       1.268
+``sym_ready``        clock to output, early  2.801       1.135
+``llr_*`` outputs    clock to output, late   4.198       1.618
+``llr_*`` outputs    clock to output, early  2.420       1.026
+``reg_ack``,         clock to output, late   1.606       0.637
+``reg_rdata``
+``reg_ack``,         clock to output, early  1.146       0.475
+``reg_rdata``
+==================== ======================= =========== ===========
+
+``make handoff`` times these figures from each Liberty model in a wrapper
+and compares them, port by port, with the routed block under the same
+constraints. It fails if one differs by more than 10 ps. On run 05's layout
+(commit 0a969c8) the worst differences, model less block, were these.
+
+==================== ======================= =========== ===========
+Ports                Figure                  Slow (ps)   Fast (ps)
+==================== ======================= =========== ===========
+``sym_*`` inputs     setup, hold             -1.6, +1.8  -0.7, +0.8
+``llr_ready``        setup, hold             -1.1, +1.2  -0.6, +0.6
+``reg_*`` inputs     setup, hold             -1.5, +2.1  -0.7, +1.0
+``bist_*`` inputs    setup, hold             -1.6, +1.8  -0.7, +0.8
+``sym_ready``        late, early             +2.3, +1.6  +1.2, +0.7
+``llr_*`` outputs    late, early             +3.2, +1.6  +1.2, +0.7
+``reg_*`` outputs    late, early             +2.9, +2.0  +1.4, +0.9
+``bist_dout``        late, early             +2.0, +1.6  +1.2, +0.7
+==================== ======================= =========== ===========
+
+The remaining few picoseconds come from the port drivers, which see a
+lumped pin capacitance in the model and the pin's routed net in the block.
+With ideal port slews, or with 0.4 ns on every input, the two agree within
+1.4 ps.
+
+The models also carry setup arcs on ``core_rst_n`` and ``cfg_rst_n``. Like
+every arc they count from the clock at the block's clock pin, while the
+block bounds its reset paths with the clock latency ignored, so the two
+disagree. At the slow corner the model lets ``core_rst_n`` arrive 0.62 ns
+later than the block's own bound does. Because each reset is released
+through a synchronizer, cut these arcs (for example with ``set_false_path
+-through`` the block's reset pins) and bound the reset nets yourself. Of its
+7.5 ns bound the block uses 0.54 ns inside at the slow corner (run 05,
+commit 0a969c8).
+
+Insertion delay
+---------------
+
+``core_clk`` runs from its pin on a buffered trunk and an H-tree to four
+quadrant taps, and the tree builder completes the branches below them.
+``cfg_clk`` has a small tree of its own. The specification caps every
+``core_clk`` sink at 2.7 ns at the slow corner, SRAM clock pins included.
+The figures below are in ns from the clock pin, each taken midway between
+the early and late arrival.
+
+Balance your interface flops to the mean ``core_clk`` arrival at the
+block's port registers: 2.104 ns at the slow corner and 0.936 ns at the fast
+corner (run 05, commit 0a969c8, sign-off report). Your register port
+master balances its flops to the ``cfg_clk`` mean of 0.692 ns and 0.309 ns.
+
+========== ============================ ====== ===== ===== ===== ===== =========================
+Clock      Sinks                        Corner Count Min   Mean  Max   Source
+========== ============================ ====== ===== ===== ===== ===== =========================
+core_clk   symbol input port registers  slow   \-    \-    \-    \-    release run
+core_clk   symbol input port registers  fast   \-    \-    \-    \-    release run
+core_clk   LLR output port registers    slow   \-    \-    \-    \-    release run
+core_clk   LLR output port registers    fast   \-    \-    \-    \-    release run
+core_clk   BIST port registers          slow   \-    \-    \-    \-    release run
+core_clk   BIST port registers          fast   \-    \-    \-    \-    release run
+core_clk   all port registers           slow   184   \-    2.104 2.262 run 05 (commit 0a969c8),
+                                                                       sign-off report
+core_clk   all port registers           fast   184   \-    0.936 1.002 run 05 (commit 0a969c8),
+                                                                       sign-off report
+core_clk   all flops                    slow   7,309 1.902 2.042 2.225 run 05 (commit 0a969c8),
+                                                                       ``make insertion-delay``
+core_clk   all flops                    fast   7,309 0.814 0.869 0.935 run 05 (commit 0a969c8),
+                                                                       ``make insertion-delay``
+core_clk   SRAM clock pins              slow   20    1.622 1.824 2.086 run 05 (commit 0a969c8),
+                                                                       ``make insertion-delay``
+core_clk   SRAM clock pins              fast   20    0.679 0.767 0.857 run 05 (commit 0a969c8),
+                                                                       ``make insertion-delay``
+cfg_clk    register port registers      slow   83    0.679 0.692 \-    run 05 (commit 0a969c8),
+                                                                       sign-off report
+cfg_clk    register port registers      fast   83    0.294 0.309 \-    run 05 (commit 0a969c8),
+                                                                       sign-off report
+cfg_clk    flops and lockup latch       slow   145   0.666 0.681 0.700 run 05 (commit 0a969c8),
+                                                                       ``make insertion-delay``
+cfg_clk    flops and lockup latch       fast   145   0.285 0.293 0.301 run 05 (commit 0a969c8),
+                                                                       ``make insertion-delay``
+========== ============================ ====== ===== ===== ===== ===== =========================
+
+A dash marks a figure that run 05's scripts do not give. The sign-off report
+gives the mean over the port registers and the one register farthest from
+it, which is the latest for ``core_clk`` and the earliest for ``cfg_clk``.
+The per-interface rows are filled from ``make insertion-delay`` of the
+release run. The sign-off report and the script extract the layout
+separately.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through
-synchronizers inside the block. Hold each low for at least 32 ``cfg_clk``
-cycles with both clocks running. After a core reset, program the
-configuration, rewrite every point in use, and set ``CTRL.run``.
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in every clock
+that it clears, so you may release it at any time. Hold each low for at
+least 32 ``cfg_clk`` cycles (640 ns) with both clocks running. They may be
+asserted together or apart, in any order. With ``scan_mode`` at 1 the
+synchronizers are bypassed and the resets reach the flops straight from
+their pins. After a core reset, program the configuration, rewrite every
+point in use, and set ``CTRL.run``.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[n]`` to ``scan_out[n]`` and are
-balanced within one flop. In the shift mode both clocks come from one tester
-clock at 40 ns, ``scan_en`` is 1 and ``scan_mode`` is 1. ``scan_mode``
-bypasses the reset synchronizers, so the resets are driven straight from
-their pins in test. The SRAM BIST port runs the five memories at speed on
-``core_clk``. Hold ``bist_en`` at 0 in the functional mode.
+Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
+``scan_out[n]``. In the ``shift`` mode hold ``scan_en`` and ``scan_mode`` at
+1 and clock both ``core_clk`` and ``cfg_clk`` from one tester clock at
+40 ns. In run 05 (commit 0a969c8) the shift mode met setup with 6.44 ns to
+spare at the slow corner and hold with 0.050 ns at the fast corner.
 
-Power
------
+====== ====== ===================================================================
+Chain  Flops  Order
+====== ====== ===================================================================
+0      932    144 ``cfg_clk`` flops of the register port, then the lockup latch
+              ``scan_lockup``, then 788 ``core_clk`` flops
+1 to 4 932    ``core_clk`` flops
+5 to 7 931    ``core_clk`` flops
+====== ====== ===================================================================
 
-The specification allows 3% of static IR drop per rail for the block. The
-chip's own grid adds its share above TopMetal1, so the two must be budgeted
-together at the top.
+``scan_lockup`` is an ``sg13g2_dllrq_1`` latch, transparent while
+``cfg_clk`` is low, which holds the last ``cfg_clk`` flop's bit for the
+first ``core_clk`` flop behind it. Because chain 0 begins with ``cfg_clk``
+flops, ``scan_in[0]`` is timed on ``cfg_clk``. No chain ends on a
+synchronizer's first stage. The chain lengths are from run 05 (commit
+0a969c8), whose scan shift simulation passed.
+
+The BIST port runs the five SRAMs at speed on ``core_clk`` with 3.75 ns of
+input and output delay. Hold ``bist_en`` at 0 in function. The memory
+select and the read latency are in the interface document.
+
+============== === ===== ==============================================
+Port           Dir Width Use
+============== === ===== ==============================================
+``bist_en``    in  1     every SRAM takes its BIST pins
+``bist_sel``   in  3     memory under test
+``bist_port``  in  1     0 for port A, 1 for port B
+``bist_men``   in  1     memory enable
+``bist_wen``   in  1     write enable
+``bist_ren``   in  1     read enable
+``bist_addr``  in  8     word address
+``bist_din``   in  32    write data
+``bist_dout``  out 32    read data
+============== === ===== ==============================================
+
+Power and IR drop
+-----------------
+
+Power was measured in run 05 (commit 0a969c8) on the workload run of the
+bench (``test=workload``, 134.6 us of traffic) at the typical corner, 1.2 V
+and 25 C. It is an estimate, because the activity comes from a run without
+cell delays, which leaves glitches out, and the SRAMs' share rests on their
+Liberty tables.
+
+======================== =========
+Part                     Power
+======================== =========
+clock network            16.6 mW
+sequential cells         16.2 mW
+combinational cells      6.6 mW
+SRAMs                    12.3 mW
+total                    51.6 mW
+======================== =========
+
+Leakage is 0.013 mW of the total.
+
+The static IR drop of run 05 (commit 0a969c8) was computed at that power with an ideal source on each
+of the 24 ``VDD`` and 23 ``VSS`` TopMetal1 straps. ``VDD`` drops 1.04 mV
+(0.086%) and ``VSS`` 1.11 mV (0.092%), against the specification's 3% for
+each rail. This is an estimate too, because the SRAMs enter as abstracts
+that draw their current at their pins. Your grid above TopMetal1 adds its
+own drop, so budget the two together.

@@ -1,0 +1,493 @@
+# Abstract antenna figures and obstructions
+
+set handoff $::env(HANDOFF_DIR)
+set raw_lef $handoff/work/sdm_abstract.lef
+set out_lef $handoff/sdm.lef
+set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set strap_layer TopMetal1
+set supply_uses {VDD POWER VSS GROUND}
+
+read_db $::env(RESULTS_DIR)/final.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+set failed 0
+proc fail {message} {
+    puts "lef: FAIL $message"
+    incr ::failed
+}
+
+# Geometry on database units
+proc grow {box amount} {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $amount}] [expr {$y0 - $amount}] [expr {$x1 + $amount}] [expr {$y1 + $amount}]
+}
+
+proc clip {box area} {
+    lassign $box x0 y0 x1 y1
+    lassign $area a0 b0 a1 b1
+    list [expr {max($x0, $a0)}] [expr {max($y0, $b0)}] [expr {min($x1, $a1)}] [expr {min($y1, $b1)}]
+}
+
+proc overlap {box other} {
+    lassign $box x0 y0 x1 y1
+    lassign $other a0 b0 a1 b1
+    expr {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1}
+}
+
+proc contains {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Cut the area into the cells of a grid through every box edge inside it
+proc grid_cells {area boxes} {
+    lassign $area x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach box $boxes {
+        lassign [clip $box $area] a0 b0 a1 b1
+        lappend xs $a0 $a1
+        lappend ys $b0 $b1
+    }
+    set xs [lmap x [lsort -integer -unique $xs] { if {$x < $x0 || $x > $x1} continue; set x }]
+    set ys [lmap y [lsort -integer -unique $ys] { if {$y < $y0 || $y > $y1} continue; set y }]
+    list $xs $ys
+}
+
+# Rectangles that cover the area apart from the holes
+# Free runs of each grid row are merged with equal runs of the row below.
+proc subtract {area holes} {
+    lassign [grid_cells $area $holes] xs ys
+    set open {}
+    set boxes {}
+    foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+        set y [expr {($bottom + $top) / 2.0}]
+        set runs {}
+        set start ""
+        foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+            if {[contains $holes [expr {($left + $right) / 2.0}] $y]} {
+                if {$start ne ""} {
+                    lappend runs [list $start $left]
+                    set start ""
+                }
+            } elseif {$start eq ""} {
+                set start $left
+            }
+        }
+        if {$start ne ""} {
+            lappend runs [list $start [lindex $xs end]]
+        }
+        set next {}
+        foreach run $runs {
+            dict set next $run [expr {[dict exists $open $run] ? [dict get $open $run] : $bottom}]
+        }
+        dict for {run from} $open {
+            if {![dict exists $next $run]} {
+                lappend boxes [list [lindex $run 0] $from [lindex $run 1] $bottom]
+            }
+        }
+        set open $next
+    }
+    dict for {run from} $open {
+        lappend boxes [list [lindex $run 0] $from [lindex $run 1] [lindex $ys end]]
+    }
+    return $boxes
+}
+
+# Grid cells of the area that neither the cover nor the holes reach
+proc uncovered {area cover holes} {
+    lassign [grid_cells $area [concat $cover $holes]] xs ys
+    set gaps {}
+    foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+        foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+            set x [expr {($left + $right) / 2.0}]
+            set y [expr {($bottom + $top) / 2.0}]
+            if {![contains $cover $x $y] && ![contains $holes $x $y]} {
+                lappend gaps [list $left $bottom $right $top]
+            }
+        }
+    }
+    return $gaps
+}
+
+# Pin keep-outs
+# Each pin is opened by its layer's minimum spacing, so that the top-level router can reach
+# it and keeps clear of the block's own wires beside it.
+proc windows {shapes layer} {
+    set spacing [[$::tech findLayer $layer] getSpacing]
+    set found {}
+    foreach shape $shapes {
+        lassign $shape pin_layer box
+        if {$pin_layer eq $layer} {
+            lappend found [clip [grow $box $spacing] $::die_box]
+        }
+    }
+    return $found
+}
+
+proc microns {value} {
+    format %.3f [expr {$value / double($::dbu)}]
+}
+
+# Read the cells' antenna figures
+# A pin that lists several layers counts with its largest figure.
+foreach path [list $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            MACRO { set macro [lindex $words 1] }
+            PIN { set pin [lindex $words 1] }
+            ANTENNAGATEAREA - ANTENNADIFFAREA {
+                set key [list $macro $pin [lindex $words 0]]
+                set value [lindex $words 1]
+                if {![info exists cell_antenna($key)] || $value > $cell_antenna($key)} {
+                    set cell_antenna($key) $value
+                }
+            }
+        }
+    }
+    close $handle
+}
+
+# Sum the figures of each port's net
+# An input carries the gate area of every cell input on its net, an output the diffusion
+# area of its one driver.
+set figures {}
+set ports {}
+set pin_shapes {}
+set strap_shapes {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    dict set ports $name [$bterm getIoType]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set shape [list [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            if {[dict exists $supply_uses $name]} {
+                dict lappend strap_shapes $name $shape
+            } else {
+                dict lappend pin_shapes $name $shape
+            }
+        }
+    }
+    if {[dict exists $supply_uses $name]} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        fail "port $name has no net"
+        continue
+    }
+    set gate 0.0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        set cell [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+        switch [$iterm getIoType] {
+            INPUT {
+                if {[info exists cell_antenna([list {*}$cell ANTENNAGATEAREA])]} {
+                    set gate [expr {$gate + $cell_antenna([list {*}$cell ANTENNAGATEAREA])}]
+                } else {
+                    fail "[join $cell /] on $name has no gate area in the cell LEFs"
+                }
+            }
+            OUTPUT {
+                lappend drivers $cell
+            }
+        }
+    }
+    switch [$bterm getIoType] {
+        INPUT {
+            if {$gate <= 0.0} {
+                fail "input $name reaches no cell input"
+            }
+            dict set figures $name [list ANTENNAGATEAREA $gate]
+        }
+        OUTPUT {
+            if {[llength $drivers] != 1} {
+                fail "output $name has [llength $drivers] drivers"
+            } elseif {![info exists cell_antenna([list {*}[lindex $drivers 0] ANTENNADIFFAREA])]} {
+                fail "[join [lindex $drivers 0] /] driving $name has no diffusion area in the cell LEFs"
+            } else {
+                dict set figures $name [list ANTENNADIFFAREA $cell_antenna([list {*}[lindex $drivers 0] ANTENNADIFFAREA])]
+            }
+        }
+        default {
+            fail "port $name is [$bterm getIoType], which the block does not use"
+        }
+    }
+}
+
+# Obstructions
+# Metal1 to Metal5 are closed over the die apart from the signal pins. TopMetal1 is closed
+# apart from the supply straps, and TopMetal2 is left to the chip.
+proc obstructions {} {
+    set all_pins [concat {*}[dict values $::pin_shapes]]
+    set all_straps [concat {*}[dict values $::strap_shapes]]
+    set text "  OBS\n"
+    foreach layer $::blocked_layers {
+        append text "    LAYER $layer ;\n"
+        foreach box [subtract $::die_box [windows $all_pins $layer]] {
+            append text "      RECT [join [lmap value $box { microns $value }]] ;\n"
+        }
+    }
+    append text "    LAYER $::strap_layer ;\n"
+    foreach box [subtract $::die_box [windows $all_straps $::strap_layer]] {
+        append text "      RECT [join [lmap value $box { microns $value }]] ;\n"
+    }
+    append text "  END\n"
+}
+
+# Write the abstract with the figures
+# A figure that the abstract already gives is replaced in place, keeping its layer, and the
+# others go in before the pin's first port.
+proc write_abstract {raw_path out_path} {
+    set handle [open $raw_path]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    set text "# Abstract of sdm from scripts/lef_antenna.tcl (make handoff): antenna figures from the cell LEFs, obstructions opened at the pins\n"
+    set pin ""
+    set in_obs 0
+    set agreed 0
+    set given 0
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        set keyword [lindex $words 0]
+        if {$in_obs} {
+            if {$keyword eq "END"} {
+                set in_obs 0
+            }
+            continue
+        }
+        switch -- $keyword {
+            PIN {
+                set pin [lindex $words 1]
+                set placed 0
+            }
+            ANTENNAGATEAREA - ANTENNADIFFAREA {
+                if {[dict exists $::figures $pin]} {
+                    lassign [dict get $::figures $pin] kind value
+                    if {$keyword eq $kind} {
+                        incr given
+                        if {abs([lindex $words 1] - $value) < 1e-4} {
+                            incr agreed
+                        } else {
+                            puts "lef: $pin had $kind [lindex $words 1], the cells give [format %.4f $value]"
+                        }
+                        set line [regsub {^(\s*\S+\s+)\S+} $line "\\1[format %.6f $value]"]
+                        set placed 1
+                    }
+                }
+            }
+            PORT {
+                if {[dict exists $::figures $pin] && !$placed} {
+                    lassign [dict get $::figures $pin] kind value
+                    set layer [lindex [dict get $::pin_shapes $pin] 0 0]
+                    if {$kind eq "ANTENNAGATEAREA"} {
+                        append text "    ANTENNAMODEL OXIDE1 ;\n"
+                    }
+                    append text "    $kind [format %.6f $value] LAYER $layer ;\n"
+                    set placed 1
+                }
+            }
+            OBS {
+                set in_obs 1
+                continue
+            }
+            END {
+                if {[lindex $words 1] eq "sdm"} {
+                    append text [obstructions]
+                }
+            }
+        }
+        append text $line\n
+    }
+    set handle [open $out_path w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "lef: wrote $out_path, [dict size $::figures] signal pins, $agreed of $given figures that the abstract gave agree with the cells"
+}
+
+# Read an abstract back
+proc read_abstract {path} {
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pins {}
+    set obs {}
+    set size {}
+    set pin ""
+    set in_obs 0
+    set layer ""
+    foreach line $lines {
+        set words [regexp -all -inline {[^\s;]+} $line]
+        switch -- [lindex $words 0] {
+            SIZE {
+                set size [lmap value [lrange $words 1 end] { if {$value eq "BY"} continue; expr {round($value * $::dbu)} }]
+            }
+            PIN {
+                set pin [lindex $words 1]
+                dict set pins $pin {direction {} use {} figures {} shapes {}}
+            }
+            DIRECTION - USE {
+                dict set pins $pin [string tolower [lindex $words 0]] [lindex $words 1]
+            }
+            ANTENNAGATEAREA - ANTENNADIFFAREA {
+                dict with pins $pin {
+                    lappend figures [lindex $words 0] [lindex $words 1]
+                }
+            }
+            OBS {
+                set in_obs 1
+            }
+            LAYER {
+                set layer [lindex $words 1]
+            }
+            RECT {
+                set box [lmap value [lrange $words 1 4] { expr {round($value * $::dbu)} }]
+                if {$in_obs} {
+                    lappend obs [list $layer $box]
+                } else {
+                    dict with pins $pin {
+                        lappend shapes [list $layer $box]
+                    }
+                }
+            }
+            END {
+                if {[lindex $words 1] eq $pin} {
+                    set pin ""
+                } elseif {$in_obs && [llength $words] == 1} {
+                    set in_obs 0
+                }
+            }
+        }
+    }
+    list $size $pins $obs
+}
+
+# Check an abstract against the database
+proc check_abstract {path} {
+    lassign [read_abstract $path] size pins obs
+    lassign $::die_box x0 y0 x1 y1
+    if {$size ne [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]} {
+        fail "size [join [lmap value $size { microns $value }] { by }] is not the die's"
+    }
+
+    # Pins and figures
+    set edges {}
+    dict for {name direction} $::ports {
+        if {![dict exists $pins $name]} {
+            fail "pin $name is missing"
+            continue
+        }
+        set pin [dict get $pins $name]
+        if {[dict get $pin direction] ne $direction} {
+            fail "pin $name is [dict get $pin direction], the port $direction"
+        }
+        if {[dict exists $::supply_uses $name]} {
+            if {[dict get $pin use] ne [dict get $::supply_uses $name]} {
+                fail "pin $name has USE [dict get $pin use]"
+            }
+            if {[lsort [dict get $pin shapes]] ne [lsort [dict get $::strap_shapes $name]]} {
+                fail "pin $name differs from the database's straps"
+            }
+            foreach shape [dict get $pin shapes] {
+                if {[lindex $shape 0] ne $::strap_layer} {
+                    fail "pin $name has a shape on [lindex $shape 0]"
+                }
+            }
+            continue
+        }
+        if {[lsort [dict get $pin shapes]] ne [lsort [dict get $::pin_shapes $name]]} {
+            fail "pin $name differs from the database's pin"
+        }
+        if {[dict exists $::figures $name]} {
+            lassign [dict get $::figures $name] kind value
+            set written [dict get $pin figures]
+            if {[llength $written] != 2 || [lindex $written 0] ne $kind || abs([lindex $written 1] - $value) > 1e-5} {
+                fail "pin $name gives {$written}, the cells $kind [format %.6f $value]"
+            }
+        }
+        foreach shape [dict get $pin shapes] {
+            lassign $shape layer box
+            lassign $box a0 b0 a1 b1
+            if {$layer ni $::blocked_layers} {
+                fail "signal pin $name is on $layer"
+            }
+            set edge [expr {$a0 == $x0 ? "west" : $a1 == $x1 ? "east" : $b0 == $y0 ? "south" : $b1 == $y1 ? "north" : ""}]
+            if {$edge eq ""} {
+                fail "pin $name does not reach the die's edge"
+            } else {
+                dict incr edges "$edge $layer"
+            }
+        }
+    }
+    dict for {name pin} $pins {
+        if {![dict exists $::ports $name]} {
+            fail "pin $name is no port of the block"
+        }
+    }
+    dict for {place count} $edges {
+        puts "lef: [lindex $place 0] edge, [lindex $place 1]: $count pins"
+    }
+
+    # Layers
+    set all_pins [concat {*}[lmap {name pin} $pins { if {[dict exists $::supply_uses $name]} continue; dict get $pin shapes }]]
+    set all_straps [concat {*}[lmap {name pin} $pins { if {![dict exists $::supply_uses $name]} continue; dict get $pin shapes }]]
+    foreach shape $obs {
+        if {[lindex $shape 0] ni [concat $::blocked_layers $::strap_layer]} {
+            fail "obstruction on [lindex $shape 0]"
+        }
+    }
+    foreach layer [concat $::blocked_layers $::strap_layer] {
+        set open [windows [expr {$layer eq $::strap_layer ? $all_straps : $all_pins}] $layer]
+        set cover [lmap shape $obs { if {[lindex $shape 0] ne $layer} continue; lindex $shape 1 }]
+        set gaps [uncovered $::die_box $cover $open]
+        if {[llength $gaps]} {
+            fail "$layer is open outside the pins at [llength $gaps] places, the first at [join [lmap value [lindex $gaps 0] { microns $value }]]"
+        }
+        set blocked 0
+        foreach window $open {
+            foreach box $cover {
+                if {[overlap $window $box]} {
+                    incr blocked
+                    break
+                }
+            }
+        }
+        if {$blocked} {
+            fail "$layer obstructions reach into $blocked of [llength $open] pin windows"
+        }
+        puts "lef: $layer closed apart from [llength $open] pin windows, [llength $cover] rectangles"
+    }
+    foreach {name use} $::supply_uses {
+        if {[dict exists $pins $name]} {
+            puts "lef: $name, USE $use, [llength [dict get $pins $name shapes]] straps on $::strap_layer"
+        }
+    }
+}
+
+# Write the abstract unless another file is to be checked
+if {[info exists ::env(LEF_CHECK)] && $::env(LEF_CHECK) ne ""} {
+    set checked $::env(LEF_CHECK)
+} else {
+    write_abstract $raw_lef $out_lef
+    set checked $out_lef
+}
+puts "lef: checking $checked"
+check_abstract $checked
+
+if {$failed} {
+    puts "lef: FAIL with $failed faults in $checked"
+    exit 1
+}
+puts "lef: PASS, antenna figures on every signal pin, Metal1 to Metal5 closed apart from the pins, supplies on $strap_layer, nothing above it"
+exit 0
