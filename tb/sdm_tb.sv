@@ -685,8 +685,10 @@ module sdm_tb;
       fail($sformatf("ID reads %08h", id));
     if (model == null) begin
       lanes = id[15:8];
-      model = new(lanes);
       $display("[%0.1f ns] ID %08h, %0d lanes", $realtime, id, lanes);
+      if ($value$plusargs("model_lanes=%d", lanes))
+        $display("[%0.1f ns] model built for %0d lanes from +model_lanes", $realtime, lanes);
+      model = new(lanes);
     end
   endtask
 
@@ -1188,6 +1190,7 @@ module sdm_tb;
   task automatic test_core_reset();
     logic [31:0] status;
     int index, number;
+    int unsigned start;
     llr_shift = fitting_shift(16);
     load_shape(16, 9);
     set_ctrl(1, 0, 0);
@@ -1257,6 +1260,46 @@ module sdm_tb;
       send_symbol(shape.centroid_i[number] + 3, shape.centroid_q[number] - 2, 0, track_modcod);
       drain();
     end
+    expect_idle_status();
+
+    // Stop issue in a burst on one point and start it again. The update distance counts
+    // issued symbols, so the stop must neither let a commit through early nor hold one back.
+    $display("[%0.1f ns] run cleared and set again in a run of symbols on one point", $realtime);
+    start = received_total;
+    repeat (200) send_symbol(shape.centroid_i[number] - 1, shape.centroid_q[number] + 2, 0, track_modcod);
+    wait (received_total > start + 16);
+    set_ctrl(0, 0, 0);
+    if (model.place >= start + 200) fail("run cleared only after the burst");
+    $display("[%0.1f ns] run cleared after %0d symbols of the burst", $realtime, model.place - start);
+    check(ADDR_POINT_PUB + index);
+    check(ADDR_POINT_HITS + index);
+    repeat (30) @(negedge core_clk);
+    check(ADDR_POINT_PUB + index);
+    set_ctrl(1, 0, 0);
+    drain();
+    check(ADDR_POINT_PUB + index);
+    check(ADDR_POINT + index);
+
+    // Reset in a burst on one point, then let a burst on it wait in the input FIFO and issue
+    // back to back from the first symbol, so that the first updates come through forwarding.
+    $display("[%0.1f ns] core reset in a run of symbols on one point, then a queued run on it", $realtime);
+    repeat (40) send_symbol(shape.centroid_i[number] + 2, shape.centroid_q[number], 0, track_modcod);
+    wait (received_total > start + 220);
+    assert_core_reset();
+    stimulus_q.delete();
+    offer_active = 0;
+    repeat (RESET_CYCLES) @(posedge cfg_clk);
+    release_core_reset();
+    raise_now = 1;
+    load_shape(16, 9);
+    repeat (30) send_symbol(shape.centroid_i[number] - 2, shape.centroid_q[number] + 1, 0, track_modcod);
+    wait (stimulus_q.size() == 0 && !offer_active);
+    set_ctrl(1, 0, 0);
+    drain();
+    if (model.last_decided != index) fail("directed burst did not decide its point");
+    check(ADDR_POINT + index);
+    check(ADDR_POINT_HITS + index);
+    check(ADDR_POINT_PUB + index);
     expect_idle_status();
   endtask
 
@@ -1636,6 +1679,10 @@ module sdm_tb;
       for (int other = 0; other < 8; other++)
         foreach (addresses[n]) bist_read(other, (n % 2 == 0) ? port : !port, addresses[n]);
     end
+
+    // End on the input FIFO's read port. Every symbol after the test reads that port again,
+    // and bist_dout must keep this word through all of it.
+    bist_read(2, 0, addresses[0]);
     bist_idle(6);
     $display("[%0.1f ns] %0d SRAM test reads checked", $realtime, bist_reads);
 
