@@ -70,6 +70,8 @@ MIN_ROUTING_LAYER := Metal1
 MAX_ROUTING_LAYER := Metal5
 PLACE_DENSITY := 0.55
 PLACE_ROUTABILITY_DRIVEN := 0
+PLACE_PADDING_CELLS := u_regfile.*
+PLACE_PADDING_SITES := 1
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
 
 export DESIGN_NAME RESULTS_DIR NUM_THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES \
@@ -78,7 +80,8 @@ export DESIGN_NAME RESULTS_DIR NUM_THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITION
 	IO_PLACER_H IO_PLACER_V SCAN_TWINS SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_FIRST_STAGES \
 	SCAN_ENABLE_LEAF_CELL SCAN_ENABLE_BRANCH_CELL \
 	PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_ROUTABILITY_DRIVEN DONT_USE_CELLS
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_ROUTABILITY_DRIVEN PLACE_PADDING_CELLS PLACE_PADDING_SITES \
+	DONT_USE_CELLS
 
 # Content stamps
 # A stage depends on the checksums of its inputs, so that it runs again only when their
@@ -104,7 +107,8 @@ $(STAMPS)/pdn.settings: SETTINGS = $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_TM1_WID
 	$(PDN_SRAM_M5_WIDTH) $(PDN_SRAM_M5_PITCH)
 $(STAMPS)/place.settings: SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_FIRST_STAGES) \
 	$(SCAN_ENABLE_LEAF_CELL) $(SCAN_ENABLE_BRANCH_CELL) \
-	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_DRIVEN) $(DONT_USE_CELLS)
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_DRIVEN) $(PLACE_PADDING_CELLS) $(PLACE_PADDING_SITES) \
+	$(DONT_USE_CELLS)
 
 .PHONY: FORCE
 FORCE:
@@ -206,6 +210,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/sim.mk
+include tools/bench.mk
 
 # Continuous integration
 # The function checks first, then the flow through placement with its checks, the
@@ -213,7 +218,7 @@ include tools/sim.mk
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
-ci: ci-function ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
+ci: ci-function bench-lanes bench-lanes-fault ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
 	@echo "ci: every step passed"
 
 ci-function:
