@@ -12,6 +12,13 @@ if {[info exists ::env(PLACE_RUN_CHECKS)]} {
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Pad the register file's flops
+# The point table is an array of flops whose pins crowd Metal2, and global routing ran
+# out of tracks there until each flop got a site of room on either side.
+set padded [get_cells $::env(PLACE_PADDING_CELLS)]
+set_placement_padding -instances $padded -left $::env(PLACE_PADDING_SITES) -right $::env(PLACE_PADDING_SITES)
+puts "place: [llength $padded] cells padded by $::env(PLACE_PADDING_SITES) site on each side"
+
 # First global placement
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 
