@@ -244,8 +244,11 @@ and the FIFO's read registers spilled below the lower half, and their nets
 ran up the 11.5 um strip between the macro and the die edge, where global
 routing was 81 tracks over capacity on 21 gcell edges. The wider channel
 keeps that logic beside its pins, and the 20 um corridor carries the nets
-that still pass the macro. Placement aims at a density of 0.55, which keeps
-the register file's flops, whose pins crowd Metal2, from packing tighter.
+that still pass the macro. The last few overflowing edges lay over the
+register file, an array of 2,944 flops and 384 clock gates whose pins crowd
+Metal2. Placement aims at a density of 0.55 and gives each of those cells a
+site of padding on either side, and global routing then ends with no edge
+over capacity, also after timing repair.
 
 Signals route on Metal1 to Metal5, and only Metal5 crosses a macro. The grid
 is Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical
