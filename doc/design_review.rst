@@ -176,6 +176,94 @@ Second review
      - placed and routed setup of the update path, and the insertion-delay
        script
 
+Closure
+-------
+
+These findings came up after RTL freeze, while the block was closed for
+release. Row 16 is the only RTL change since the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The specification asks for clock gating throughout, but the BIST
+       unit's two read-target registers loaded through an enable.
+     - low
+     - Both registers sit behind their own ``sg13g2_slgcp_1``, with
+       ``scan_en`` on the test input.
+     - the whole bench, coverage and mutants again, and ``make
+       clock-gates`` (516 gates, 95.8% of the flops behind them, run 06)
+   * - 17
+     - ``scan_en`` is held constant in both timing modes, so its tree was
+       never timed, and timing repair had strung it about 20 buffers deep.
+     - low
+     - The placement stage builds it as a tree of equal depth within the
+       fanout limit and keeps repair off it.
+     - ``make scan-enable``, which times every scan-enable pin against the
+       shift period on the routed layout
+   * - 18
+     - The LLR output logic spilled below the lower LLR FIFO half, and its
+       nets crowded the strip at the east die edge, 81 tracks over capacity
+       at global route.
+     - low
+     - A 140 um channel, a 20 um corridor east of the FIFO, a placement
+       density of 0.55 and padding for the register file's flops.
+     - the flow's global route (no edge over capacity) and the congestion
+       map of run 06
+
+Mutants that no port can see
+----------------------------
+
+Four of the 30 mutants that the sign-off command draws survive every bench
+run. Each was analysed, and none changes what the block's ports show. The
+rows give the argument and the test that was tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Mutant
+     - Why no port sees it
+     - Test tried
+   * - ``sdm_update``: the commit queue pops from the first symbol after a
+       reset, not from the twelfth
+     - The reset clears head, tail and every valid flag. Symbol n pops slot
+       n mod 11 in both versions from symbol 11 on. Before that the mutant
+       pops slots that only the same symbol can fill, and it fills them
+       after it has left the pop stage, so nothing is committed.
+     - ``core_reset``: a reset with the queue full, a stop of the run bit
+       in a 200-symbol burst on one point, and a reset in a burst followed
+       by 30 symbols that issue back to back once run is set
+   * - ``sdm_update``: the forwarding-match flag keeps its value through a
+       core reset
+     - Its next value depends on two reset registers, so the first clock
+       edge inside the reset clears it. Even without one, the stale value
+       lasts one cycle in which nothing is stored, forwarded or read.
+     - ``core_reset``: a reset in a burst on one point, then a burst on the
+       same point through both forwarding registers
+   * - ``sdm_select``: lane 1 compares the ring's point count with 0
+       instead of 2
+     - The count is never 0 (0 stands for 64), and for a two-point ring the
+       general wrap gives lane 1 the same index as the pair case in every
+       case, so that case is redundant.
+     - ``orders`` (2PSK and rings of two points) and ``mixed`` (eight
+       rings, two of two points)
+   * - ``sdm_bist``: port B of the point memory is enabled during a port-A
+       test access
+     - Port B repeats port A's access with the same address and data, so a
+       write stores the same word, and ``bist_dout`` takes port B's
+       register only one edge after port B's own read. A real macro may
+       flag the double write as a port collision, which the kit's model
+       does not show.
+     - ``mixed``: port-A writes read back through both ports, back to back
+       and with gaps of 1 to 6 cycles
+
 Checked and found sound in the first review: the memory word widths, the
 update-distance margin (an entry is ready 7 cycles after its register-file
 read and needed 11 cycles after it), two forwarding registers for the

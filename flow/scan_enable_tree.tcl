@@ -62,7 +62,7 @@ proc split_pins {pins count} {
 
 # Drive a group of pins from one buffer at their centre
 proc drive_pins {pins master} {
-    global block buffer_count
+    global block buffer_count tree_objects
     set x 0
     set y 0
     foreach pin $pins {
@@ -75,6 +75,7 @@ proc drive_pins {pins master} {
     incr buffer_count
     set inst [odb::dbInst_create $block $master scan_en_tree_$buffer_count]
     set net [odb::dbNet_create $block scan_en_tree_net_$buffer_count]
+    lappend tree_objects $inst $net
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm X] connect $net
@@ -103,10 +104,19 @@ proc build_branch {pins level} {
 }
 
 set buffer_count 0
+set tree_objects {}
 set depth 1
 while {pow($fanout_limit, $depth) < $sink_count} {
     incr depth
 }
 set top [build_branch $sinks $depth]
 $top connect $root_net
+
+# Keep the tree from the repair steps
+# They would otherwise restring it for the setup of paths that the constant scan_en
+# never starts. The supplies are joined first, since a kept cell is left unconnected.
+global_connect
+foreach object $tree_objects {
+    $object setDoNotTouch 1
+}
 puts "scan_enable: $sink_count pins under $buffer_count buffers, $depth levels"

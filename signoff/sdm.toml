@@ -1,6 +1,10 @@
 include = "signoff/sdm.limits.toml"
 design = "design.json"
 
+# The RTL check's second proof round needs about 2.5 minutes on the lane products, over
+# its default limit of 2.
+patience = 2
+
 [files]
 synth = "build/sdm/synth.v"
 def = "build/sdm/final.def"
