@@ -242,6 +242,11 @@ signoff:
 
 layout: gds handoff
 
+# Release bars on the build that make signoff left
+.PHONY: release
+release:
+	signoff run signoff/sdm.toml --release --out $(BUILD)/signoff/release
+
 own-checks: $(OWN_CHECKS)
 	@echo "own-checks: every check passed"
 
