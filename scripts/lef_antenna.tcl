@@ -161,7 +161,7 @@ foreach path [list $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
 
 # Sum the figures of each port's net
 # An input carries the gate area of every cell input on its net, an output the diffusion
-# area of its one driver.
+# area of its one driver. An antenna diode on either adds its diffusion area.
 set figures {}
 set ports {}
 set pin_shapes {}
@@ -188,6 +188,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set gate 0.0
+    set diodes 0.0
     set drivers {}
     foreach iterm [$net getITerms] {
         set cell [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
@@ -195,8 +196,10 @@ foreach bterm [$block getBTerms] {
             INPUT {
                 if {[info exists cell_antenna([list {*}$cell ANTENNAGATEAREA])]} {
                     set gate [expr {$gate + $cell_antenna([list {*}$cell ANTENNAGATEAREA])}]
+                } elseif {[info exists cell_antenna([list {*}$cell ANTENNADIFFAREA])]} {
+                    set diodes [expr {$diodes + $cell_antenna([list {*}$cell ANTENNADIFFAREA])}]
                 } else {
-                    fail "[join $cell /] on $name has no gate area in the cell LEFs"
+                    fail "[join $cell /] on $name has no antenna area in the cell LEFs"
                 }
             }
             OUTPUT {
@@ -209,7 +212,11 @@ foreach bterm [$block getBTerms] {
             if {$gate <= 0.0} {
                 fail "input $name reaches no cell input"
             }
-            dict set figures $name [list ANTENNAGATEAREA $gate]
+            set pin_figures [list ANTENNAGATEAREA $gate]
+            if {$diodes > 0.0} {
+                lappend pin_figures ANTENNADIFFAREA $diodes
+            }
+            dict set figures $name $pin_figures
         }
         OUTPUT {
             if {[llength $drivers] != 1} {
@@ -217,7 +224,8 @@ foreach bterm [$block getBTerms] {
             } elseif {![info exists cell_antenna([list {*}[lindex $drivers 0] ANTENNADIFFAREA])]} {
                 fail "[join [lindex $drivers 0] /] driving $name has no diffusion area in the cell LEFs"
             } else {
-                dict set figures $name [list ANTENNADIFFAREA $cell_antenna([list {*}[lindex $drivers 0] ANTENNADIFFAREA])]
+                set diffusion [expr {$cell_antenna([list {*}[lindex $drivers 0] ANTENNADIFFAREA]) + $diodes}]
+                dict set figures $name [list ANTENNADIFFAREA $diffusion]
             }
         }
         default {
@@ -247,8 +255,8 @@ proc obstructions {} {
 }
 
 # Write the abstract with the figures
-# A figure that the abstract already gives is replaced in place, keeping its layer, and the
-# others go in before the pin's first port.
+# The abstract's own figures are compared and dropped, and the cells' go in before the pin's
+# first port.
 proc write_abstract {raw_path out_path} {
     set handle [open $raw_path]
     set lines [split [string trimright [read $handle] \n] \n]
@@ -259,7 +267,7 @@ proc write_abstract {raw_path out_path} {
     set agreed 0
     set given 0
     foreach line $lines {
-        set words [regexp -all -inline {\S+} $line]
+        set words [regexp -all -inline {[^\s;]+} $line]
         set keyword [lindex $words 0]
         if {$in_obs} {
             if {$keyword eq "END"} {
@@ -272,29 +280,28 @@ proc write_abstract {raw_path out_path} {
                 set pin [lindex $words 1]
                 set placed 0
             }
+            ANTENNAMODEL {
+                continue
+            }
             ANTENNAGATEAREA - ANTENNADIFFAREA {
-                if {[dict exists $::figures $pin]} {
-                    lassign [dict get $::figures $pin] kind value
-                    if {$keyword eq $kind} {
-                        incr given
-                        if {abs([lindex $words 1] - $value) < 1e-4} {
-                            incr agreed
-                        } else {
-                            puts "lef: $pin had $kind [lindex $words 1], the cells give [format %.4f $value]"
-                        }
-                        set line [regsub {^(\s*\S+\s+)\S+} $line "\\1[format %.6f $value]"]
-                        set placed 1
-                    }
+                incr given
+                if {[dict exists $::figures $pin] && [dict exists [dict get $::figures $pin] $keyword] &&
+                        abs([lindex $words 1] - [dict get $::figures $pin $keyword]) < 1e-4} {
+                    incr agreed
+                } else {
+                    puts "lef: the abstract gave $pin $keyword [lindex $words 1], which the cells do not"
                 }
+                continue
             }
             PORT {
                 if {[dict exists $::figures $pin] && !$placed} {
-                    lassign [dict get $::figures $pin] kind value
                     set layer [lindex [dict get $::pin_shapes $pin] 0 0]
-                    if {$kind eq "ANTENNAGATEAREA"} {
-                        append text "    ANTENNAMODEL OXIDE1 ;\n"
+                    foreach {kind value} [dict get $::figures $pin] {
+                        if {$kind eq "ANTENNAGATEAREA"} {
+                            append text "    ANTENNAMODEL OXIDE1 ;\n"
+                        }
+                        append text "    $kind [format %.6f $value] LAYER $layer ;\n"
                     }
-                    append text "    $kind [format %.6f $value] LAYER $layer ;\n"
                     set placed 1
                 }
             }
@@ -410,10 +417,16 @@ proc check_abstract {path} {
             fail "pin $name differs from the database's pin"
         }
         if {[dict exists $::figures $name]} {
-            lassign [dict get $::figures $name] kind value
+            set expected [dict get $::figures $name]
             set written [dict get $pin figures]
-            if {[llength $written] != 2 || [lindex $written 0] ne $kind || abs([lindex $written 1] - $value) > 1e-5} {
-                fail "pin $name gives {$written}, the cells $kind [format %.6f $value]"
+            set same [expr {[llength $written] == [llength $expected]}]
+            foreach {kind value} $expected {written_kind written_value} $written {
+                if {$kind ne $written_kind || $written_value eq "" || abs($written_value - $value) > 1e-5} {
+                    set same 0
+                }
+            }
+            if {!$same} {
+                fail "pin $name gives {$written}, the cells {$expected}"
             }
         }
         foreach shape [dict get $pin shapes] {
