@@ -9,6 +9,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         break
     }
 }
-puts "scan-enable-fault: cutting [$inst getName]/SCE off [[$iterm getNet] getName]"
+set net [$iterm getNet]
+puts "scan-enable-fault: cutting [$inst getName]/SCE off [$net getName]"
+
+# Release the kept tree net first
+$net setDoNotTouch 0
 $iterm disconnect
 write_db $::env(SCAN_ENABLE_FAULT_DB)
