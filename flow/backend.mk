@@ -27,11 +27,14 @@ GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 PYTHON_EXE ?= python3
 
 # Timing ECO
-# Sign-off's SPEF of the routed database may be named here; the ECO extracts its own without it.
+# The ECO repairs where the extracted setup slack is under ECO_SETUP_MARGIN or hold slack
+# under HOLD_MARGIN. Sign-off's SPEF of the routed database may be named here; the ECO
+# extracts its own without it.
+ECO_SETUP_MARGIN := 0.3
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
-export FAST_LIB_FILES CTS_SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN \
+export ECO_SETUP_MARGIN FAST_LIB_FILES CTS_SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN \
 	ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES GDS_LAYER_MAP GDS_FILES \
 	ECO_SPEF_SLOW ECO_SPEF_FAST
 
@@ -42,7 +45,7 @@ $(STAMPS)/cts.settings: SETTINGS = $(FAST_LIB_FILES) $(CTS_SETUP_MARGIN) $(HOLD_
 	$(INSERTION_LIMIT) $(LLR_EAST_GAP)
 $(STAMPS)/route.settings: SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) \
 	$(SRAM_HOLD_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(RCX_RULES)
-$(STAMPS)/eco.settings: SETTINGS = $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+$(STAMPS)/eco.settings: SETTINGS = $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 $(STAMPS)/finish.settings: SETTINGS = $(FILL_CELLS) $(RCX_RULES)
 
 # Clock tree
@@ -62,8 +65,12 @@ $(RESULTS_DIR)/5_route.odb: $(call stamp,$(RESULTS_DIR)/4_cts.odb flow/route.tcl
 # Timing ECO on the routed database
 eco: $(RESULTS_DIR)/eco.odb
 
-$(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/eco.settings
-	$(LAYOUT) flow/eco.tcl > $(RESULTS_DIR)/eco.log 2>&1 || (tail -20 $(RESULTS_DIR)/eco.log; exit 1)
+$(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) \
+		$(STAMPS)/eco.settings
+	EXTRACT_DB=$(RESULTS_DIR)/5_route.odb EXTRACT_PREFIX=$(RESULTS_DIR)/eco $(LAYOUT) flow/extract.tcl \
+		> $(RESULTS_DIR)/eco_extract.log 2>&1 || (tail -20 $(RESULTS_DIR)/eco_extract.log; exit 1)
+	ECO_SPEF_SLOW=$(or $(ECO_SPEF_SLOW),$(RESULTS_DIR)/eco_slow.spef) ECO_SPEF_FAST=$(or $(ECO_SPEF_FAST),$(RESULTS_DIR)/eco_fast.spef) \
+		$(LAYOUT) flow/eco.tcl > $(RESULTS_DIR)/eco.log 2>&1 || (tail -20 $(RESULTS_DIR)/eco.log; exit 1)
 	@grep "^eco:" $(RESULTS_DIR)/eco.log
 
 # Fill, final database, netlist and parasitics

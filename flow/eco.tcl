@@ -19,35 +19,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Load the parasitics
-# Sign-off's SPEF of this routed database is read where it is named. Without it the wires
-# are extracted here with the same rules and corner scaling.
-proc load_parasitics {} {
-    if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
-        foreach scene {slow shift_slow} {
-            read_spef -corner $scene $::env(ECO_SPEF_SLOW)
-        }
-        foreach scene {fast shift_fast} {
-            read_spef -corner $scene $::env(ECO_SPEF_FAST)
-        }
-        puts "eco: parasitics from $::env(ECO_SPEF_SLOW) and $::env(ECO_SPEF_FAST)"
-        return
+# They come from a separate extraction of this routed database, or from sign-off's SPEF
+# where that is named, so that this session keeps the router's patches.
+proc load_parasitics {slow fast} {
+    foreach scene {slow shift_slow} {
+        read_spef -corner $scene $slow
     }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set nominal $::env(RESULTS_DIR)/eco_nominal.spef
-    write_spef $nominal
-    set handle [open $nominal]
-    set text [read $handle]
-    close $handle
-    foreach corner {slow fast} scale {1.12 0.88} {
-        set path $::env(RESULTS_DIR)/eco_$corner.spef
-        set handle [open $path w]
-        puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-        close $handle
-        foreach scene [list $corner shift_$corner] {
-            read_spef -corner $scene $path
-        }
+    foreach scene {fast shift_fast} {
+        read_spef -corner $scene $fast
     }
-    puts "eco: parasitics extracted from the routed wires"
+    puts "eco: parasitics from $slow and $fast"
 }
 
 # Count the violations
@@ -70,18 +51,22 @@ proc count_violations {} {
     return $counts
 }
 
-load_parasitics
+load_parasitics $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
 set counts [count_violations]
+
+# Repair where a margin is short
+# Global routing foretells some long wires poorly, so the extracted slack can fall short of
+# what the route stage repaired to.
 set failing [expr {[dict get $counts slew] + [dict get $counts capacitance] > 0}]
 foreach scene {slow fast shift_slow shift_fast} {
-    if {[dict get $counts ${scene}_setup] < 0 || [dict get $counts ${scene}_hold] < 0} {
+    if {[dict get $counts ${scene}_setup] < $::env(ECO_SETUP_MARGIN) ||
+            [dict get $counts ${scene}_hold] < $::env(HOLD_MARGIN)} {
         set failing 1
     }
 }
 
-# Keep the routed database where nothing fails
-# It is copied rather than written, because this session's extraction dropped the
-# router's patches from the loaded wires.
+# Keep the routed database where every margin holds
+# It is copied, so that the database stays exactly the routed one.
 if {!$failing} {
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/eco.odb
     file mtime $::env(RESULTS_DIR)/eco.odb [clock seconds]
@@ -100,7 +85,7 @@ if {!$failing} {
     # Repair on the extracted wires
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0.0 -skip_cell_moves
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
     set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
     foreach mode {func shift} {
         set_mode $mode
@@ -181,9 +166,5 @@ if {!$failing} {
     puts "eco: $antennas antenna violations"
     check_placement -verbose
     write_db $::env(RESULTS_DIR)/eco.odb
-
-    # Time the result on fresh parasitics
-    unset -nocomplain ::env(ECO_SPEF_SLOW)
-    load_parasitics
-    count_violations
+    puts "eco: repaired database written, the finish stage times it on new parasitics"
 }
