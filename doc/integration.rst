@@ -10,11 +10,12 @@ registers and their behaviour are in the interface document (Demapper
 interface), and the implementation is in the design plan (Demapper design
 plan).
 
-Unless a table says otherwise, the figures come from run 05 at commit 0a969c8
-(``runs/r05_make_signoff.rst``): the sign-off report of that build, the
-project's own checks on it, and ``make handoff`` on its routed layout. Figures
-marked as estimates rest on the SRAMs' abstracts or on their Liberty tables
-at the typical corner.
+The figures come from run 07 at commit ec1d504, ``make signoff`` from a
+clean checkout: the sign-off report of that build, the project's own checks
+on it, ``make handoff`` on its routed layout, and timing runs of the routed
+block and of the models under changed constraints. Figures marked as
+estimates rest on the SRAMs' abstracts or on their Liberty tables at the
+typical corner.
 
 Views
 -----
@@ -49,14 +50,18 @@ also fails unless each model's boundary timing agrees with the routed block
 (see Boundary timing below).
 
 Both netlists leave out the fill cells, which hold no devices. The kit has
-no tap cells, and tie cells stay in. In ``sdm_lvs.v`` the SRAMs' ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` pins are on ``VDD`` and ``VSS``. The netlists
-hold 43,666 cells, the five SRAMs included.
+no tap cells. Tie cells stay in, and so does the antenna diode on the
+``scan_en`` net. In ``sdm_lvs.v`` the SRAMs' ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins are on ``VDD`` and ``VSS``. The netlists hold 42,935 cells, the
+five SRAMs included.
 
 The two SDC files are written from the routed database. They name the
 register that each port budget counts from, so they need no helper script.
-On run 05's layout (commit 0a969c8) each gave the same worst setup and hold
-slack as the block's own constraints of its mode.
+On run 07's layout (commit ec1d504) each gave the same worst setup and hold
+slack as the block's own constraints of its mode at the slow corner, and the
+same worst hold slack at the fast corner. Both files name the register
+chosen at the slow corner, so at the fast corner ``sdm_func.sdc`` gives a
+worst setup slack 6 ps smaller (2.472 ns against 2.478 ns).
 
 The models are written from the ``func`` constraints with the port drivers
 taken out, so that your own drivers are the only ones counted.
@@ -71,24 +76,33 @@ layer.
 ====== ====== ===== ============================ ====================================
 Edge   Layer  Pins  Span (um)                    Ports
 ====== ====== ===== ============================ ====================================
-west   Metal3 27    y 985.74 to 1,125.18         ``sym_*`` and ``sym_ready``
-east   Metal3 53    y 1,033.62 to 1,106.70       ``llr_*`` and ``llr_ready``
+west   Metal3 27    y 1,072.26 to 1,125.18       ``sym_*`` and ``sym_ready``
+east   Metal3 53    y 1,026.06 to 1,099.14       ``llr_*`` and ``llr_ready``
 south  Metal2 185   x 714.72 to 973.92           clocks, resets, register port, BIST
                                                  and scan
 ====== ====== ===== ============================ ====================================
 
-``core_clk`` is at x 844.32 and ``cfg_clk`` at x 917.28 on the south edge.
-The LEF gives every pin's position. These figures are from ``sdm.lef`` of
-run 05's layout (commit 0a969c8).
+The spans run from the first pin's centre to the last one's. ``core_clk`` is
+at x 844.32 and ``cfg_clk`` at x 912.48 on the south edge. The LEF gives
+every pin's position. These figures are from ``sdm.lef`` of run 07's layout
+(commit ec1d504).
 
 Each input pin carries ``ANTENNAGATEAREA``, the sum of the gate areas of the
 cell inputs on its net, and each output pin carries ``ANTENNADIFFAREA``, that
-of its driver. Most ports have one ``sg13g2_buf_1`` at the pin, so 116 of
-the 139 inputs give 0.1807 um2 and every output gives 0.7086 um2. The largest
-are ``cfg_clk`` (1.521 um2) and ``core_clk`` (1.451 um2). The pins also
-carry the block's own metal on their nets (``ANTENNAPARTIALMETALAREA`` and
-``ANTENNAMAXAREACAR``). Let your router's antenna repair read these figures,
-and put any diode it needs on your side of the pin.
+of its driver. A pin whose net holds an antenna diode also carries the
+diode's diffusion area as ``ANTENNADIFFAREA``. Only ``scan_en`` has one
+(2.0154 um2). Most ports have one ``sg13g2_buf_1`` at the pin, so 111 of the
+139 inputs give 0.1807 um2 and every output gives 0.7086 um2. The largest
+are ``core_clk`` (1.4508 um2, the root buffer of its tree) and ``cfg_clk``
+(1.4066 um2, the root buffer of its tree and three clock gates). The pins
+also carry the block's own metal on their nets (``ANTENNAPARTIALMETALAREA``
+and ``ANTENNAMAXAREACAR``). Let your router's antenna repair read these
+figures, and put any diode it needs on your side of the pin.
+
+``make handoff`` writes these figures from the cells' LEFs in place of those
+of the layout tool's own abstract, which gave ``cfg_clk`` only 0.3978 um2,
+one clock gate's input. Take them from ``sdm.lef`` and not from an abstract
+written afresh from the database.
 
 Supplies and layers
 -------------------
@@ -122,8 +136,8 @@ TopMetal2    nothing                                      free
 ============ ============================================ =======================
 
 Each pin is opened by 0.21 um, its layer's minimum spacing. Route your
-signals over the block on TopMetal2 only. The sign-off run of run 05
-(commit 0a969c8) found no signal wire of the block above Metal5.
+signals over the block on TopMetal2 only. The sign-off run of run 07
+(commit ec1d504) found no signal wire of the block above Metal5.
 
 Clocks and constraints
 ----------------------
@@ -143,13 +157,14 @@ The block is signed off with a derate of 0.95 early and 1.05 late on cell
 and net delays. Time the models with the same derates. The models' setup
 and hold arcs already hold the block's derate, and their clock-to-output
 arcs take it from your constraints. Without it, the slow model's
-clock-to-output reads optimistic on both sides, 198 ps too early for setup
-and 190 ps too late for hold at ``llr_data[29]`` (run 05's layout, commit
-0a969c8).
+clock-to-output reads optimistic on both sides, 160 ps too early for setup
+and 157 ps too late for hold at ``bist_dout[12]`` (run 07's layout, commit
+ec1d504).
 
-The port budgets below count from the mean clock arrival at the block's own
-port registers, and every minimum delay is 0. The block's constraints drive
-every input with ``sg13g2_buf_4`` and load every output with 10 fF.
+The port budgets below count from the mean clock arrival over all the
+block's flops of their clock (see Insertion delay), and every minimum delay
+is 0. The block's constraints drive every input with ``sg13g2_buf_4`` and
+load every output with 10 fF.
 
 =================================== =========== ========= ========= =======
 Ports                               Clock       Input     Output    Mode
@@ -196,64 +211,65 @@ Boundary timing
 ---------------
 
 The table gives the block's own routed timing at its pins, at each corner,
-under ``func.sdc``, from run 05's layout (commit 0a969c8). Times are from the clock edge at the block's clock pin
-and include the clock uncertainty. Setup is the time an input must arrive
-before the capturing edge (negative where the block's clock latency gives
-room past it), hold the time it must stay stable after the edge, and the
-clock-to-output times are the latest and earliest arrival at the output pin.
-Each entry is the worst port of its group.
+under ``func.sdc``, from run 07's layout (commit ec1d504). Times are from
+the clock edge at the block's clock pin and include the clock uncertainty.
+Setup is the time an input must arrive before the capturing edge (negative
+where the block's clock latency gives room past it), hold the time it must
+stay stable after the edge, and the clock-to-output times are the latest
+and earliest arrival at the output pin. Each entry is the worst port of its
+group.
 
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ns)   Fast (ns)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup                   -0.590      -0.155
-``sym_*`` inputs     hold                    1.580       0.707
-``llr_ready``        setup                   1.167       0.552
-``llr_ready``        hold                    1.562       0.689
-``reg_*`` inputs     setup                   0.891       0.710
-``reg_*`` inputs     hold                    0.430       0.224
-``sym_ready``        clock to output, late   3.139       1.268
-``sym_ready``        clock to output, early  2.801       1.135
-``llr_*`` outputs    clock to output, late   4.198       1.618
-``llr_*`` outputs    clock to output, early  2.420       1.026
-``reg_ack``,         clock to output, late   1.606       0.637
+``sym_*`` inputs     setup                   -0.580      -0.141
+``sym_*`` inputs     hold                    1.565       0.708
+``llr_ready``        setup                   0.816       0.428
+``llr_ready``        hold                    1.319       0.610
+``reg_*`` inputs     setup                   0.897       0.712
+``reg_*`` inputs     hold                    0.434       0.226
+``sym_ready``        clock to output, late   2.902       1.171
+``sym_ready``        clock to output, early  2.579       1.042
+``llr_*`` outputs    clock to output, late   2.873       1.174
+``llr_*`` outputs    clock to output, early  2.325       0.993
+``reg_ack``,         clock to output, late   1.730       0.681
 ``reg_rdata``
-``reg_ack``,         clock to output, early  1.146       0.475
+``reg_ack``,         clock to output, early  1.216       0.501
 ``reg_rdata``
 ==================== ======================= =========== ===========
 
 ``make handoff`` times these figures from each Liberty model in a wrapper
 and compares them, port by port, with the routed block under the same
-constraints. It fails if one differs by more than 10 ps. On run 05's layout
-(commit 0a969c8) the worst differences, model less block, were these.
+constraints. It fails if one differs by more than 10 ps. On run 07's layout
+(commit ec1d504) the worst differences, model less block, were these.
 
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ps)   Fast (ps)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup, hold             -1.6, +1.8  -0.7, +0.8
-``llr_ready``        setup, hold             -1.1, +1.2  -0.6, +0.6
-``reg_*`` inputs     setup, hold             -1.5, +2.1  -0.7, +1.0
-``bist_*`` inputs    setup, hold             -1.6, +1.8  -0.7, +0.8
-``sym_ready``        late, early             +2.3, +1.6  +1.2, +0.7
-``llr_*`` outputs    late, early             +3.2, +1.6  +1.2, +0.7
-``reg_*`` outputs    late, early             +2.9, +2.0  +1.4, +0.9
-``bist_dout``        late, early             +2.0, +1.6  +1.2, +0.7
+``sym_*`` inputs     setup, hold             -1.2, +1.4  -0.5, +0.6
+``llr_ready``        setup, hold             -1.1, +1.2  -0.5, +0.5
+``reg_*`` inputs     setup, hold             -1.5, +2.0  -0.7, +0.9
+``bist_*`` inputs    setup, hold             -1.2, +1.4  -0.5, +0.6
+``sym_ready``        late, early             +1.7, +1.2  +0.9, +0.5
+``llr_*`` outputs    late, early             +2.4, +1.2  +1.1, +0.5
+``reg_*`` outputs    late, early             +2.8, +1.9  +1.2, +0.8
+``bist_dout``        late, early             +1.5, +1.2  +0.8, +0.5
 ==================== ======================= =========== ===========
 
 The remaining few picoseconds come from the port drivers, which see a
 lumped pin capacitance in the model and the pin's routed net in the block.
 With ideal port slews, or with 0.4 ns on every input, the two agree within
-1.4 ps.
+1.6 ps.
 
 The models also carry setup arcs on ``core_rst_n`` and ``cfg_rst_n``. Like
 every arc they count from the clock at the block's clock pin, while the
 block bounds its reset paths with the clock latency ignored, so the two
-disagree. At the slow corner the model lets ``core_rst_n`` arrive 0.62 ns
+disagree. At the slow corner the model lets either reset arrive 0.63 ns
 later than the block's own bound does. Because each reset is released
 through a synchronizer, cut these arcs (for example with ``set_false_path
--through`` the block's reset pins) and bound the reset nets yourself. Of its
-7.5 ns bound the block uses 0.54 ns inside at the slow corner (run 05,
-commit 0a969c8).
+-through`` the block's reset pins) and bound the reset nets yourself. Of the
+7.5 ns bound the block uses 0.35 ns inside for ``core_rst_n`` and 0.42 ns for
+``cfg_rst_n`` at the slow corner (run 07, commit ec1d504).
 
 Insertion delay
 ---------------
@@ -265,48 +281,68 @@ quadrant taps, and the tree builder completes the branches below them.
 The figures below are in ns from the clock pin, each taken midway between
 the early and late arrival.
 
-Balance your interface flops to the mean ``core_clk`` arrival at the
-block's port registers: 2.104 ns at the slow corner and 0.936 ns at the fast
-corner (run 05, commit 0a969c8, sign-off report). Your register port
-master balances its flops to the ``cfg_clk`` mean of 0.692 ns and 0.309 ns.
+Balance the flops at your side of each interface to the mean arrival at the
+block's port flops of that interface (run 07, commit ec1d504,
+``make insertion-delay``).
 
-========== ============================ ====== ===== ===== ===== ===== =========================
+============================== ========= ========= =========
+Neighbour                      Clock     Slow (ns) Fast (ns)
+============================== ========= ========= =========
+carrier recovery (west)        core_clk  1.921     0.814
+decoder (east)                 core_clk  1.844     0.795
+register port master           cfg_clk   0.682     0.296
+============================== ========= ========= =========
+
+The port budgets count from the mean over all the block's flops of their
+clock instead, which is 1.880 ns and 0.800 ns for ``core_clk`` and 0.680 ns
+and 0.295 ns for ``cfg_clk``. The interface means lie within 41 ps of it.
+The models' arcs hold the block's real arrivals, so timing your top level
+with them accounts for the difference. ``make insertion-delay`` traces no
+BIST port registers, so balance your BIST controller to the ``core_clk``
+mean over all flops, from which its budgets count.
+
+The table gives every group that the checks measure, all from run 07 (commit
+ec1d504).
+
+========== ============================ ====== ===== ===== ===== ===== ========================
 Clock      Sinks                        Corner Count Min   Mean  Max   Source
-========== ============================ ====== ===== ===== ===== ===== =========================
-core_clk   symbol input port registers  slow   \-    \-    \-    \-    release run
-core_clk   symbol input port registers  fast   \-    \-    \-    \-    release run
-core_clk   LLR output port registers    slow   \-    \-    \-    \-    release run
-core_clk   LLR output port registers    fast   \-    \-    \-    \-    release run
-core_clk   BIST port registers          slow   \-    \-    \-    \-    release run
-core_clk   BIST port registers          fast   \-    \-    \-    \-    release run
-core_clk   all port registers           slow   184   \-    2.104 2.262 run 05 (commit 0a969c8),
-                                                                       sign-off report
-core_clk   all port registers           fast   184   \-    0.936 1.002 run 05 (commit 0a969c8),
-                                                                       sign-off report
-core_clk   all flops                    slow   7,309 1.902 2.042 2.225 run 05 (commit 0a969c8),
-                                                                       ``make insertion-delay``
-core_clk   all flops                    fast   7,309 0.814 0.869 0.935 run 05 (commit 0a969c8),
-                                                                       ``make insertion-delay``
-core_clk   SRAM clock pins              slow   20    1.622 1.824 2.086 run 05 (commit 0a969c8),
-                                                                       ``make insertion-delay``
-core_clk   SRAM clock pins              fast   20    0.679 0.767 0.857 run 05 (commit 0a969c8),
-                                                                       ``make insertion-delay``
-cfg_clk    register port registers      slow   83    0.679 0.692 \-    run 05 (commit 0a969c8),
-                                                                       sign-off report
-cfg_clk    register port registers      fast   83    0.294 0.309 \-    run 05 (commit 0a969c8),
-                                                                       sign-off report
-cfg_clk    flops and lockup latch       slow   145   0.666 0.681 0.700 run 05 (commit 0a969c8),
-                                                                       ``make insertion-delay``
-cfg_clk    flops and lockup latch       fast   145   0.285 0.293 0.301 run 05 (commit 0a969c8),
-                                                                       ``make insertion-delay``
-========== ============================ ====== ===== ===== ===== ===== =========================
+========== ============================ ====== ===== ===== ===== ===== ========================
+core_clk   symbol port flops            slow   27    1.910 1.921 1.923 ``make insertion-delay``
+core_clk   symbol port flops            fast   27    0.794 0.814 0.816 ``make insertion-delay``
+core_clk   symbol port clock gate       slow   1     1.407 1.407 1.407 ``make insertion-delay``
+core_clk   symbol port clock gate       fast   1     0.594 0.594 0.594 ``make insertion-delay``
+core_clk   LLR port flops               slow   63    1.822 1.844 1.915 ``make insertion-delay``
+core_clk   LLR port flops               fast   63    0.777 0.795 0.800 ``make insertion-delay``
+core_clk   LLR clock gates              slow   2     1.143 1.192 1.241 ``make insertion-delay``
+core_clk   LLR clock gates              fast   2     0.496 0.517 0.538 ``make insertion-delay``
+core_clk   all port registers           slow   185   1.861 1.936 \-    sign-off report
+core_clk   all port registers           fast   185   0.817 0.861 \-    sign-off report
+core_clk   all flops                    slow   7,309 1.773 1.880 1.962 ``make insertion-delay``
+core_clk   all flops                    fast   7,309 0.752 0.800 0.830 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    slow   10    1.400 1.463 1.546 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    fast   10    0.602 0.620 0.648 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   slow   10    1.711 1.754 1.815 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   fast   10    0.714 0.737 0.755 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.669 0.682 0.706 ``make insertion-delay``
+cfg_clk    register port flops          fast   83    0.292 0.296 0.303 ``make insertion-delay``
+cfg_clk    register port clock gate     slow   1     0.037 0.037 0.037 ``make insertion-delay``
+cfg_clk    register port clock gate     fast   1     0.016 0.016 0.016 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    \-    0.691 0.720 sign-off report
+cfg_clk    register port flops          fast   83    0.294 0.310 \-    sign-off report
+cfg_clk    all flops                    slow   144   0.663 0.680 0.706 ``make insertion-delay``
+cfg_clk    all flops                    fast   144   0.292 0.295 0.303 ``make insertion-delay``
+========== ============================ ====== ===== ===== ===== ===== ========================
 
-A dash marks a figure that run 05's scripts do not give. The sign-off report
-gives the mean over the port registers and the one register farthest from
-it, which is the latest for ``core_clk`` and the earliest for ``cfg_clk``.
-The per-interface rows are filled from ``make insertion-delay`` of the
-release run. The sign-off report and the script extract the layout
-separately.
+The clock-gate rows are the gates whose enable comes from a port. Their
+clock pins sit above the flops of their branch, so an input that reaches one
+meets an earlier clock than at the port flops. The register port's gate sits
+on the ``cfg_clk`` net at the pin, ahead of the tree. The SRAM rows count the
+functional and the BIST clock pin of each SRAM port, which share one net.
+
+A dash marks a figure that the sign-off report does not give. It gives the
+mean over the registers on the port paths and the one register farthest
+from it, which is the earliest except for ``cfg_clk`` at the slow corner.
+The sign-off report and the script extract the layout separately.
 
 Resets
 ------
@@ -326,13 +362,23 @@ Test
 Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 ``scan_out[n]``. In the ``shift`` mode hold ``scan_en`` and ``scan_mode`` at
 1 and clock both ``core_clk`` and ``cfg_clk`` from one tester clock at
-40 ns. In run 05 (commit 0a969c8) the shift mode met setup with 6.44 ns to
-spare at the slow corner and hold with 0.050 ns at the fast corner.
+40 ns. In run 07 (commit ec1d504) the shift mode met setup with 6.50 ns to
+spare and recovery with 1.39 ns at the slow corner, and hold with 0.044 ns
+at the fast corner. The recovery figure is the slack against the resets'
+7.5 ns bound, which in this mode runs from the reset pins straight to the
+flops.
+
+``scan_en`` reaches all 7,969 scan-enable pins (7,453 flops and 516 clock
+gates) through a buffer tree of equal depth, five buffers from the pin to
+every one of them. Timed with the budget of ``scan_in[1]``, it reaches them
+with at least 25.66 ns to spare in the 40 ns shift period at the slow corner
+(run 07, ``make scan-enable``).
 
 ====== ====== ===================================================================
 Chain  Flops  Order
 ====== ====== ===================================================================
-0      932    144 ``cfg_clk`` flops of the register port, then the lockup latch
+0      932    144 ``cfg_clk`` flops (the register port and the two
+              ``cfg_clk`` reset synchronizers), then the lockup latch
               ``scan_lockup``, then 788 ``core_clk`` flops
 1 to 4 932    ``core_clk`` flops
 5 to 7 931    ``core_clk`` flops
@@ -342,8 +388,8 @@ Chain  Flops  Order
 ``cfg_clk`` is low, which holds the last ``cfg_clk`` flop's bit for the
 first ``core_clk`` flop behind it. Because chain 0 begins with ``cfg_clk``
 flops, ``scan_in[0]`` is timed on ``cfg_clk``. No chain ends on a
-synchronizer's first stage. The chain lengths are from run 05 (commit
-0a969c8), whose scan shift simulation passed.
+synchronizer's first stage. The chain lengths are from run 07 (commit
+ec1d504), whose netlist passed the scan shift simulation.
 
 The BIST port runs the five SRAMs at speed on ``core_clk`` with 3.75 ns of
 input and output delay. Hold ``bist_en`` at 0 in function. The memory
@@ -366,7 +412,7 @@ Port           Dir Width Use
 Power and IR drop
 -----------------
 
-Power was measured in run 05 (commit 0a969c8) on the workload run of the
+Power was measured in run 07 (commit ec1d504) on the workload run of the
 bench (``test=workload``, 134.6 us of traffic) at the typical corner, 1.2 V
 and 25 C. It is an estimate, because the activity comes from a run without
 cell delays, which leaves glitches out, and the SRAMs' share rests on their
@@ -375,18 +421,18 @@ Liberty tables.
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            16.6 mW
-sequential cells         16.2 mW
-combinational cells      6.6 mW
-SRAMs                    12.3 mW
-total                    51.6 mW
+clock network            13.4 mW
+sequential cells         16.1 mW
+combinational cells      6.9 mW
+SRAMs                    12.2 mW
+total                    48.7 mW
 ======================== =========
 
 Leakage is 0.013 mW of the total.
 
-The static IR drop of run 05 (commit 0a969c8) was computed at that power with an ideal source on each
-of the 24 ``VDD`` and 23 ``VSS`` TopMetal1 straps. ``VDD`` drops 1.04 mV
-(0.086%) and ``VSS`` 1.11 mV (0.092%), against the specification's 3% for
-each rail. This is an estimate too, because the SRAMs enter as abstracts
-that draw their current at their pins. Your grid above TopMetal1 adds its
-own drop, so budget the two together.
+The static IR drop of run 07 (commit ec1d504) was computed at that power
+with an ideal source on each of the 24 ``VDD`` and 23 ``VSS`` TopMetal1
+straps. ``VDD`` drops 1.10 mV (0.092%) and ``VSS`` 0.91 mV (0.076%), against
+the specification's 3% for each rail. This is an estimate too, because the
+SRAMs enter as abstracts that draw their current at their pins. Your grid
+above TopMetal1 adds its own drop, so budget the two together.
