@@ -198,7 +198,7 @@ release. Row 16 is the only RTL change since the freeze.
      - Both registers sit behind their own ``sg13g2_slgcp_1``, with
        ``scan_en`` on the test input.
      - the whole bench, coverage and mutants again, and ``make
-       clock-gates`` (516 gates, 95.8% of the flops behind them, run 06)
+       clock-gates`` (516 gates, 95.8% of the flops behind them, run 08)
    * - 17
      - ``scan_en`` is held constant in both timing modes, so its tree was
        never timed, and timing repair had strung it about 20 buffers deep.

@@ -188,7 +188,7 @@ timing repair would only string buffers for fanout, so the placement stage
 builds it as a tree of equal depth instead. The pins are split by location
 into groups of at most eight under ``sg13g2_buf_4`` leaves, and each level
 above joins up to eight branches under an ``sg13g2_buf_8``, so that every
-pin sits five buffers below the port buffer. Its arrival is checked against
+pin sits five buffers below the port. Its arrival is checked against
 the shift period on the routed layout (``make scan-enable``).
 
 Floorplan

@@ -15,10 +15,16 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 03  ad4a407 sign-off       +0.393 c 0        +0.055    79 d     -     1,322,758  r03_first_signoff
 04  8e897ee sign-off pass  +0.383   0        +0.050    81 d     0     1,326,485  r04_signoff_pass
 05  0a969c8 make signoff   +0.383   0        +0.050    81 d     0     1,326,485  r05_make_signoff
+06  38ef0bc global route   +0.799 e 0        -         0 f      -     -          r06_routing_closure
+07  ec1d504 make signoff   +0.241   0        +0.044    0        0     1,317,400  r07_make_signoff
+08  a6e741f release        +0.346   0        +0.086    0        0     1,319,958  r08_release
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
 tree; (c) the flow's final report, since the sign-off run was cut short before
 its figures were written; (d) global-route tracks over the reduced capacities on
-20 and 22 gcell edges; detailed routing ended with no violation. Run 02 was at
-``LANES`` = 4, the others at 3.
+20 and 22 gcell edges; detailed routing ended with no violation; (e) the global
+route's estimate in trial V4 of run 06, whose trials ran on commits 38ef0bc to
+300d657; (f) trials V3 to V5. Run 02 was at ``LANES`` = 4, the others at 3.
+Runs 07 and 08 give the sign-off command's figures, and run 08 also passed
+the release bars.

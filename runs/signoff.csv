@@ -1,15 +1,15 @@
 name,figure,value
 sdm,bench_llr_per_kcycle,1000
-sdm,cell_area_um2,883898
+sdm,cell_area_um2,877371
 sdm,core_area_um2,2.23069e+06
 sdm,die_area_um2,2.30041e+06
 sdm,excepted_endpoints,8558
 sdm,exceptions,16
-sdm,hold_slack_ns,0.04959
+sdm,hold_slack_ns,0.085852
 sdm,max_delays_ns,7.5
 sdm,period_ns,7.5
-sdm,power_mw,51.6169
-sdm,setup_slack_ns,0.383316
-sdm,synth_cells,33569
-sdm,timed_endpoints,40655
-sdm,wire_length_um,2.85385e+06
+sdm,power_mw,48.7582
+sdm,setup_slack_ns,0.345707
+sdm,synth_cells,33671
+sdm,timed_endpoints,40659
+sdm,wire_length_um,3.09059e+06
