@@ -10,7 +10,7 @@ registers and their behaviour are in the interface document (Demapper
 interface), and the implementation is in the design plan (Demapper design
 plan).
 
-The figures come from run 07 at commit ec1d504, ``make signoff`` from a
+The figures come from run 08 at commit a6e741f, ``make signoff`` from a
 clean checkout: the sign-off report of that build, the project's own checks
 on it, ``make handoff`` on its routed layout, and timing runs of the routed
 block and of the models under changed constraints. Figures marked as
@@ -52,16 +52,19 @@ also fails unless each model's boundary timing agrees with the routed block
 Both netlists leave out the fill cells, which hold no devices. The kit has
 no tap cells. Tie cells stay in, and so does the antenna diode on the
 ``scan_en`` net. In ``sdm_lvs.v`` the SRAMs' ``VDD!``, ``VDDARRAY!`` and
-``VSS!`` pins are on ``VDD`` and ``VSS``. The netlists hold 42,935 cells, the
+``VSS!`` pins are on ``VDD`` and ``VSS``. The netlists hold 43,280 cells, the
 five SRAMs included.
 
 The two SDC files are written from the routed database. They name the
 register that each port budget counts from, so they need no helper script.
-On run 07's layout (commit ec1d504) each gave the same worst setup and hold
-slack as the block's own constraints of its mode at the slow corner, and the
-same worst hold slack at the fast corner. Both files name the register
-chosen at the slow corner, so at the fast corner ``sdm_func.sdc`` gives a
-worst setup slack 6 ps smaller (2.472 ns against 2.478 ns).
+On run 08's layout (commit a6e741f) each gave the same worst setup and hold
+slack as the block's own constraints of its mode at the slow corner, and
+``sdm_shift.sdc`` the same worst setup slack at the fast corner. Both files
+name the register chosen at the slow corner, so their port budgets move by
+a few picoseconds at the fast corner. There ``sdm_func.sdc`` gives a worst
+setup slack 3 ps larger (2.481 ns against 2.478 ns, at ``llr_ready``), and
+both files give a worst hold slack 1.4 ps smaller (0.0934 ns against
+0.0948 ns, at ``reg_addr[6]``).
 
 The models are written from the ``func`` constraints with the port drivers
 taken out, so that your own drivers are the only ones counted.
@@ -84,8 +87,8 @@ south  Metal2 185   x 714.72 to 973.92           clocks, resets, register port, 
 
 The spans run from the first pin's centre to the last one's. ``core_clk`` is
 at x 844.32 and ``cfg_clk`` at x 912.48 on the south edge. The LEF gives
-every pin's position. These figures are from ``sdm.lef`` of run 07's layout
-(commit ec1d504).
+every pin's position. These figures are from ``sdm.lef`` of run 08's layout
+(commit a6e741f).
 
 Each input pin carries ``ANTENNAGATEAREA``, the sum of the gate areas of the
 cell inputs on its net, and each output pin carries ``ANTENNADIFFAREA``, that
@@ -136,8 +139,8 @@ TopMetal2    nothing                                      free
 ============ ============================================ =======================
 
 Each pin is opened by 0.21 um, its layer's minimum spacing. Route your
-signals over the block on TopMetal2 only. The sign-off run of run 07
-(commit ec1d504) found no signal wire of the block above Metal5.
+signals over the block on TopMetal2 only. The sign-off run of run 08
+(commit a6e741f) found no signal wire of the block above Metal5.
 
 Clocks and constraints
 ----------------------
@@ -157,9 +160,9 @@ The block is signed off with a derate of 0.95 early and 1.05 late on cell
 and net delays. Time the models with the same derates. The models' setup
 and hold arcs already hold the block's derate, and their clock-to-output
 arcs take it from your constraints. Without it, the slow model's
-clock-to-output reads optimistic on both sides, 160 ps too early for setup
-and 157 ps too late for hold at ``bist_dout[12]`` (run 07's layout, commit
-ec1d504).
+clock-to-output reads optimistic on both sides, 161 ps too early for setup
+and 157 ps too late for hold at ``bist_dout[12]`` (run 08's layout, commit
+a6e741f).
 
 The port budgets below count from the mean clock arrival over all the
 block's flops of their clock (see Insertion delay), and every minimum delay
@@ -211,7 +214,7 @@ Boundary timing
 ---------------
 
 The table gives the block's own routed timing at its pins, at each corner,
-under ``func.sdc``, from run 07's layout (commit ec1d504). Times are from
+under ``func.sdc``, from run 08's layout (commit a6e741f). Times are from
 the clock edge at the block's clock pin and include the clock uncertainty.
 Setup is the time an input must arrive before the capturing edge (negative
 where the block's clock latency gives room past it), hold the time it must
@@ -222,17 +225,17 @@ group.
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ns)   Fast (ns)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup                   -0.580      -0.141
-``sym_*`` inputs     hold                    1.565       0.708
+``sym_*`` inputs     setup                   -0.581      -0.142
+``sym_*`` inputs     hold                    1.454       0.653
 ``llr_ready``        setup                   0.816       0.428
 ``llr_ready``        hold                    1.319       0.610
-``reg_*`` inputs     setup                   0.897       0.712
-``reg_*`` inputs     hold                    0.434       0.226
+``reg_*`` inputs     setup                   0.891       0.710
+``reg_*`` inputs     hold                    0.340       0.188
 ``sym_ready``        clock to output, late   2.902       1.171
 ``sym_ready``        clock to output, early  2.579       1.042
-``llr_*`` outputs    clock to output, late   2.873       1.174
-``llr_*`` outputs    clock to output, early  2.325       0.993
-``reg_ack``,         clock to output, late   1.730       0.681
+``llr_*`` outputs    clock to output, late   2.875       1.179
+``llr_*`` outputs    clock to output, early  2.398       1.011
+``reg_ack``,         clock to output, late   1.721       0.678
 ``reg_rdata``
 ``reg_ack``,         clock to output, early  1.216       0.501
 ``reg_rdata``
@@ -240,8 +243,8 @@ Ports                Figure                  Slow (ns)   Fast (ns)
 
 ``make handoff`` times these figures from each Liberty model in a wrapper
 and compares them, port by port, with the routed block under the same
-constraints. It fails if one differs by more than 10 ps. On run 07's layout
-(commit ec1d504) the worst differences, model less block, were these.
+constraints. It fails if one differs by more than 10 ps. On run 08's layout
+(commit a6e741f) the worst differences, model less block, were these.
 
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ps)   Fast (ps)
@@ -251,7 +254,7 @@ Ports                Figure                  Slow (ps)   Fast (ps)
 ``reg_*`` inputs     setup, hold             -1.5, +2.0  -0.7, +0.9
 ``bist_*`` inputs    setup, hold             -1.2, +1.4  -0.5, +0.6
 ``sym_ready``        late, early             +1.7, +1.2  +0.9, +0.5
-``llr_*`` outputs    late, early             +2.4, +1.2  +1.1, +0.5
+``llr_*`` outputs    late, early             +2.5, +1.2  +1.1, +0.5
 ``reg_*`` outputs    late, early             +2.8, +1.9  +1.2, +0.8
 ``bist_dout``        late, early             +1.5, +1.2  +0.8, +0.5
 ==================== ======================= =========== ===========
@@ -259,7 +262,7 @@ Ports                Figure                  Slow (ps)   Fast (ps)
 The remaining few picoseconds come from the port drivers, which see a
 lumped pin capacitance in the model and the pin's routed net in the block.
 With ideal port slews, or with 0.4 ns on every input, the two agree within
-1.6 ps.
+1.5 ps.
 
 The models also carry setup arcs on ``core_rst_n`` and ``cfg_rst_n``. Like
 every arc they count from the clock at the block's clock pin, while the
@@ -268,8 +271,8 @@ disagree. At the slow corner the model lets either reset arrive 0.63 ns
 later than the block's own bound does. Because each reset is released
 through a synchronizer, cut these arcs (for example with ``set_false_path
 -through`` the block's reset pins) and bound the reset nets yourself. Of the
-7.5 ns bound the block uses 0.35 ns inside for ``core_rst_n`` and 0.42 ns for
-``cfg_rst_n`` at the slow corner (run 07, commit ec1d504).
+7.5 ns bound the block uses 0.35 ns inside for ``core_rst_n`` and 0.43 ns for
+``cfg_rst_n`` at the slow corner (run 08, commit a6e741f).
 
 Insertion delay
 ---------------
@@ -282,7 +285,7 @@ The figures below are in ns from the clock pin, each taken midway between
 the early and late arrival.
 
 Balance the flops at your side of each interface to the mean arrival at the
-block's port flops of that interface (run 07, commit ec1d504,
+block's port flops of that interface (run 08, commit a6e741f,
 ``make insertion-delay``).
 
 ============================== ========= ========= =========
@@ -290,7 +293,7 @@ Neighbour                      Clock     Slow (ns) Fast (ns)
 ============================== ========= ========= =========
 carrier recovery (west)        core_clk  1.921     0.814
 decoder (east)                 core_clk  1.844     0.795
-register port master           cfg_clk   0.682     0.296
+register port master           cfg_clk   0.683     0.296
 ============================== ========= ========= =========
 
 The port budgets count from the mean over all the block's flops of their
@@ -301,13 +304,13 @@ with them accounts for the difference. ``make insertion-delay`` traces no
 BIST port registers, so balance your BIST controller to the ``core_clk``
 mean over all flops, from which its budgets count.
 
-The table gives every group that the checks measure, all from run 07 (commit
-ec1d504).
+The table gives every group that the checks measure, all from run 08 (commit
+a6e741f).
 
 ========== ============================ ====== ===== ===== ===== ===== ========================
 Clock      Sinks                        Corner Count Min   Mean  Max   Source
 ========== ============================ ====== ===== ===== ===== ===== ========================
-core_clk   symbol port flops            slow   27    1.910 1.921 1.923 ``make insertion-delay``
+core_clk   symbol port flops            slow   27    1.911 1.921 1.923 ``make insertion-delay``
 core_clk   symbol port flops            fast   27    0.794 0.814 0.816 ``make insertion-delay``
 core_clk   symbol port clock gate       slow   1     1.407 1.407 1.407 ``make insertion-delay``
 core_clk   symbol port clock gate       fast   1     0.594 0.594 0.594 ``make insertion-delay``
@@ -319,17 +322,17 @@ core_clk   all port registers           slow   185   1.861 1.936 \-    sign-off 
 core_clk   all port registers           fast   185   0.817 0.861 \-    sign-off report
 core_clk   all flops                    slow   7,309 1.773 1.880 1.962 ``make insertion-delay``
 core_clk   all flops                    fast   7,309 0.752 0.800 0.830 ``make insertion-delay``
-core_clk   SRAM read-port clock pins    slow   10    1.400 1.463 1.546 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    slow   10    1.400 1.464 1.546 ``make insertion-delay``
 core_clk   SRAM read-port clock pins    fast   10    0.602 0.620 0.648 ``make insertion-delay``
-core_clk   SRAM write-port clock pins   slow   10    1.711 1.754 1.815 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   slow   10    1.712 1.754 1.815 ``make insertion-delay``
 core_clk   SRAM write-port clock pins   fast   10    0.714 0.737 0.755 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    0.669 0.682 0.706 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.669 0.683 0.705 ``make insertion-delay``
 cfg_clk    register port flops          fast   83    0.292 0.296 0.303 ``make insertion-delay``
 cfg_clk    register port clock gate     slow   1     0.037 0.037 0.037 ``make insertion-delay``
 cfg_clk    register port clock gate     fast   1     0.016 0.016 0.016 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    \-    0.691 0.720 sign-off report
+cfg_clk    register port flops          slow   83    \-    0.692 0.720 sign-off report
 cfg_clk    register port flops          fast   83    0.294 0.310 \-    sign-off report
-cfg_clk    all flops                    slow   144   0.663 0.680 0.706 ``make insertion-delay``
+cfg_clk    all flops                    slow   144   0.663 0.680 0.705 ``make insertion-delay``
 cfg_clk    all flops                    fast   144   0.292 0.295 0.303 ``make insertion-delay``
 ========== ============================ ====== ===== ===== ===== ===== ========================
 
@@ -362,8 +365,8 @@ Test
 Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 ``scan_out[n]``. In the ``shift`` mode hold ``scan_en`` and ``scan_mode`` at
 1 and clock both ``core_clk`` and ``cfg_clk`` from one tester clock at
-40 ns. In run 07 (commit ec1d504) the shift mode met setup with 6.50 ns to
-spare and recovery with 1.39 ns at the slow corner, and hold with 0.044 ns
+40 ns. In run 08 (commit a6e741f) the shift mode met setup with 6.50 ns to
+spare and recovery with 1.32 ns at the slow corner, and hold with 0.086 ns
 at the fast corner. The recovery figure is the slack against the resets'
 7.5 ns bound, which in this mode runs from the reset pins straight to the
 flops.
@@ -371,8 +374,8 @@ flops.
 ``scan_en`` reaches all 7,969 scan-enable pins (7,453 flops and 516 clock
 gates) through a buffer tree of equal depth, five buffers from the pin to
 every one of them. Timed with the budget of ``scan_in[1]``, it reaches them
-with at least 25.66 ns to spare in the 40 ns shift period at the slow corner
-(run 07, ``make scan-enable``).
+with at least 25.67 ns to spare in the 40 ns shift period at the slow corner
+(run 08, ``make scan-enable``).
 
 ====== ====== ===================================================================
 Chain  Flops  Order
@@ -388,8 +391,8 @@ Chain  Flops  Order
 ``cfg_clk`` is low, which holds the last ``cfg_clk`` flop's bit for the
 first ``core_clk`` flop behind it. Because chain 0 begins with ``cfg_clk``
 flops, ``scan_in[0]`` is timed on ``cfg_clk``. No chain ends on a
-synchronizer's first stage. The chain lengths are from run 07 (commit
-ec1d504), whose netlist passed the scan shift simulation.
+synchronizer's first stage. The chain lengths are from run 08 (commit
+a6e741f), whose netlist passed the scan shift simulation.
 
 The BIST port runs the five SRAMs at speed on ``core_clk`` with 3.75 ns of
 input and output delay. Hold ``bist_en`` at 0 in function. The memory
@@ -412,7 +415,7 @@ Port           Dir Width Use
 Power and IR drop
 -----------------
 
-Power was measured in run 07 (commit ec1d504) on the workload run of the
+Power was measured in run 08 (commit a6e741f) on the workload run of the
 bench (``test=workload``, 134.6 us of traffic) at the typical corner, 1.2 V
 and 25 C. It is an estimate, because the activity comes from a run without
 cell delays, which leaves glitches out, and the SRAMs' share rests on their
@@ -425,12 +428,12 @@ clock network            13.4 mW
 sequential cells         16.1 mW
 combinational cells      6.9 mW
 SRAMs                    12.2 mW
-total                    48.7 mW
+total                    48.8 mW
 ======================== =========
 
 Leakage is 0.013 mW of the total.
 
-The static IR drop of run 07 (commit ec1d504) was computed at that power
+The static IR drop of run 08 (commit a6e741f) was computed at that power
 with an ideal source on each of the 24 ``VDD`` and 23 ``VSS`` TopMetal1
 straps. ``VDD`` drops 1.10 mV (0.092%) and ``VSS`` 0.91 mV (0.076%), against
 the specification's 3% for each rail. This is an estimate too, because the
