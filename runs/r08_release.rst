@@ -177,6 +177,28 @@ difference over 10 ps. The largest difference is +2.8 ps at the slow corner
 (``reg_ack`` clock to output) and +1.2 ps at the fast corner. The summary
 tables are in ``r08_boundary_timing.txt``. No model needed a fix.
 
+Release bars
+------------
+
+``make release`` ran the sign-off command with ``--release`` on the same
+build, with ``signoff/pending`` and ``tb/pending`` absent, in 16 minutes.
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS sdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make ci`` in a fresh clone of commit 068652c, with an empty home folder,
+passed every step in 5 minutes 9 seconds, the bench at ``LANES`` 4 and 5
+among them (24 of 24 runs).
+
 What was not run
 ----------------
 
