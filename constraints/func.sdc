@@ -32,6 +32,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk cfg_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 
+# Transition limits
+# The plan derives both from the slow corner's tables; the flow repairs to them at every
+# stage, and the clock limit holds on every pin of both trees.
+set_max_transition 0.64 [current_design]
+set_max_transition 0.3 -clock_path [get_clocks {core_clk cfg_clk}]
+
 # Symbol input from carrier recovery
 set core_edge [at_mean_arrival core_clk]
 set_input_delay {*}$core_edge -max 3.4 [get_ports {sym_valid sym_i[*] sym_q[*] sym_frame_start sym_modcod[*]}]

@@ -34,6 +34,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk cfg_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 
+# Transition limits
+# The plan derives both from the slow corner's tables; the flow repairs to them at every
+# stage, and the clock limit holds on every pin of both trees.
+set_max_transition 0.64 [current_design]
+set_max_transition 0.3 -clock_path [get_clocks {core_clk cfg_clk}]
+
 # Scan chains
 # Chain 0 begins with the cfg_clk flops, and its input counts from cfg_clk.
 set core_edge [at_mean_arrival core_clk]
@@ -44,6 +50,13 @@ set_input_delay {*}$core_edge -max 10.0 [get_ports {scan_in[1] scan_in[2] scan_i
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core_edge -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+
+# Scan enable
+# scan_en changes only between shift and capture, and half the tester period goes to the
+# top level's enable tree. The case analysis above holds it for the shift paths, so this
+# budget is timed by make scan-enable.
+set_input_delay {*}$core_edge -max 20.0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 
 # Functional ports during shift
 # The flops at the pins still launch and sample while the chains shift, so these ports keep

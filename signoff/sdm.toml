@@ -34,6 +34,10 @@ reason = "scan chains are stitched by the layout flow after the first global pla
 # The specification budgets the two streams and the register port in function. These
 # entries give sym_ready, llr_ready, the test ports and the shift mode the figures that
 # constraints/func.sdc and constraints/shift.sdc use, and every port its driver and load.
+# Transition limit of the data paths, as constraints/func.sdc and shift.sdc set it
+[timing]
+max_slew_ns = 0.64
+
 [[timing.port]]
 name = "sym_ready"
 output_ns = [0.0, 3.4]
@@ -66,6 +70,11 @@ input_ns = [0.0, 10.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "sym_*"
