@@ -8,7 +8,7 @@ HANDOFF_SLOW_LIB := $(HANDOFF_DIR)/sdm_slow_1p08V_125C.lib
 HANDOFF_FAST_LIB := $(HANDOFF_DIR)/sdm_fast_1p32V_m40C.lib
 HANDOFF_SOURCES := $(call stamp,$(RESULTS_DIR)/final.odb flow/handoff.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
 
-.PHONY: handoff handoff-lef-fault handoff-timing-fault
+.PHONY: handoff handoff-lef-fault handoff-timing-fault handoff-abstract handoff-abstract-fault
 
 # Every view, with the abstract and the models checked
 handoff: $(HANDOFF_DIR)/sdm.gds $(HANDOFF_DIR)/sdm.lef $(HANDOFF_WORK)/boundary_timing.pass
@@ -41,14 +41,26 @@ $(HANDOFF_DIR)/sdm.lef: $(HANDOFF_WORK)/sdm_abstract.lef $(call stamp,scripts/le
 	$(LAYOUT) scripts/lef_antenna.tcl > $(HANDOFF_DIR)/lef.log 2>&1; \
 		status=$$?; grep "^lef:" $(HANDOFF_DIR)/lef.log; exit $$status
 
+# Faulty abstracts without a pin or with the first VDD strap moved
+STRAP_SHIFT := 5
+DROP_PIN = sed '/^  PIN llr_data\[0\]$$/,/^  END llr_data\[0\]$$/d'
+MOVE_STRAP = awk '/^  PIN VDD$$/ { vdd = 1 } /^  END VDD$$/ { vdd = 0 } \
+	vdd && $$1 == "RECT" && !moved { $$2 += $(STRAP_SHIFT); $$4 += $(STRAP_SHIFT); $$0 = "        " $$0; moved = 1 } { print }'
+
 # Show that the abstract check catches a missing obstruction, a TopMetal2 shape, a pin
-# without its gate area and an obstruction over the pins
+# without its gate area, an obstruction over the pins, a missing pin and a moved strap
+# The true abstract is checked first, so that each fault is seen to fail on its own.
 handoff-lef-fault: $(HANDOFF_DIR)/sdm.lef
+	@LEF_CHECK=$< $(LAYOUT) scripts/lef_antenna.tcl > $(HANDOFF_WORK)/fault_none.log 2>&1 \
+		|| (grep "lef: FAIL" $(HANDOFF_WORK)/fault_none.log; exit 1)
+	@echo "handoff-lef-fault: $< passes the check"
 	sed '/^  OBS/,/^  END/{/LAYER Metal4 ;/,/LAYER Metal5 ;/{/LAYER Metal5 ;/!d}}' $< > $(HANDOFF_WORK)/fault_metal4.lef
 	sed 's/^  OBS$$/&\n    LAYER TopMetal2 ;\n      RECT 100 100 200 200 ;/' $< > $(HANDOFF_WORK)/fault_topmetal2.lef
 	sed '/^  PIN sym_i\[0\]$$/,/^  END sym_i\[0\]$$/{/ANTENNAGATEAREA/d}' $< > $(HANDOFF_WORK)/fault_gate.lef
 	sed 's/^    LAYER Metal2 ;$$/&\n      RECT 0 0 1795.2 1281.42 ;/' $< > $(HANDOFF_WORK)/fault_pins.lef
-	@for fault in metal4 topmetal2 gate pins; do \
+	$(DROP_PIN) $< > $(HANDOFF_WORK)/fault_missing.lef
+	$(MOVE_STRAP) $< > $(HANDOFF_WORK)/fault_strap.lef
+	@for fault in metal4 topmetal2 gate pins missing strap; do \
 		if cmp -s $< $(HANDOFF_WORK)/fault_$$fault.lef; then \
 			echo "handoff-lef-fault: the $$fault fault changed nothing"; exit 1; fi; \
 		if LEF_CHECK=$(HANDOFF_WORK)/fault_$$fault.lef $(LAYOUT) scripts/lef_antenna.tcl \
@@ -87,3 +99,35 @@ handoff-timing-fault: $(HANDOFF_WORK)/block_timing_slow.txt $(HANDOFF_FAST_LIB) 
 		echo "handoff-timing-fault: the fast model passed against the slow block"; exit 1; fi
 	@grep "^boundary: \(slow\|FAIL\)" $(HANDOFF_WORK)/boundary_fault.log
 	@echo "handoff-timing-fault: failed as expected"
+
+# Outline, pins and straps against release 1.0
+# The top level and both neighbours hold the released abstract, so any change fails.
+ABSTRACT_REFERENCE := runs/r08_abstract.txt
+ABSTRACT_EXTRACT = $(PYTHON_EXE) scripts/abstract_extract.py
+
+handoff-abstract: $(HANDOFF_DIR)/sdm.lef
+	@mkdir -p $(HANDOFF_WORK)
+	@$(ABSTRACT_EXTRACT) extract $< $(HANDOFF_WORK)/abstract.txt
+	@$(ABSTRACT_EXTRACT) compare $(ABSTRACT_REFERENCE) $(HANDOFF_WORK)/abstract.txt
+
+# Show that the comparison fails on a moved pin, a missing pin, a moved strap, an empty and a
+# cut abstract
+handoff-abstract-fault: handoff-abstract
+	awk '/^  PIN core_clk$$/ { pin = 1 } /^  END core_clk$$/ { pin = 0 } \
+		pin && $$1 == "RECT" { $$2 += 2.88; $$4 += 2.88; $$0 = "        " $$0 } { print }' \
+		$(HANDOFF_DIR)/sdm.lef > $(HANDOFF_WORK)/abstract_moved.lef
+	$(DROP_PIN) $(HANDOFF_DIR)/sdm.lef > $(HANDOFF_WORK)/abstract_missing.lef
+	$(MOVE_STRAP) $(HANDOFF_DIR)/sdm.lef > $(HANDOFF_WORK)/abstract_strap.lef
+	: > $(HANDOFF_WORK)/abstract_empty.lef
+	head -n 2000 $(HANDOFF_DIR)/sdm.lef > $(HANDOFF_WORK)/abstract_cut.lef
+	@for fault in moved missing strap empty cut; do \
+		if cmp -s $(HANDOFF_DIR)/sdm.lef $(HANDOFF_WORK)/abstract_$$fault.lef; then \
+			echo "handoff-abstract-fault: the $$fault fault changed nothing"; exit 1; fi; \
+		rm -f $(HANDOFF_WORK)/abstract_$$fault.txt; \
+		if { $(ABSTRACT_EXTRACT) extract $(HANDOFF_WORK)/abstract_$$fault.lef $(HANDOFF_WORK)/abstract_$$fault.txt && \
+				$(ABSTRACT_EXTRACT) compare $(ABSTRACT_REFERENCE) $(HANDOFF_WORK)/abstract_$$fault.txt; } \
+				> $(HANDOFF_WORK)/abstract_$$fault.log 2>&1; then \
+			echo "handoff-abstract-fault: the $$fault abstract passed the comparison"; exit 1; fi; \
+		echo "handoff-abstract-fault: the $$fault abstract failed:"; \
+		grep -v "^abstract: wrote" $(HANDOFF_WORK)/abstract_$$fault.log | head -4; \
+	done

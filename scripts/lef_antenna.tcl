@@ -165,22 +165,20 @@ foreach path [list $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
 set figures {}
 set ports {}
 set pin_shapes {}
-set strap_shapes {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    dict set ports $name [$bterm getIoType]
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set shape [list [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-            if {[dict exists $supply_uses $name]} {
-                dict lappend strap_shapes $name $shape
-            } else {
-                dict lappend pin_shapes $name $shape
-            }
-        }
-    }
+    dict set ports $name [list [$bterm getIoType] [$bterm getSigType]]
     if {[dict exists $supply_uses $name]} {
         continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend pin_shapes $name [list [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+    if {![dict exists $pin_shapes $name]} {
+        fail "port $name has no pin shapes"
+        dict set pin_shapes $name {}
     }
     set net [$bterm getNet]
     if {$net eq "NULL"} {
@@ -231,6 +229,29 @@ foreach bterm [$block getBTerms] {
         default {
             fail "port $name is [$bterm getIoType], which the block does not use"
         }
+    }
+}
+
+# Collect the supply straps
+# The straps are taken from the routed supply nets and not from their ports, because the top
+# level connects to the wires themselves.
+set strap_shapes {}
+foreach name [dict keys $supply_uses] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "supply $name has no net"
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} {
+                dict lappend strap_shapes $name [list $strap_layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+        }
+    }
+    if {![dict exists $strap_shapes $name]} {
+        fail "supply $name has no straps on $strap_layer"
+        dict set strap_shapes $name {}
     }
 }
 
@@ -328,21 +349,34 @@ proc read_abstract {path} {
     set handle [open $path]
     set lines [split [read $handle] \n]
     close $handle
+    set macros {}
     set pins {}
+    set repeated {}
     set obs {}
     set size {}
+    set origin {}
     set pin ""
     set in_obs 0
     set layer ""
     foreach line $lines {
         set words [regexp -all -inline {[^\s;]+} $line]
         switch -- [lindex $words 0] {
+            MACRO {
+                lappend macros [lindex $words 1]
+            }
+            ORIGIN {
+                set origin [lmap value [lrange $words 1 2] { expr {round($value * $::dbu)} }]
+            }
             SIZE {
                 set size [lmap value [lrange $words 1 end] { if {$value eq "BY"} continue; expr {round($value * $::dbu)} }]
             }
             PIN {
                 set pin [lindex $words 1]
-                dict set pins $pin {direction {} use {} figures {} shapes {}}
+                if {[dict exists $pins $pin]} {
+                    dict incr repeated $pin
+                } else {
+                    dict set pins $pin {direction {} use {} figures {} shapes {}}
+                }
             }
             DIRECTION - USE {
                 dict set pins $pin [string tolower [lindex $words 0]] [lindex $words 1]
@@ -377,20 +411,63 @@ proc read_abstract {path} {
             }
         }
     }
-    list $size $pins $obs
+    list $macros $size $origin $pins $repeated $obs
+}
+
+# Report the shapes that the abstract lacks or adds against the database
+proc compare_shapes {name found expected kind} {
+    set balance {}
+    foreach shape $expected {
+        dict incr balance $shape
+    }
+    foreach shape $found {
+        dict incr balance $shape -1
+    }
+    set missing {}
+    set extra {}
+    dict for {shape count} $balance {
+        if {$count > 0} {
+            lappend missing $shape
+        } elseif {$count < 0} {
+            lappend extra $shape
+        }
+    }
+    foreach shape [lrange $missing 0 2] {
+        fail "$name lacks its $kind [lindex $shape 0] [join [lmap value [lindex $shape 1] { microns $value }]]"
+    }
+    foreach shape [lrange $extra 0 2] {
+        fail "$name has [lindex $shape 0] [join [lmap value [lindex $shape 1] { microns $value }]], which is no $kind of the database"
+    }
+    set more [expr {max([llength $missing] - 3, 0) + max([llength $extra] - 3, 0)}]
+    if {$more} {
+        fail "$name differs from the database at $more more shapes"
+    }
 }
 
 # Check an abstract against the database
 proc check_abstract {path} {
-    lassign [read_abstract $path] size pins obs
+    lassign [read_abstract $path] macros size origin pins repeated obs
     lassign $::die_box x0 y0 x1 y1
+    if {$macros ne [list [$::block getName]]} {
+        fail "the abstract holds the macros {$macros}, not [$::block getName] alone"
+    }
     if {$size ne [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]} {
         fail "size [join [lmap value $size { microns $value }] { by }] is not the die's"
     }
+    if {$origin ne "" && $origin ne [list $x0 $y0]} {
+        fail "origin [join [lmap value $origin { microns $value }]] is not the die's corner"
+    }
 
-    # Pins and figures
+    # Pins, shapes and figures
+    dict for {name count} $repeated {
+        fail "pin $name is given [expr {$count + 1}] times"
+    }
     set edges {}
-    dict for {name direction} $::ports {
+    set shape_count 0
+    dict for {name port} $::ports {
+        lassign $port direction use
+        set expected_shapes [dict get [expr {[dict exists $::supply_uses $name] ? $::strap_shapes : $::pin_shapes}] $name]
+        incr shape_count [llength $expected_shapes]
         if {![dict exists $pins $name]} {
             fail "pin $name is missing"
             continue
@@ -399,23 +476,14 @@ proc check_abstract {path} {
         if {[dict get $pin direction] ne $direction} {
             fail "pin $name is [dict get $pin direction], the port $direction"
         }
+        if {[dict get $pin use] ne $use} {
+            fail "pin $name has USE [dict get $pin use], the port $use"
+        }
         if {[dict exists $::supply_uses $name]} {
-            if {[dict get $pin use] ne [dict get $::supply_uses $name]} {
-                fail "pin $name has USE [dict get $pin use]"
-            }
-            if {[lsort [dict get $pin shapes]] ne [lsort [dict get $::strap_shapes $name]]} {
-                fail "pin $name differs from the database's straps"
-            }
-            foreach shape [dict get $pin shapes] {
-                if {[lindex $shape 0] ne $::strap_layer} {
-                    fail "pin $name has a shape on [lindex $shape 0]"
-                }
-            }
+            compare_shapes $name [dict get $pin shapes] $expected_shapes strap
             continue
         }
-        if {[lsort [dict get $pin shapes]] ne [lsort [dict get $::pin_shapes $name]]} {
-            fail "pin $name differs from the database's pin"
-        }
+        compare_shapes $name [dict get $pin shapes] $expected_shapes "pin shape"
         if {[dict exists $::figures $name]} {
             set expected [dict get $::figures $name]
             set written [dict get $pin figures]
@@ -448,6 +516,7 @@ proc check_abstract {path} {
             fail "pin $name is no port of the block"
         }
     }
+    puts "lef: [dict size $::ports] ports and $shape_count shapes of the database compared with [dict size $pins] pins"
     dict for {place count} $edges {
         puts "lef: [lindex $place 0] edge, [lindex $place 1]: $count pins"
     }
@@ -483,7 +552,7 @@ proc check_abstract {path} {
     }
     foreach {name use} $::supply_uses {
         if {[dict exists $pins $name]} {
-            puts "lef: $name, USE $use, [llength [dict get $pins $name shapes]] straps on $::strap_layer"
+            puts "lef: $name, USE $use, [llength [dict get $pins $name shapes]] pin shapes for the database's [llength [dict get $::strap_shapes $name]] straps on $::strap_layer"
         }
     }
 }
@@ -502,5 +571,5 @@ if {$failed} {
     puts "lef: FAIL with $failed faults in $checked"
     exit 1
 }
-puts "lef: PASS, antenna figures on every signal pin, Metal1 to Metal5 closed apart from the pins, supplies on $strap_layer, nothing above it"
+puts "lef: PASS, every port a pin as in the database, antenna figures on every signal pin, Metal1 to Metal5 closed apart from the pins, supplies on $strap_layer, nothing above it"
 exit 0
