@@ -14,8 +14,8 @@ SRAM_SIM_DIR := $(KIT)/sg13g2_sram/verilog
 SCAN_MODELS := $(SCAN_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v \
 	$(foreach m,$(SRAMS),$(SRAM_SIM_DIR)/$(m).v) $(SRAM_SIM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: insertion-delay insertion-delay-fault scan-enable scan-enable-fault clock-gates clock-gates-fault \
-	scan-shift scan-shift-fault
+.PHONY: insertion-delay insertion-delay-fault clock-slew clock-slew-fault scan-enable scan-enable-fault \
+	clock-gates clock-gates-fault scan-shift scan-shift-fault
 
 # Clock insertion delay of the finished layout
 # Each corner is timed in a session of its own, the limit at the slow corner only.
@@ -50,6 +50,69 @@ insertion-delay-fault: $(CHECKED_DIR)/final.odb
 	@echo "insertion-delay-fault: failed as expected, with $$(grep -c " is over " \
 		$(CHECK_LOG_DIR)/insertion_delay_fault.log) clock pins over the limit"
 
+# Clock-path slew of the finished layout
+# Each corner and mode is read in a session of its own, with the mode's constraints.
+CLOCK_SLEW_RUN = CLOCK_SLEW_DB=$(CHECKED_DIR)/final.odb $(LAYOUT) scripts/clock_slew.tcl
+
+clock-slew: $(CHECKED_DIR)/final.odb
+	@mkdir -p $(CHECK_LOG_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+		for mode in func shift; do \
+			constraints=$(SDC_FILE); \
+			if [ $$mode = shift ]; then constraints=$(SHIFT_SDC_FILE); fi; \
+			log=$(CHECK_LOG_DIR)/clock_slew_$${corner}_$$mode.log; \
+			echo "clock-slew: reading the clock trees at the $$corner corner in the $$mode mode"; \
+			CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_SDC=$$constraints \
+				CLOCK_SLEW_SPEF=$(CHECKED_DIR)/final_$$corner.spef \
+				CLOCK_SLEW_REPORT=$(CHECK_LOG_DIR)/clock_slew_$${corner}_$$mode.rpt \
+				$(CLOCK_SLEW_RUN) > $$log 2>&1 || status=1; \
+			grep -E "^(corner|$$corner) " $$log; \
+			grep -E " is over |is not reached|has no slew" $$log | head -3; \
+			grep -E "^clock-slew: (worst|FAIL|PASS)" $$log \
+				|| { echo "clock-slew: FAIL, the check ended early, see $$log"; status=1; }; \
+		done; \
+	done; \
+	if [ $$status = 0 ]; then \
+		echo "clock-slew: PASS, every clock tree pin within its clock-path limit at both corners in both modes"; \
+	else \
+		echo "clock-slew: FAIL, see $(CHECK_LOG_DIR)/clock_slew_*.log and .rpt"; exit 1; \
+	fi
+
+# Show that the slew check fails on a limit just under the worst slew and on no limit
+# The first session finds the worst slew at the slow corner in the functional mode, and the
+# limit of the first copy of the constraints is set 1 ps under it.
+CLOCK_SLEW_FAULT_RUN = CLOCK_SLEW_CORNER=slow CLOCK_SLEW_MODE=func CLOCK_SLEW_SPEF=$(CHECKED_DIR)/final_slow.spef \
+	$(CLOCK_SLEW_RUN)
+
+clock-slew-fault: $(CHECKED_DIR)/final.odb
+	@mkdir -p $(CHECK_LOG_DIR)
+	@echo "clock-slew-fault: finding the worst clock-path slew at the slow corner in the func mode"
+	@CLOCK_SLEW_SDC=$(SDC_FILE) CLOCK_SLEW_REPORT=$(CHECK_LOG_DIR)/clock_slew_fault_base.rpt \
+		$(CLOCK_SLEW_FAULT_RUN) > $(CHECK_LOG_DIR)/clock_slew_fault_base.log 2>&1 || true
+	@worst=$$(awk '/^clock-slew: worst slew / { print $$4 }' $(CHECK_LOG_DIR)/clock_slew_fault_base.log); \
+	if [ -z "$$worst" ]; then \
+		echo "clock-slew-fault: no worst slew was read, see $(CHECK_LOG_DIR)/clock_slew_fault_base.log"; exit 1; fi; \
+	limit=$$(awk -v worst=$$worst 'BEGIN { printf "%.4f", worst - 0.001 }'); \
+	echo "clock-slew-fault: worst slew $$worst ns, fault limit $$limit ns"; \
+	sed -E "s/^(set_max_transition) [0-9.]+ (-clock_path )/\1 $$limit \2/" $(SDC_FILE) \
+		> $(CHECK_LOG_DIR)/func_limit.sdc; \
+	sed -E "/^set_max_transition .*-clock_path/d" $(SDC_FILE) > $(CHECK_LOG_DIR)/func_none.sdc; \
+	for fault in limit none; do \
+		log=$(CHECK_LOG_DIR)/clock_slew_$$fault.log; \
+		if cmp -s $(SDC_FILE) $(CHECK_LOG_DIR)/func_$$fault.sdc; then \
+			echo "clock-slew-fault: the $$fault fault changed nothing"; exit 1; fi; \
+		if CLOCK_SLEW_SDC=$(CHECK_LOG_DIR)/func_$$fault.sdc CLOCK_SLEW_REPORT=$(CHECK_LOG_DIR)/clock_slew_$$fault.rpt \
+				$(CLOCK_SLEW_FAULT_RUN) > $$log 2>&1; then \
+			echo "clock-slew-fault: the $$fault fault passed the check"; exit 1; fi; \
+		echo "clock-slew-fault: the $$fault fault was caught:"; \
+		grep -E " is over " $$log | head -3; \
+		grep "^clock-slew: FAIL" $$log || exit 1; \
+	done; \
+	if ! grep -q " at $$worst ns is over " $(CHECK_LOG_DIR)/clock_slew_limit.log; then \
+		echo "clock-slew-fault: the worst pin was not named over the fault limit"; exit 1; fi
+	@echo "clock-slew-fault: failed as expected"
+
 # Scan enable tree of the finished layout
 SCAN_ENABLE_RUN = SCAN_ENABLE_SPEF=$(CHECKED_DIR)/final_slow.spef $(LAYOUT) scripts/scan_enable.tcl
 
@@ -58,31 +121,48 @@ scan-enable: $(CHECKED_DIR)/final.odb
 	@echo "scan-enable: timing scan_en in $(CHECKED_DIR)/final.odb against $(SHIFT_SDC_FILE)"
 	@SCAN_ENABLE_DB=$(CHECKED_DIR)/final.odb SCAN_ENABLE_REPORT=$(CHECK_LOG_DIR)/scan_enable.rpt \
 		$(SCAN_ENABLE_RUN) > $(CHECK_LOG_DIR)/scan_enable.log 2>&1; status=$$?; \
-	grep -E "^(scan-enable: |kind |flop-scan |gate-test |latest |tree )" $(CHECK_LOG_DIR)/scan_enable.log \
+	grep -E "^(scan-enable: |kind |flop-scan |gate-test |spare |latest |tree )" $(CHECK_LOG_DIR)/scan_enable.log \
 		| grep -v "^scan-enable: \(FAIL\|PASS\)" | head -30; \
 	grep -E "^scan-enable: (FAIL|PASS)" $(CHECK_LOG_DIR)/scan_enable.log \
 		|| echo "scan-enable: FAIL, the check ended early, see $(CHECK_LOG_DIR)/scan_enable.log"; \
 	exit $$status
 
-# Show that the scan enable check fails on a short shift period and on a cut pin
+# Show that the scan enable check fails on a short shift period, on a cut pin, on constraints
+# without the budget of scan_en and on a spare flop whose scan enable is not tied
+# The spare copy also holds a tied spare flop, which must be counted apart.
 scan-enable-fault: $(CHECKED_DIR)/final.odb
 	@mkdir -p $(CHECK_LOG_DIR)
-	sed -E 's/-period 40(\.0*)? /-period 10.0 /' $(SHIFT_SDC_FILE) > $(CHECK_LOG_DIR)/shift_fault.sdc
+	sed -E 's/-period 40(\.0*)? /-period 10.0 /' $(SHIFT_SDC_FILE) > $(CHECK_LOG_DIR)/shift_period.sdc
+	sed -E '/^set_input_delay .*\[get_ports scan_en\]/d' $(SHIFT_SDC_FILE) > $(CHECK_LOG_DIR)/shift_budget.sdc
 	SCAN_ENABLE_DB=$(CHECKED_DIR)/final.odb SCAN_ENABLE_FAULT_DB=$(CHECK_LOG_DIR)/scan_enable_cut.odb \
-		$(LAYOUT) scripts/scan_enable_fault.tcl > $(CHECK_LOG_DIR)/scan_enable_cut.log 2>&1
-	@if cmp -s $(SHIFT_SDC_FILE) $(CHECK_LOG_DIR)/shift_fault.sdc; then \
-		echo "scan-enable-fault: the period fault changed nothing"; exit 1; fi
-	@for fault in period cut; do \
-		database=$(CHECKED_DIR)/final.odb; constraints=$(CHECK_LOG_DIR)/shift_fault.sdc; \
-		if [ $$fault = cut ]; then database=$(CHECK_LOG_DIR)/scan_enable_cut.odb; constraints=$(SHIFT_SDC_FILE); fi; \
+		SCAN_ENABLE_SPARE_DB=$(CHECK_LOG_DIR)/scan_enable_spare.odb \
+		$(LAYOUT) scripts/scan_enable_fault.tcl > $(CHECK_LOG_DIR)/scan_enable_copies.log 2>&1
+	@for fault in period budget; do \
+		if cmp -s $(SHIFT_SDC_FILE) $(CHECK_LOG_DIR)/shift_$$fault.sdc; then \
+			echo "scan-enable-fault: the $$fault fault changed nothing"; exit 1; fi; \
+	done
+	@for fault in period cut budget spare; do \
+		database=$(CHECKED_DIR)/final.odb; constraints=$(SHIFT_SDC_FILE); \
+		case $$fault in \
+			period|budget) constraints=$(CHECK_LOG_DIR)/shift_$$fault.sdc ;; \
+			cut|spare) database=$(CHECK_LOG_DIR)/scan_enable_$$fault.odb ;; \
+		esac; \
 		if SCAN_ENABLE_DB=$$database SHIFT_SDC_FILE=$$constraints \
 				SCAN_ENABLE_REPORT=$(CHECK_LOG_DIR)/scan_enable_$$fault.rpt \
 				$(SCAN_ENABLE_RUN) > $(CHECK_LOG_DIR)/scan_enable_$$fault.log 2>&1; then \
 			echo "scan-enable-fault: the $$fault fault passed the check"; exit 1; fi; \
 		echo "scan-enable-fault: the $$fault fault was caught:"; \
-		grep -E "misses|not reached" $(CHECK_LOG_DIR)/scan_enable_$$fault.log | head -3; \
+		grep -E "misses|not reached|spare flops" $(CHECK_LOG_DIR)/scan_enable_$$fault.log | head -3; \
 		grep "^scan-enable: FAIL" $(CHECK_LOG_DIR)/scan_enable_$$fault.log || exit 1; \
 	done
+	@spares=$$(SCAN_ENABLE_DB=$(CHECKED_DIR)/final.odb SCAN_ENABLE_REPORT=$(CHECK_LOG_DIR)/scan_enable_base.rpt \
+		$(SCAN_ENABLE_RUN) 2>&1 | sed -n 's/^scan-enable: spare flops with a tied scan enable, counted apart and not timed: //p'); \
+	if [ -z "$$spares" ]; then echo "scan-enable-fault: the layout's own spare flops were not counted"; exit 1; fi; \
+	if ! grep -q "^scan-enable: spare flops with a tied scan enable, counted apart and not timed: $$((spares + 1))$$" \
+				$(CHECK_LOG_DIR)/scan_enable_spare.log \
+			|| ! grep -q "spare_fault_loose/SCE is not reached" $(CHECK_LOG_DIR)/scan_enable_spare.log \
+			|| grep -q "spare_fault_tied/SCE is not reached" $(CHECK_LOG_DIR)/scan_enable_spare.log; then \
+		echo "scan-enable-fault: the spare flops were not told apart"; exit 1; fi
 	@echo "scan-enable-fault: failed as expected"
 
 # Clock gates in the final netlist

@@ -3,9 +3,10 @@
 set database $::env(SCAN_ENABLE_DB)
 puts "scan-enable: reading $database at the slow corner in the shift mode"
 
-# Find the scan-enable pins of the library
+# Find the scan-enable pins and tie cells of the library
 # Scan flops name theirs in the test cell, clock gates mark their test pin.
 set enable_pins {}
+set tie_cells {}
 foreach lib $::env(LIB_FILES) {
     set handle [open $lib]
     set cell ""
@@ -17,6 +18,8 @@ foreach lib $::env(LIB_FILES) {
         } elseif {[regexp {signal_type\s*:\s*"?test_scan_enable"?\s*;} $line]
                 || [regexp {clock_gate_test_pin\s*:\s*"?true"?\s*;} $line]} {
             dict set enable_pins $cell $pin
+        } elseif {[regexp {^\s*function\s*:\s*"[01]"\s*;} $line]} {
+            dict set tie_cells $cell 1
         }
     }
     close $handle
@@ -25,7 +28,7 @@ if {![dict size $enable_pins]} {
     puts "scan-enable: FAIL, the libraries name no scan-enable pin"
     exit 1
 }
-puts "scan-enable: [dict size $enable_pins] library cells have a scan-enable pin"
+puts "scan-enable: [dict size $enable_pins] library cells have a scan-enable pin, [dict size $tie_cells] are tie cells"
 
 # Read the layout in the shift mode
 foreach lib $::env(LIB_FILES) {
@@ -46,28 +49,37 @@ if {[info exists ::env(SCAN_ENABLE_SPEF)] && $::env(SCAN_ENABLE_SPEF) ne ""} {
     puts "scan-enable: parasitics estimated from the placement"
 }
 
+# Take the budget of scan_en from the timer
+# The timer writes its constraints back out, and the late input delay of scan_en is read from
+# that copy. Without one the tree has no budget to be timed against.
+set written [file rootname $::env(SCAN_ENABLE_REPORT)]_held.sdc
+write_sdc -digits 6 $written
+set budget ""
+set handle [open $written]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^set_input_delay ([0-9.eE+-]+) -clock \[get_clocks \{(\S+)\}\](.*) \[get_ports \{scan_en\}\]$} \
+            $line -> delay clock options] && ![string match "* -min *" "$options "]} {
+        set budget [expr {$budget eq "" ? $delay : max($budget, $delay)}]
+        set budget_clock $clock
+    }
+}
+close $handle
+if {$budget eq ""} {
+    puts "scan-enable: FAIL, the shift constraints give scan_en no input delay"
+    exit 1
+}
+
 # Free scan_en for timing
-# The mode holds scan_en at 1, which leaves its tree untimed. Without an input delay of its
-# own, scan_en takes that of the first scan input on core_clk, because the tester drives
-# both alike.
+# The mode holds scan_en at 1, which leaves its tree untimed.
 set port [get_ports scan_en]
 unset_case_analysis $port
-set budget_port scan_en
 if {![llength [get_property $port clock_domains]]} {
-    set budget_port {scan_in[1]}
-    set source [get_ports $budget_port]
-    set late [get_property $source arrival_max_rise]
-    set early [get_property $source arrival_min_rise]
-    if {![llength [get_property $source clock_domains]]} {
-        puts "scan-enable: FAIL, neither scan_en nor $budget_port has an input delay"
-        exit 1
-    }
-    set_input_delay -clock core_clk -max $late $port
-    set_input_delay -clock core_clk -min $early $port
+    puts "scan-enable: FAIL, scan_en has an input delay of $budget ns but no clock reaches it"
+    exit 1
 }
 set period [get_property [get_clocks core_clk] period]
-puts [format "scan-enable: scan_en arrives at its port %.3f ns after the core_clk edge (budget of %s), period %.3f ns" \
-    [get_property $port arrival_max_rise] $budget_port $period]
+puts [format "scan-enable: scan_en has an input delay of %.3f ns on %s and arrives at its port %.3f ns after the edge, period %.3f ns" \
+    $budget $budget_clock [get_property $port arrival_max_rise] $period]
 
 # Walk the tree
 # Buffers and inverters add a level, and any other cell on the way is counted as logic.
@@ -123,16 +135,36 @@ if {[dict size $logic]} {
 }
 
 # Time every scan-enable pin
-# The slack is taken to the pin's setup at its clock's next edge.
+# The slack is taken to the pin's setup at its clock's next edge. A spare flop off the tree is
+# counted apart only where a tie cell holds its scan-enable pin.
 set failed 0
 set rows {}
 set counts {}
 set unreached {}
+set spares {}
 dict for {cell pin_name} $enable_pins {
     foreach inst [get_cells -quiet -filter "ref_name == $cell"] {
         set pin [get_pins -of_objects $inst -filter "name == $pin_name"]
         set name [get_full_name $pin]
         set kind [expr {[get_property $inst is_clock_gate] ? "gate-test" : "flop-scan"}]
+        if {![dict exists $depth $name] && [string match spare_* [get_full_name $inst]]} {
+            set net [get_property $pin net]
+            set drivers {}
+            if {$net ni {"" NULL}} {
+                set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            }
+            set tied [llength $drivers]
+            foreach driver $drivers {
+                if {![dict exists $tie_cells [get_property [get_property $driver instance] ref_name]]} {
+                    set tied 0
+                }
+            }
+            if {$tied} {
+                dict incr counts spare
+                lappend spares $name
+                continue
+            }
+        }
         dict incr counts $kind
         if {![dict exists $depth $name]} {
             puts "scan-enable: $name is not reached from scan_en"
@@ -168,6 +200,9 @@ foreach row [lsort -real -index 3 $rows] {
     lassign $row kind arrival required slack name level
     puts $handle [format "%-9s %6d %10.3f %11.3f %9.3f  %s" $kind $level $arrival $required $slack $name]
 }
+foreach name [lsort $spares] {
+    puts $handle [format "%-9s %6s %10s %11s %9s  %s" spare - - - - $name]
+}
 close $handle
 
 # Report the worst pin of each kind
@@ -183,6 +218,9 @@ foreach kind [lsort [dict keys $counts]] {
     puts [format "%-9s %6d %9d %10.3f %11.3f %9.3f  %s" $kind [dict get $counts $kind] $missing \
         $arrival $required $slack $name]
 }
+if {[llength $spares]} {
+    puts "scan-enable: spare flops with a tied scan enable, counted apart and not timed: [llength $spares]"
+}
 set latest [lindex [lsort -real -index 1 $rows] end]
 puts [format "latest arrival %.3f ns at %s" [lindex $latest 1] [lindex $latest 4]]
 puts [format "tree depth %d buffers and inverters (least %d), worst fanout %d on %s" $deepest $shallowest {*}$worst_fanout]
@@ -192,6 +230,6 @@ if {$failed} {
     puts [format "scan-enable: FAIL with %d faults, worst slack %.3f ns" $failed $worst_slack]
     exit 1
 }
-puts [format "scan-enable: PASS, %d pins reached, worst slack %.3f ns, depth %d, worst fanout %d" \
-    [llength $rows] $worst_slack $deepest [lindex $worst_fanout 0]]
+puts [format "scan-enable: PASS, %d pins reached, %d spare flops tied, worst slack %.3f ns, depth %d, worst fanout %d" \
+    [llength $rows] [llength $spares] $worst_slack $deepest [lindex $worst_fanout 0]]
 exit 0
