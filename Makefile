@@ -72,6 +72,16 @@ PLACE_DENSITY := 0.55
 PLACE_ROUTABILITY_DRIVEN := 0
 PLACE_PADDING_CELLS := u_regfile.*
 PLACE_PADDING_SITES := 1
+PLACE_SLEW_MARGIN := 10
+
+# Spare cells
+SPARE_PITCH := 150
+SPARE_GROUP := sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+	sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1
+SPARE_TIE_LOW := sg13g2_tielo
+SPARE_TIE_HIGH := sg13g2_tiehi
+SPARE_TIE_FANOUT := 8
+
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
 
 export DESIGN_NAME RESULTS_DIR NUM_THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES \
@@ -81,7 +91,7 @@ export DESIGN_NAME RESULTS_DIR NUM_THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITION
 	SCAN_ENABLE_LEAF_CELL SCAN_ENABLE_BRANCH_CELL \
 	PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_ROUTABILITY_DRIVEN PLACE_PADDING_CELLS PLACE_PADDING_SITES \
-	DONT_USE_CELLS
+	DONT_USE_CELLS PLACE_SLEW_MARGIN SPARE_PITCH SPARE_GROUP SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT
 
 # Content stamps
 # A stage depends on the checksums of its inputs, so that it runs again only when their
@@ -108,7 +118,7 @@ $(STAMPS)/pdn.settings: SETTINGS = $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_TM1_WID
 $(STAMPS)/place.settings: SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_FIRST_STAGES) \
 	$(SCAN_ENABLE_LEAF_CELL) $(SCAN_ENABLE_BRANCH_CELL) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_DRIVEN) $(PLACE_PADDING_CELLS) $(PLACE_PADDING_SITES) \
-	$(DONT_USE_CELLS)
+	$(DONT_USE_CELLS) $(PLACE_SLEW_MARGIN) $(SPARE_PITCH) $(SPARE_GROUP) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_TIE_FANOUT)
 
 .PHONY: FORCE
 FORCE:
@@ -155,7 +165,7 @@ $(RESULTS_DIR)/2_3_pdn.odb: $(call stamp,$(RESULTS_DIR)/2_2_scan.odb flow/pdn.tc
 # Placement with scan stitching
 place: $(RESULTS_DIR)/3_place.odb
 
-$(RESULTS_DIR)/3_place.odb: $(call stamp,$(RESULTS_DIR)/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
+$(RESULTS_DIR)/3_place.odb: $(call stamp,$(RESULTS_DIR)/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl \
 		$(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/place.settings
 	$(LAYOUT_CHECKED) $(RESULTS_DIR)/3_place.record.json -log $(RESULTS_DIR)/3_place.log \
 		flow/place.tcl > /dev/null || (grep -E "ERROR|fail" $(RESULTS_DIR)/3_place.log | tail; exit 1)
@@ -231,7 +241,8 @@ ci-function:
 RECORD ?=
 OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-delay-fault \
 	scan-shift scan-shift-fault scan-enable scan-enable-fault clock-gates clock-gates-fault \
-	handoff-lef-fault handoff-timing-fault xcheck xcheck-fault
+	clock-slew clock-slew-fault handoff-lef-fault handoff-timing-fault handoff-abstract handoff-abstract-fault \
+	xcheck xcheck-fault
 
 .PHONY: signoff layout own-checks
 signoff:

@@ -38,7 +38,7 @@ set_load 0.010 [all_outputs]
 # The plan derives both from the slow corner's tables; the flow repairs to them at every
 # stage, and the clock limit holds on every pin of both trees.
 set_max_transition 0.64 [current_design]
-set_max_transition 0.3 -clock_path [get_clocks {core_clk cfg_clk}]
+set_max_transition 0.2 -clock_path [get_clocks {core_clk cfg_clk}]
 
 # Scan chains
 # Chain 0 begins with the cfg_clk flops, and its input counts from cfg_clk.

@@ -235,8 +235,10 @@ puts "cts: [llength $gated_nets] nets behind clock gates"
 # Build the trees behind the clock gates
 # These go first, so that the taps' trees are later built and balanced against the time
 # behind each gate. The library's fanout limit of 8 binds the clock nets too, so each leaf
-# drives 8 sinks at most.
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.15
+# drives 8 sinks at most. The gate has a single weak size, and an inverter of the largest
+# size behind it gave its output 0.32 ns of slew at the slow corner, so each of these trees
+# starts on a buffer with a small input.
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.15 -root_buf $::env(CTS_GATE_ROOT_CELL)
 
 # Time the read ports early
 # Port A of every SRAM is its read port. Its clock pins are built 0.4 ns ahead of the flops,
@@ -348,6 +350,10 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode func
 estimate_parasitics -placement
 
+# Repair slew, capacitance and fanout
+# The tree's loads and the cells that it moved change the data nets next to it.
+repair_design
+
 # Repair setup
 # The margin covers what global routing takes back before extraction returns it.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
@@ -379,6 +385,9 @@ foreach scene {slow fast shift_slow shift_fast} {
         [expr {1e9 * [sta::worst_slack_scene $found max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $found max]}] \
         [expr {1e9 * [sta::worst_slack_scene $found min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $found min]}]]
 }
+puts "cts: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+ [sta::max_fanout_violation_count] fanout violations"
+report_check_types -max_slew -violators
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 report_clock_skew

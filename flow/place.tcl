@@ -28,13 +28,14 @@ global_connect
 
 # Read the constraints strictly
 # A query in the SDC that finds nothing is an error here, so that a renamed register
-# cannot drop an exception without notice.
+# cannot drop an exception without notice. Queries with -quiet are the timer's own, such
+# as set_max_transition's look-up of the design name among the clocks.
 set queries {get_cells get_pins get_ports get_clocks get_nets}
 foreach query $queries {
     rename $query loose_$query
     proc $query {args} [format {
         set found [loose_%1$s {*}$args]
-        if {[llength $found] == 0} {
+        if {[llength $found] == 0 && "-quiet" ni $args} {
             error "place: %1$s $args matches nothing"
         }
         return $found
@@ -62,11 +63,12 @@ buffer_ports -inputs -outputs
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # Repair slew, capacitance and fanout
+# The placed wires are estimates, so slew is repaired with a margin below the limit.
 # scan_en is held at 0 by the constraints, which would leave its net of every scan flop
 # unbuffered, so it is freed for this step and held again afterwards.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 
@@ -74,6 +76,9 @@ global_connect
 # The slowest paths at this stage are long nets behind small drivers, so sizing and
 # buffering them now keeps the placer's picture of timing close to the routed one.
 repair_timing -setup -skip_pin_swap
+
+# Add the spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # Legalize
 detailed_placement

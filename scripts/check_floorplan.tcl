@@ -198,12 +198,30 @@ proc next_stage {net {inverted 0}} {
     }
     return $found
 }
+# Count the scan flops
+# A spare flop stays out of the chains only when its scan data and enable pins are both
+# held by tie cells.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]] && [tied [$inst findITerm SCD]] && [tied [$inst findITerm SCE]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
+puts "check: $spare_flops spare flops with tied scan pins stay out of the chains"
 set lengths {}
 set seen 0
 for {set chain 0} {$chain < 8} {incr chain} {
