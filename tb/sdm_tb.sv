@@ -142,7 +142,8 @@ module sdm_tb;
   int unsigned compared_total = 0;
   int unsigned compared_run = 0;
   int unsigned llr_inside = 0;
-  int unsigned llr_total = 0;
+  int unsigned llr_high = 0;
+  int unsigned llr_low = 0;
   int unsigned frame_starts[$];
   bit          access_open = 0;
   int unsigned open_low = 0;
@@ -196,6 +197,12 @@ module sdm_tb;
     symbol_t s = accepted_q.pop_front();
     llr_word_t word = model.symbol(s.i, s.q, s.frame_start, s.modcod);
     expected_q.push_back(word);
+
+    // count the LLRs of the bits in use against the clip
+    for (int b = 0; b < model.bits; b++)
+      if ($signed(word.data[6*b +: 6]) >= 31) llr_high++;
+      else if ($signed(word.data[6*b +: 6]) <= -31) llr_low++;
+      else llr_inside++;
     expected_note.push_back($sformatf(
       "symbol %0d (%0d, %0d) fs %0d modcod %0h theta %0d rings %0d/%0d candidates %0d %0d %0d %0d %0d metrics %0d %0d %0d %0d %0d decided %0d",
       model.issued - 1, s.i, s.q, s.frame_start, s.modcod, model.last_theta, model.last_near, model.last_second,
@@ -221,11 +228,6 @@ module sdm_tb;
         $display("  %s", note);
         fail($sformatf("LLR word %0d since the last core reset differs from the model", compared_total));
       end
-      for (int b = 0; b < 7; b++)
-        if (want.data[6*b +: 6] != 0) begin
-          llr_total++;
-          if ($signed(want.data[6*b +: 6]) > -31 && $signed(want.data[6*b +: 6]) < 31) llr_inside++;
-        end
       compared_total++;
       compared_run++;
     end
@@ -696,7 +698,7 @@ module sdm_tb;
     drain();
     $display("[%0.1f ns] %0d LLR words and %0d register accesses checked, %0d slot or configuration",
              $realtime, compared_run, access_count, slot_count);
-    $display("[%0.1f ns] %0d of %0d nonzero LLRs inside the clipping range", $realtime, llr_inside, llr_total);
+    $display("[%0.1f ns] LLRs %0d inside the clip, %0d at +31, %0d at -31", $realtime, llr_inside, llr_high, llr_low);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
       $error("BENCH FAIL");
@@ -709,7 +711,8 @@ module sdm_tb;
 
   always @(negedge core_clk)
     if (compared_run >= next_progress) begin
-      $display("[%0.1f ns] %0d LLR words checked", $realtime, compared_run);
+      $display("[%0.1f ns] %0d LLR words checked, %0d of %0d LLRs inside the clip", $realtime, compared_run,
+               llr_inside, llr_inside + llr_high + llr_low);
       next_progress += 2000;
     end
 
@@ -888,6 +891,9 @@ module sdm_tb;
 
   // 3: LLR back-pressure
   task automatic test_backpressure();
+    // Shift by 14, two more than fitting_shift, because 64APSK's outer rings lie far apart and
+    // 12 still clips most LLRs. A bit that every candidate shares stays at the clip.
+    llr_shift = 14;
     load_shape(64, 100);
     set_ctrl(1, 0, 0);
     $display("[%0.1f ns] random stalls with bursts", $realtime);
@@ -1051,6 +1057,9 @@ module sdm_tb;
 
   // 5: freeze and untracked MODCODs
   task automatic test_freeze();
+    // Shift one more than fitting_shift, so that the second ring's far candidate, where a
+    // wrong lane count shows, stays off the clip
+    llr_shift = fitting_shift(16) + 1;
     load_shape(16, 5);
     source.untracked_percent = 35;
     source.frame_min = 20;
@@ -1341,6 +1350,7 @@ module sdm_tb;
     logic [31:0] rdata, old_word, new_word, probe;
     int unsigned high;
     int spare;
+    llr_shift = fitting_shift(16) + 1;
     load_shape(16, 30);
     set_ctrl(1, 0, 0);
     check(ADDR_POINT_PUB + shape.index(1, 0));
