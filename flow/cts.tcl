@@ -235,10 +235,22 @@ puts "cts: [llength $gated_nets] nets behind clock gates"
 # Build the trees behind the clock gates
 # These go first, so that the taps' trees are later built and balanced against the time
 # behind each gate. The library's fanout limit of 8 binds the clock nets too, so each leaf
-# drives 8 sinks at most. The gate has a single weak size, and an inverter of the largest
-# size behind it gave its output 0.32 ns of slew at the slow corner, so each of these trees
-# starts on a buffer with a small input.
+# drives 8 sinks at most.
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.15 -root_buf $::env(CTS_GATE_ROOT_CELL)
+
+# Drive each gate's tree from beside the gate
+# The builder puts a tree's first cell among its sinks, up to 135 um from the gate, and
+# the gate's single weak size drove that wire at up to 0.36 ns of slew at the slow corner.
+# A buffer with a small input next to every gate takes the wire, which also keeps the
+# delay behind each gate alike.
+foreach name $gated_nets {
+    set gate [[[$block findNet $name] getFirstOutput] getInst]
+    lassign [$gate getLocation] x y
+    set buffer [insert_buffer -buffer_cell $::env(CTS_GATE_ROOT_CELL) -net [get_nets $name] \
+        -location [list [microns $x] [microns $y]] -buffer_name cts_gate_drive -net_name cts_gate_drive]
+    lappend tree_cells [get_full_name $buffer]
+}
+puts "cts: [llength $gated_nets] gates drive a buffer beside them"
 
 # Time the read ports early
 # Port A of every SRAM is its read port. Its clock pins are built 0.4 ns ahead of the flops,
