@@ -188,8 +188,10 @@ timing repair would only string buffers for fanout, so the placement stage
 builds it as a tree of equal depth instead. The pins are split by location
 into groups of at most eight under ``sg13g2_buf_4`` leaves, and each level
 above joins up to eight branches under an ``sg13g2_buf_8``, so that every
-pin sits five buffers below the port. Its arrival is checked against
-the shift period on the routed layout (``make scan-enable``).
+pin sits five buffers below the port. The shift constraints give
+``scan_en`` 20 ns of input delay, half of the 40 ns tester period for the top
+level's own enable tree, and its arrival at every pin is checked from that
+budget against the shift period on the routed layout (``make scan-enable``).
 
 Floorplan
 ---------
@@ -268,7 +270,49 @@ with the flops, because the single-cycle update path drives those write
 ports. The read-port clock pins may be tapped up to 0.5 ns early, which
 helps the read path and the read address's hold. Insertion delay stays at or
 under 2.7 ns at the slow corner for every sink, SRAM clock pins included.
+Every clock gate drives a buffer beside it, ahead of the tree behind it, so
+that the gate's output stays within the clock-path transition limit.
 ``cfg_clk`` has its own small tree.
+
+Spare cells
+-----------
+
+A logic fix after tape-out should need new metal masks only, so the layout
+carries spare cells. They stand in groups on a square grid of 150 um pitch,
+offset by half a pitch from the core edge, so that no point of the
+standard-cell area lies more than about 106 um from a group. A grid point
+whose group would touch a macro or its halo gets none, which leaves 63
+groups.
+
+==================== ===== ===============================================
+Cell                 Count Use in a fix
+==================== ===== ===============================================
+``sg13g2_inv_2``     2     inversion, or a buffer as a pair
+``sg13g2_nand2_1``   2     any function, with the inverters
+``sg13g2_nor2_1``    2     any function, with the inverters
+``sg13g2_a21oi_1``   1     an enable or a set term in one cell
+``sg13g2_mux2_1``    1     a select, or a hold loop round the flop
+``sg13g2_sdfrbpq_1`` 1     a register with reset
+``sg13g2_tielo``     3     holds the inputs low, eight at most each
+``sg13g2_tiehi``     1     holds the flop's ``RESET_B`` high
+==================== ===== ===============================================
+
+Each group thus holds 13 cells and 163 um2, and all 63 hold 819 cells and
+10,288 um2, 1.3% of the standard-cell area. The outputs are left open. A tie
+cell drives at most eight inputs, the library's fanout limit. The gates, the
+tie cells and their nets are marked don't-touch so that timing repair
+leaves them alone. The flop is not, because the tree builder must move its
+clock pin.
+
+The flop's clock pin is on ``core_clk`` from placement on, so the tree
+balances it with the other sinks and a fix that uses it changes no clock
+wiring. Its scan data and scan enable pins are tied low, so it stays out of
+the chains, whose lengths stay as they were, and the floorplan and
+scan-enable checks count it apart. A fix that needs it under scan has to
+stitch it into a chain. Every cell is named
+``spare_cCC_rRR_KIND_N`` after the column and row of its grid point, so
+``get_cells spare_*`` finds them all and ``get_cells spare_*_mux2_*`` the
+muxes alone.
 
 Budgets
 -------
@@ -296,6 +340,28 @@ Ports
     it, so both streams are registered at their pins. ``llr_ready`` has
     3.75 ns of input delay and drives about 100 load enables in the
     remaining 3.5 ns. The register port has 8 ns of its 20 ns each way.
+
+Transitions
+    Both modes limit every data net to 0.64 ns at the slow corner, the
+    0.6408 ns step of the cells' delay tables and 8.5% of the period. Below
+    it every delay is read from the tables' finer steps, and a scan flop's
+    setup grows by at most 0.19 ns over that of a sharp edge (0.51 against
+    0.32 ns), against 0.29 ns at 1.26 ns and 0.42 ns at the library's
+    2.5 ns table edge. The flow repairs to the limit at every stage, with a
+    10% margin at placement, where the wires are estimates.
+
+Clock transitions
+    Every pin of both clock trees is limited to 0.2 ns at the slow corner.
+    Sign-off holds clock pins to 150 ps at the typical corner, and the tree
+    buffers' output slew is 1.53 times as large at the slow corner
+    (``sg13g2_buf_16``: 0.259 against 0.169 ns at 0.624 pF), which gives
+    0.23 ns. It is rounded down to 0.2 ns because the slow corner's wire RC
+    is larger too. The clock gate, ``sg13g2_slgcp_1``, is the weakest
+    driver in the tree and reaches 0.2 ns at about 29 fF, while the tree
+    builder put the first cell behind it among the gate's sinks, up to
+    135 um away. Every gate therefore drives an ``sg13g2_buf_8`` (8 fF of
+    input) placed beside it, which takes the wire. ``make clock-slew`` reads
+    every pin of the trees at both corners in both modes.
 
 Insertion delay
     2.7 ns at most at the slow corner: trunk and H-tree about 1.2 ns,
