@@ -137,34 +137,38 @@ foreach inst [list $input_fifo $llr_high $llr_low $point_state $hit_counts] {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Pin regions
-# Symbols enter on the west between the two west macros, LLRs leave on the east through
-# the channel between the LLR FIFO halves, and every other port sits in the south gap.
-set west_low [expr {$core_y0 + $macro_height}]
-set west_high $north_y
-set east_low [expr {$low_y + $macro_height}]
-set east_high $north_y
-set south_low [expr {$core_x0 + $wide_width}]
-set south_high $hits_x
-
-set west_ports [get_ports {sym_*}]
-set east_ports [get_ports {llr_*}]
-set south_ports {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {![string match sym_* $name] && ![string match llr_* $name] && $name ne "core_clk"} {
-        lappend south_ports $name
+# Place the pins as released
+# The top level and both neighbours hold the pins of release 1.0, so every signal pin
+# takes the layer and shape that its abstract gave it. Symbols enter on the west between
+# the two west macros, LLRs leave on the east through the LLR FIFO channel, and every other
+# port, core_clk in the middle, sits in the south gap.
+set positions {}
+set handle [open $::env(PIN_TABLE)]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^shape (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1] && $name ni {VDD VSS}} {
+        if {[dict exists $positions $name]} {
+            error "floorplan: $::env(PIN_TABLE) gives $name more than one shape"
+        }
+        dict set positions $name [list $layer [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] \
+            [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
     }
 }
-set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" $west_low $west_high]
-set_io_pin_constraint -pin_names $east_ports -region [format "right:%.2f-%.2f" $east_low $east_high]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" $south_low $south_high]
-
-# Put core_clk in the middle of the gap
-set clock_x [expr {round(($south_low + $south_high) / 2.0 / 0.48) * 0.48}]
-place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list $clock_x 0] -force_to_die_boundary
-
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+close $handle
+set placed 0
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![dict exists $positions $name]} {
+        error "floorplan: $::env(PIN_TABLE) gives no position for $name"
+    }
+    lassign [dict get $positions $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict unset positions $name
+    incr placed
+}
+if {[dict size $positions]} {
+    error "floorplan: $::env(PIN_TABLE) names ports that the netlist lacks: [dict keys $positions]"
+}
+puts "floorplan: $placed pins placed from $::env(PIN_TABLE)"
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
 write_def $::env(RESULTS_DIR)/2_1_floorplan.def
