@@ -183,7 +183,7 @@ check-floorplan-fault: $(RESULTS_DIR)/3_place.odb
 	sed -E 's/^( *- $(FAULT_MACRO)[^ ]* [A-Za-z0-9_]+ \+ FIXED \( [0-9]+ [0-9]+ \) )N /\1FN /' \
 		$(RESULTS_DIR)/place.def > $(RESULTS_DIR)/fault_flip.def
 	awk '/^DIEAREA/ { width = $$7 } /^ *- sym_i\[0\] / { pin = 1 } \
-		pin && /PLACED/ { sub(/\( [0-9]+ /, "( " width " "); pin = 0 } { print }' \
+		pin && /PLACED|FIXED/ { sub(/\( [0-9]+ /, "( " width " "); pin = 0 } { print }' \
 		$(RESULTS_DIR)/place.def > $(RESULTS_DIR)/fault_pin.def
 	@for fault in flip pin; do \
 		if cmp -s $(RESULTS_DIR)/place.def $(RESULTS_DIR)/fault_$$fault.def; then \
