@@ -7,6 +7,7 @@ netlist=$2
 stages=$3
 work=$4
 threads=${NUM_THREADS:-8}
+fault=${EQUIVALENCE_FAULT:-}
 read -r cells srams <<< "$LIB_FILES"
 
 # The checker refuses paths through links and inputs beside its job, so it runs in the
@@ -34,11 +35,54 @@ header = re.sub(r",\s*scan_out\s*$", "", header)
 rest = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", rest, count=1)
 open(sys.argv[2], "w").write(header + ");" + rest)
 PYTHON
-cp -r "$stages" "$work/stages"
 
-# Fill in the job
+# Plant a fault for the fault target
+# The first XOR or XNOR gate at least three cells before the register's D pin becomes its
+# complement, an error inside the product's adder tree.
+if [ -n "$fault" ]; then
+    python3 - "$work/net/sdm.v" "$fault" <<'PYTHON'
+import re
+import sys
+path, register = sys.argv[1:]
+text = open(path).read()
+pattern = re.compile(r"^(\s*)(sg13g2_\w+)(\s+)(\\\S+|\S+)(\s*\()(.*?)(\);)", re.S | re.M)
+net_pattern = r"(\\\S+\s|[^\s()]+)"
+cells = {match.group(4): match for match in pattern.finditer(text)}
+driver = {}
+for name, match in cells.items():
+    for net in re.findall(r"\.[XYQ]\(\s*" + net_pattern + r"\s*\)", match.group(6)):
+        driver[net.strip()] = name
+flop = cells.get("\\" + register + "$_DFF_P_")
+if flop is None:
+    sys.exit(f"eqcheck: no register {register} to plant the fault in")
+net = re.search(r"\.D\(\s*" + net_pattern + r"\s*\)", flop.group(6)).group(1).strip()
+depth = 0
+while True:
+    name = driver[net]
+    kind = cells[name].group(2)
+    depth += 1
+    if depth >= 3 and kind in ("sg13g2_xor2_1", "sg13g2_xnor2_1"):
+        break
+    if depth > 40:
+        sys.exit(f"eqcheck: no XOR or XNOR gate before {register}")
+    net = re.search(r"\.(?:A|A1|B)\(\s*" + net_pattern + r"\s*\)", cells[name].group(6)).group(1).strip()
+match = cells[name]
+swapped = "sg13g2_xnor2_1" if kind == "sg13g2_xor2_1" else "sg13g2_xor2_1"
+pins = match.group(6).replace(".X(", ".T(").replace(".Y(", ".X(").replace(".T(", ".Y(")
+cell = match.group(1) + swapped + match.group(3) + name + match.group(5) + pins + match.group(7)
+open(path, "w").write(text[:match.start()] + cell + text[match.end():])
+print(f"eqcheck: fault planted, {name} before {register} is now {swapped} in place of {kind}")
+PYTHON
+fi
+
+# Fill in the job, without hints where the stages folder is given as a dash
 liberty=$(printf "'%s', " $cells $srams)
 sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" tools/eqcheck.yaml > "$work/job.yaml"
+if [ "$stages" = "-" ]; then
+    sed -i "/^hints:/d" "$work/job.yaml"
+else
+    cp -r "$stages" "$work/stages"
+fi
 echo "eqcheck: proving $netlist against the RTL in $work"
 cd "$work"
 set +e

@@ -1,0 +1,34 @@
+# Equivalence of the final netlist
+
+# Finished layout under check, as in the own checks of the layout
+CHECKED_DIR ?= $(RESULTS_DIR)
+CHECK_LOG_DIR ?= $(CHECKED_DIR)
+EQUIVALENCE_FAULT_REGISTER := g_lane[1].u_lane.metric[15]
+
+.PHONY: equivalence-final equivalence-final-fault
+
+# Prove the final netlist equal to the RTL as a whole, products included
+equivalence-final: $(CHECKED_DIR)/final.v
+	@mkdir -p $(CHECK_LOG_DIR)
+	@echo "equivalence-final: proving $< against the RTL"
+	@if $(EQUIVALENCE) $(FILE_LIST) $< - $(CHECK_LOG_DIR)/equivalence_final > $(CHECK_LOG_DIR)/equivalence_final.log 2>&1; then \
+		echo "equivalence-final: PASS, $$(grep -o 'EQUIVALENT (exit 0)' $(CHECK_LOG_DIR)/equivalence_final.log)"; \
+	else \
+		grep -E "Verdict|^eqcheck: exit" $(CHECK_LOG_DIR)/equivalence_final.log; \
+		echo "equivalence-final: FAIL, see $(CHECK_LOG_DIR)/equivalence_final.log"; exit 1; \
+	fi
+
+# Show that the proof fails on a gate swapped inside a lane's product
+# Without a named reset the checker may find no trace from power-up and end with exit 2,
+# which still fails the check; the lines it prints name the points and the cell.
+equivalence-final-fault: $(CHECKED_DIR)/final.v
+	@mkdir -p $(CHECK_LOG_DIR)
+	@echo "equivalence-final-fault: proving $< with a gate swapped before $(EQUIVALENCE_FAULT_REGISTER)"
+	@EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT_REGISTER)' $(EQUIVALENCE) $(FILE_LIST) $< - \
+		$(CHECK_LOG_DIR)/equivalence_fault > $(CHECK_LOG_DIR)/equivalence_fault.log 2>&1; status=$$?; \
+	grep -shE "fault planted|points that differ|suspect: |Verdict" $(CHECK_LOG_DIR)/equivalence_fault.log \
+		$(CHECK_LOG_DIR)/equivalence_fault/run.log | sed 's/^\[[^]]*\] \[info\] //' | awk '!seen[$$0]++' | cut -c1-160; \
+	if ! grep -q "fault planted" $(CHECK_LOG_DIR)/equivalence_fault.log || [ $$status != 1 -a $$status != 2 ]; then \
+		echo "equivalence-final-fault: exit $$status, a planted fault and exit 1 or 2 expected"; exit 1; \
+	fi; \
+	echo "equivalence-final-fault: failed as expected, exit $$status"
