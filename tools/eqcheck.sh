@@ -37,7 +37,7 @@ open(sys.argv[2], "w").write(header + ");" + rest)
 PYTHON
 
 # Plant a fault for the fault target
-# The first XOR or XNOR gate at least three cells before the register's D pin becomes its
+# The nearest XOR or XNOR gate at least three cells before the register's D pin becomes its
 # complement, an error inside the product's adder tree.
 if [ -n "$fault" ]; then
     python3 - "$work/net/sdm.v" "$fault" <<'PYTHON'
@@ -55,17 +55,33 @@ for name, match in cells.items():
 flop = cells.get("\\" + register + "$_DFF_P_")
 if flop is None:
     sys.exit(f"eqcheck: no register {register} to plant the fault in")
-net = re.search(r"\.D\(\s*" + net_pattern + r"\s*\)", flop.group(6)).group(1).strip()
-depth = 0
-while True:
-    name = driver[net]
-    kind = cells[name].group(2)
-    depth += 1
-    if depth >= 3 and kind in ("sg13g2_xor2_1", "sg13g2_xnor2_1"):
+start = re.search(r"\.D\(\s*" + net_pattern + r"\s*\)", flop.group(6)).group(1).strip()
+pin_pattern = r"\.(\w+)\(\s*" + net_pattern + r"\s*\)"
+found = None
+level = [start]
+seen = set(level)
+for depth in range(1, 41):
+    following = []
+    for net in level:
+        name = driver.get(net)
+        if name is None or re.search(r"\.CLK\(", cells[name].group(6)):
+            continue
+        kind = cells[name].group(2)
+        if depth >= 3 and kind in ("sg13g2_xor2_1", "sg13g2_xnor2_1"):
+            found = name
+            break
+        for pin, source in re.findall(pin_pattern, cells[name].group(6)):
+            source = source.strip()
+            if pin not in ("X", "Y", "Q") and source not in seen:
+                seen.add(source)
+                following.append(source)
+    if found:
         break
-    if depth > 40:
-        sys.exit(f"eqcheck: no XOR or XNOR gate before {register}")
-    net = re.search(r"\.(?:A|A1|B)\(\s*" + net_pattern + r"\s*\)", cells[name].group(6)).group(1).strip()
+    level = following
+if found is None:
+    sys.exit(f"eqcheck: no XOR or XNOR gate before {register}")
+name = found
+kind = cells[name].group(2)
 match = cells[name]
 swapped = "sg13g2_xnor2_1" if kind == "sg13g2_xor2_1" else "sg13g2_xor2_1"
 pins = match.group(6).replace(".X(", ".T(").replace(".Y(", ".X(").replace(".T(", ".Y(")
