@@ -220,6 +220,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/sim.mk
+include tools/equivalence.mk
 include tools/bench.mk
 
 # Continuous integration
@@ -241,7 +242,8 @@ ci-function:
 RECORD ?=
 OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-delay-fault \
 	scan-shift scan-shift-fault scan-enable scan-enable-fault clock-gates clock-gates-fault \
-	clock-slew clock-slew-fault handoff-lef-fault handoff-timing-fault handoff-abstract handoff-abstract-fault \
+	clock-slew clock-slew-fault equivalence-final equivalence-final-fault \
+	handoff-lef-fault handoff-timing-fault handoff-abstract handoff-abstract-fault \
 	xcheck xcheck-fault
 
 .PHONY: signoff layout own-checks
