@@ -18,6 +18,9 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 06  38ef0bc global route   +0.799 e 0        -         0 f      -     -          r06_routing_closure
 07  ec1d504 make signoff   +0.241   0        +0.044    0        0     1,317,400  r07_make_signoff
 08  a6e741f release        +0.346   0        +0.086    0        0     1,319,958  r08_release
+09  0ceab5a RTL proof      -        -        -         -        -     -          r09_rtl_proof
+10  339fd2d layout trials  +0.530 g 0        +0.050 g  -        -     1,367,401  r10_transition_spares
+11  8fa1849 release        +0.382   0        +0.066    15 h     0     1,364,596  r11_release
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -27,4 +30,7 @@ its figures were written; (d) global-route tracks over the reduced capacities on
 route's estimate in trial V4 of run 06, whose trials ran on commits 38ef0bc to
 300d657; (f) trials V3 to V5. Run 02 was at ``LANES`` = 4, the others at 3.
 Runs 07 and 08 give the sign-off command's figures, and run 08 also passed
-the release bars.
+the release bars. (g) The flow's figures of trial T5; (h) tracks over the
+reduced capacities on 13 gcell edges, each with free tracks, and detailed
+routing ended with no violation. Run 11 gives the sign-off command's figures
+and passed the release bars of release 1.1.
