@@ -217,6 +217,92 @@ release. Row 16 is the only RTL change since the freeze.
      - the flow's global route (no edge over capacity) and the congestion
        map of run 06
 
+Release 1.1
+-----------
+
+These findings came from a review of release 1.0's constraints, layout and run
+records. None of them needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Neither mode set a transition limit, so the flow repaired only to the
+       library's 2.5 ns table edge. The worst path ran through an
+       ``sg13g2_nand4_1`` at a 1.69 ns slew, which cost 0.52 ns of setup at
+       its endpoint alone.
+     - medium
+     - Both modes limit data nets to 0.64 ns and clock paths to 0.2 ns at the
+       slow corner (plan, Budgets), and every stage repairs to them.
+     - the sign-off command's electrical check, which holds the SDC's
+       limits, and run 10 (worst data slew 1.761 to 0.469 ns)
+   * - 20
+     - The clock gates' single weak size drove the first cell of their
+       trees, which the builder placed among the sinks up to 135 um away,
+       at up to 0.36 ns of slew at the slow corner.
+     - medium
+     - Every gate drives an ``sg13g2_buf_8`` placed beside it.
+     - ``make clock-slew`` at both corners in both modes, with a fault
+       target, and run 10's trials
+   * - 21
+     - The layout had no spare cells, so any logic fix after tape-out would
+       need every mask again.
+     - medium
+     - 63 groups of 13 cells on a 150 um grid, inputs tied, outputs open,
+       flops on ``core_clk`` outside the chains (plan, Spare cells).
+     - the sign-off command's structure, equivalence and LVS checks with the
+       spares in place, and the floorplan and scan-enable checks, which
+       count the spare flops apart
+   * - 22
+     - The pin placer follows the netlist, so the resynthesized netlist moved
+       250 of the 263 signal pins, by up to 111 um, which the top level and
+       both neighbours already hold.
+     - high
+     - The floorplan places every pin from the extract of release 1.0's
+       abstract.
+     - ``make handoff-abstract``, which compares outline, pins and straps
+       with release 1.0's, and its fault target
+   * - 23
+     - The sign-off RTL check left 71 compare points of four product
+       registers to random cycles, while a hand-off needs every point
+       proved.
+     - medium
+     - The final netlist is proved equal to the RTL as a whole by the
+       equivalence checker, without the synthesis hints. No synthesis
+       setting gives products a shape that the sign-off check can follow
+       (run 09, attempt 3).
+     - ``make equivalence-final`` and its fault target in every ``make
+       signoff``, and run 09's cut-point proof of all 104 product bits
+   * - 24
+     - ``scan_en`` had no input delay in the shift constraints, so its check
+       borrowed the scan inputs' 10 ns.
+     - low
+     - A 20 ns budget of its own in ``shift.sdc`` and
+       ``signoff/sdm.toml``, and the check fails without one.
+     - ``make scan-enable`` and its fault target
+   * - 25
+     - The abstract check's fault target planted no missing pin and no
+       moved strap, and the straps were compared with the ports' pin boxes
+       rather than the routed wires.
+     - low
+     - The check takes the straps from the routed TopMetal1 wires and
+       compares every port's direction, use and shapes.
+     - ``make handoff-lef-fault``, six faults each caught
+   * - 26
+     - The ``backpressure``, ``freeze`` and ``cfg_reset`` runs used the
+       bench's default LLR shift, so nearly every LLR clipped, and a model
+       built for 3 lanes passed them at ``LANES`` 4 and 5.
+     - low
+     - Shifts of 14 (64APSK) and 16 (16APSK) put 55 to 77% of their LLRs
+       inside the clip with the same traffic.
+     - ``make bench-lanes-fault``, which now fails all 24 runs
+
 Mutants that no port can see
 ----------------------------
 

@@ -10,10 +10,9 @@ registers and their behaviour are in the interface document (Demapper
 interface), and the implementation is in the design plan (Demapper design
 plan).
 
-The figures come from run 08 at commit a6e741f, ``make signoff`` from a
-clean checkout: the sign-off report of that build, the project's own checks
-on it, ``make handoff`` on its routed layout, and timing runs of the routed
-block and of the models under changed constraints. Figures marked as
+The figures come from run 11 at commit 8fa1849, ``make signoff`` from
+a clean checkout: the sign-off report of that build, the project's own
+checks on it and ``make handoff`` on its routed layout. Figures marked as
 estimates rest on the SRAMs' abstracts or on their Liberty tables at the
 typical corner.
 
@@ -43,28 +42,25 @@ File                                     Contents
                                          block, port by port
 ======================================== =====================================================
 
-``make handoff`` fails unless the abstract's antenna figures equal the sums
-taken from the cells' LEFs, Metal1 to Metal5 are closed apart from the pins,
-the supply pins lie on TopMetal1 alone and nothing lies on TopMetal2. It
-also fails unless each model's boundary timing agrees with the routed block
-(see Boundary timing below).
+``make handoff`` fails unless the abstract's pins and straps are those of the
+routed database, its antenna figures equal the sums taken from the cells'
+LEFs, Metal1 to Metal5 are closed apart from the pins, the supply pins lie
+on TopMetal1 alone and nothing lies on TopMetal2. It also fails unless each
+model's boundary timing agrees with the routed block (see Boundary timing
+below).
 
 Both netlists leave out the fill cells, which hold no devices. The kit has
-no tap cells. Tie cells stay in, and so does the antenna diode on the
-``scan_en`` net. In ``sdm_lvs.v`` the SRAMs' ``VDD!``, ``VDDARRAY!`` and
-``VSS!`` pins are on ``VDD`` and ``VSS``. The netlists hold 43,280 cells, the
-five SRAMs included.
+no tap cells. Tie cells stay in, and so do the 819 spare cells (see
+Changes since release 1.0). In ``sdm_lvs.v`` the SRAMs' ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins are on ``VDD`` and ``VSS``. The netlists
+hold 46,706 cells, the five SRAMs included.
 
 The two SDC files are written from the routed database. They name the
 register that each port budget counts from, so they need no helper script.
-On run 08's layout (commit a6e741f) each gave the same worst setup and hold
-slack as the block's own constraints of its mode at the slow corner, and
-``sdm_shift.sdc`` the same worst setup slack at the fast corner. Both files
-name the register chosen at the slow corner, so their port budgets move by
-a few picoseconds at the fast corner. There ``sdm_func.sdc`` gives a worst
-setup slack 3 ps larger (2.481 ns against 2.478 ns, at ``llr_ready``), and
-both files give a worst hold slack 1.4 ps smaller (0.0934 ns against
-0.0948 ns, at ``reg_addr[6]``).
+The register is the one nearest the mean clock arrival at the slow corner,
+so at the fast corner the budgets count from that register's arrival and
+not from that corner's mean. Both files carry the transition limits of
+their mode.
 
 The models are written from the ``func`` constraints with the port drivers
 taken out, so that your own drivers are the only ones counted.
@@ -87,24 +83,25 @@ south  Metal2 185   x 714.72 to 973.92           clocks, resets, register port, 
 
 The spans run from the first pin's centre to the last one's. ``core_clk`` is
 at x 844.32 and ``cfg_clk`` at x 912.48 on the south edge. The LEF gives
-every pin's position. These figures are from ``sdm.lef`` of run 08's layout
-(commit a6e741f).
+every pin's position. These figures are from ``sdm.lef`` of run 11's
+layout (commit 8fa1849).
 
 Each input pin carries ``ANTENNAGATEAREA``, the sum of the gate areas of the
-cell inputs on its net, and each output pin carries ``ANTENNADIFFAREA``, that
-of its driver. A pin whose net holds an antenna diode also carries the
-diode's diffusion area as ``ANTENNADIFFAREA``. Only ``scan_en`` has one
-(2.0154 um2). Most ports have one ``sg13g2_buf_1`` at the pin, so 111 of the
-139 inputs give 0.1807 um2 and every output gives 0.7086 um2. The largest
-are ``core_clk`` (1.4508 um2, the root buffer of its tree) and ``cfg_clk``
-(1.4066 um2, the root buffer of its tree and three clock gates). The pins
-also carry the block's own metal on their nets (``ANTENNAPARTIALMETALAREA``
-and ``ANTENNAMAXAREACAR``). Let your router's antenna repair read these
-figures, and put any diode it needs on your side of the pin.
+cell inputs on its net, and each output pin carries ``ANTENNADIFFAREA``,
+that of its driver. A pin whose net holds an antenna diode would also carry
+the diode's diffusion area as ``ANTENNADIFFAREA``, but no port net of this
+build has one. Most inputs have one cell at the pin, so 83 of the 139 give
+0.1807 um2 (an ``sg13g2_buf_1``) and 44 give 0.1092 um2 (a delay cell).
+Every output gives 0.7086 um2. The largest are ``core_clk`` (1.4508 um2, the
+root buffer of its tree) and ``cfg_clk`` (1.1232 um2, the root buffer of its
+tree and one clock gate). The pins also carry the block's own metal on their
+nets (``ANTENNAPARTIALMETALAREA`` and ``ANTENNAMAXAREACAR``). Let your
+router's antenna repair read these figures, and put any diode it needs on
+your side of the pin.
 
 ``make handoff`` writes these figures from the cells' LEFs in place of those
-of the layout tool's own abstract, which gave ``cfg_clk`` only 0.3978 um2,
-one clock gate's input. Take them from ``sdm.lef`` and not from an abstract
+of the layout tool's own abstract, which gave ``cfg_clk`` only 0.7254 um2,
+the root buffer's input. Take them from ``sdm.lef`` and not from an abstract
 written afresh from the database.
 
 Supplies and layers
@@ -139,8 +136,8 @@ TopMetal2    nothing                                      free
 ============ ============================================ =======================
 
 Each pin is opened by 0.21 um, its layer's minimum spacing. Route your
-signals over the block on TopMetal2 only. The sign-off run of run 08
-(commit a6e741f) found no signal wire of the block above Metal5.
+signals over the block on TopMetal2 only. The sign-off run of run 11
+(commit 8fa1849) found no signal wire of the block above Metal5.
 
 Clocks and constraints
 ----------------------
@@ -157,17 +154,20 @@ Clock        Period     Setup        Hold         Shift mode
 ============ ========== ============ ============ =================
 
 The block is signed off with a derate of 0.95 early and 1.05 late on cell
-and net delays. Time the models with the same derates. The models' setup
-and hold arcs already hold the block's derate, and their clock-to-output
-arcs take it from your constraints. Without it, the slow model's
-clock-to-output reads optimistic on both sides, 161 ps too early for setup
-and 157 ps too late for hold at ``bist_dout[12]`` (run 08's layout, commit
-a6e741f).
+and net delays. Time the models with the same derates. The models' setup and
+hold arcs already hold the block's derate, and their clock-to-output arcs
+take it from your constraints. Without it, the models' clock-to-output
+times read optimistic on both sides, too early for setup and too late for
+hold. The error grows with the delay, so it is largest at ``bist_dout``,
+whose latest clock to output is 3.260 ns at the slow corner
+(``bist_dout[26]`` on run 11's layout, commit 8fa1849).
 
 The port budgets below count from the mean clock arrival over all the
 block's flops of their clock (see Insertion delay), and every minimum delay
 is 0. The block's constraints drive every input with ``sg13g2_buf_4`` and
-load every output with 10 fF.
+load every output with 10 fF. ``scan_en`` is held constant in both modes,
+and its budget in the ``shift`` mode is the time left for your own enable
+tree (see Test).
 
 =================================== =========== ========= ========= =======
 Ports                               Clock       Input     Output    Mode
@@ -180,7 +180,14 @@ Ports                               Clock       Input     Output    Mode
 ``scan_in[7:1]``, ``scan_out``      core_clk    3.75 ns   3.75 ns   func
 ``scan_in[0]``                      cfg_clk     10 ns     none      shift
 ``scan_in[7:1]``, ``scan_out``      core_clk    10 ns     10 ns     shift
+``scan_en``                         core_clk    20 ns     none      shift
 =================================== =========== ========= ========= =======
+
+Both modes limit the transition on every data net to 0.64 ns and on every
+pin of both clock trees, the clock pins included, to 0.2 ns. The models give
+every input a ``max_transition`` of 0.61 to 0.64 ns, lowest at ``scan_en``,
+and every output 0.64 ns. They carry no clock-path limit, so keep the
+transition at ``core_clk`` and ``cfg_clk`` within 0.2 ns yourself.
 
 Inside the block, every path that crosses between the clocks goes through a
 synchronizer or is qualified by one. These paths, the lockup latch and the
@@ -214,65 +221,62 @@ Boundary timing
 ---------------
 
 The table gives the block's own routed timing at its pins, at each corner,
-under ``func.sdc``, from run 08's layout (commit a6e741f). Times are from
-the clock edge at the block's clock pin and include the clock uncertainty.
-Setup is the time an input must arrive before the capturing edge (negative
-where the block's clock latency gives room past it), hold the time it must
-stay stable after the edge, and the clock-to-output times are the latest
-and earliest arrival at the output pin. Each entry is the worst port of its
-group.
+under ``func.sdc``, from run 11's layout (commit 8fa1849). Times are
+from the clock edge at the block's clock pin and include the clock
+uncertainty. Setup is the time an input must arrive before the capturing
+edge (negative where the block's clock latency gives room past it), hold the
+time it must stay stable after the edge, and the clock-to-output times are
+the latest and earliest arrival at the output pin. Each entry is the worst
+port of its group.
 
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ns)   Fast (ns)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup                   -0.581      -0.142
-``sym_*`` inputs     hold                    1.454       0.653
-``llr_ready``        setup                   0.816       0.428
-``llr_ready``        hold                    1.319       0.610
-``reg_*`` inputs     setup                   0.891       0.710
-``reg_*`` inputs     hold                    0.340       0.188
-``sym_ready``        clock to output, late   2.902       1.171
-``sym_ready``        clock to output, early  2.579       1.042
-``llr_*`` outputs    clock to output, late   2.875       1.179
-``llr_*`` outputs    clock to output, early  2.398       1.011
-``reg_ack``,         clock to output, late   1.721       0.678
+``sym_*`` inputs     setup                   -0.402      -0.069
+``sym_*`` inputs     hold                    1.450       0.635
+``llr_ready``        setup                   0.929       0.460
+``llr_ready``        hold                    1.356       0.610
+``reg_*`` inputs     setup                   0.792       0.669
+``reg_*`` inputs     hold                    0.410       0.203
+``sym_ready``        clock to output, late   2.866       1.162
+``sym_ready``        clock to output, early  2.577       1.046
+``llr_*`` outputs    clock to output, late   2.990       1.223
+``llr_*`` outputs    clock to output, early  2.365       1.004
+``reg_ack``,         clock to output, late   1.642       0.654
 ``reg_rdata``
-``reg_ack``,         clock to output, early  1.216       0.501
+``reg_ack``,         clock to output, early  1.234       0.505
 ``reg_rdata``
 ==================== ======================= =========== ===========
 
 ``make handoff`` times these figures from each Liberty model in a wrapper
 and compares them, port by port, with the routed block under the same
-constraints. It fails if one differs by more than 10 ps. On run 08's layout
-(commit a6e741f) the worst differences, model less block, were these.
+constraints. It fails if one differs by more than 10 ps. On run 11's
+layout (commit 8fa1849) the worst differences, model less block, were
+these.
 
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ps)   Fast (ps)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup, hold             -1.2, +1.4  -0.5, +0.6
-``llr_ready``        setup, hold             -1.1, +1.2  -0.5, +0.5
-``reg_*`` inputs     setup, hold             -1.5, +2.0  -0.7, +0.9
-``bist_*`` inputs    setup, hold             -1.2, +1.4  -0.5, +0.6
-``sym_ready``        late, early             +1.7, +1.2  +0.9, +0.5
-``llr_*`` outputs    late, early             +2.5, +1.2  +1.1, +0.5
+``sym_*`` inputs     setup, hold             -1.2, +1.4  -0.5, +0.5
+``llr_ready``        setup, hold             -1.1, +1.3  -0.4, +0.5
+``reg_*`` inputs     setup, hold             -1.9, +2.1  -0.8, +0.9
+``bist_*`` inputs    setup, hold             -1.2, +1.4  -0.5, +0.5
+``sym_ready``        late, early             +2.5, +1.2  +0.7, +0.5
+``llr_*`` outputs    late, early             +2.7, +1.2  +1.1, +0.5
 ``reg_*`` outputs    late, early             +2.8, +1.9  +1.2, +0.8
-``bist_dout``        late, early             +1.5, +1.2  +0.8, +0.5
+``bist_dout``        late, early             +2.9, +1.3  +0.9, +0.5
 ==================== ======================= =========== ===========
 
 The remaining few picoseconds come from the port drivers, which see a
 lumped pin capacitance in the model and the pin's routed net in the block.
-With ideal port slews, or with 0.4 ns on every input, the two agree within
-1.5 ps.
 
 The models also carry setup arcs on ``core_rst_n`` and ``cfg_rst_n``. Like
 every arc they count from the clock at the block's clock pin, while the
 block bounds its reset paths with the clock latency ignored, so the two
-disagree. At the slow corner the model lets either reset arrive 0.63 ns
-later than the block's own bound does. Because each reset is released
-through a synchronizer, cut these arcs (for example with ``set_false_path
--through`` the block's reset pins) and bound the reset nets yourself. Of the
-7.5 ns bound the block uses 0.35 ns inside for ``core_rst_n`` and 0.43 ns for
-``cfg_rst_n`` at the slow corner (run 08, commit a6e741f).
+disagree, and the model lets either reset arrive later than the block's
+own bound does. Because each reset is released through a synchronizer, cut
+these arcs (for example with ``set_false_path -through`` the block's reset
+pins) and bound the reset nets yourself.
 
 Insertion delay
 ---------------
@@ -285,67 +289,70 @@ The figures below are in ns from the clock pin, each taken midway between
 the early and late arrival.
 
 Balance the flops at your side of each interface to the mean arrival at the
-block's port flops of that interface (run 08, commit a6e741f,
+block's port flops of that interface (run 11, commit 8fa1849,
 ``make insertion-delay``).
 
 ============================== ========= ========= =========
 Neighbour                      Clock     Slow (ns) Fast (ns)
 ============================== ========= ========= =========
-carrier recovery (west)        core_clk  1.921     0.814
-decoder (east)                 core_clk  1.844     0.795
-register port master           cfg_clk   0.683     0.296
+carrier recovery (west)        core_clk  2.000     0.822
+decoder (east)                 core_clk  1.997     0.855
+register port master           cfg_clk   0.736     0.308
 ============================== ========= ========= =========
 
 The port budgets count from the mean over all the block's flops of their
-clock instead, which is 1.880 ns and 0.800 ns for ``core_clk`` and 0.680 ns
-and 0.295 ns for ``cfg_clk``. The interface means lie within 41 ps of it.
-The models' arcs hold the block's real arrivals, so timing your top level
-with them accounts for the difference. ``make insertion-delay`` traces no
-BIST port registers, so balance your BIST controller to the ``core_clk``
-mean over all flops, from which its budgets count.
+clock instead, which is 1.981 ns and 0.831 ns for ``core_clk`` and 0.732 ns
+and 0.306 ns for ``cfg_clk``. The ``core_clk`` mean includes the 63 spare
+flops. The interface means lie within 24 ps of it. The models' arcs hold the
+block's real arrivals, so timing your top level with them accounts for the
+difference. ``make insertion-delay`` traces no BIST port registers, so
+balance your BIST controller to the ``core_clk`` mean over all flops, from
+which its budgets count.
 
-The table gives every group that the checks measure, all from run 08 (commit
-a6e741f).
+The table gives every group that the checks measure, all from run 11
+(commit 8fa1849).
 
 ========== ============================ ====== ===== ===== ===== ===== ========================
 Clock      Sinks                        Corner Count Min   Mean  Max   Source
 ========== ============================ ====== ===== ===== ===== ===== ========================
-core_clk   symbol port flops            slow   27    1.911 1.921 1.923 ``make insertion-delay``
-core_clk   symbol port flops            fast   27    0.794 0.814 0.816 ``make insertion-delay``
-core_clk   symbol port clock gate       slow   1     1.407 1.407 1.407 ``make insertion-delay``
-core_clk   symbol port clock gate       fast   1     0.594 0.594 0.594 ``make insertion-delay``
-core_clk   LLR port flops               slow   63    1.822 1.844 1.915 ``make insertion-delay``
-core_clk   LLR port flops               fast   63    0.777 0.795 0.800 ``make insertion-delay``
-core_clk   LLR clock gates              slow   2     1.143 1.192 1.241 ``make insertion-delay``
-core_clk   LLR clock gates              fast   2     0.496 0.517 0.538 ``make insertion-delay``
-core_clk   all port registers           slow   185   1.861 1.936 \-    sign-off report
-core_clk   all port registers           fast   185   0.817 0.861 \-    sign-off report
-core_clk   all flops                    slow   7,309 1.773 1.880 1.962 ``make insertion-delay``
-core_clk   all flops                    fast   7,309 0.752 0.800 0.830 ``make insertion-delay``
-core_clk   SRAM read-port clock pins    slow   10    1.400 1.464 1.546 ``make insertion-delay``
-core_clk   SRAM read-port clock pins    fast   10    0.602 0.620 0.648 ``make insertion-delay``
-core_clk   SRAM write-port clock pins   slow   10    1.712 1.754 1.815 ``make insertion-delay``
-core_clk   SRAM write-port clock pins   fast   10    0.714 0.737 0.755 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    0.669 0.683 0.705 ``make insertion-delay``
-cfg_clk    register port flops          fast   83    0.292 0.296 0.303 ``make insertion-delay``
-cfg_clk    register port clock gate     slow   1     0.037 0.037 0.037 ``make insertion-delay``
-cfg_clk    register port clock gate     fast   1     0.016 0.016 0.016 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    \-    0.692 0.720 sign-off report
-cfg_clk    register port flops          fast   83    0.294 0.310 \-    sign-off report
-cfg_clk    all flops                    slow   144   0.663 0.680 0.705 ``make insertion-delay``
-cfg_clk    all flops                    fast   144   0.292 0.295 0.303 ``make insertion-delay``
+core_clk   symbol port flops            slow   27    1.985 2.000 2.002 ``make insertion-delay``
+core_clk   symbol port flops            fast   27    0.804 0.822 0.825 ``make insertion-delay``
+core_clk   symbol port clock gate       slow   1     1.478 1.478 1.478 ``make insertion-delay``
+core_clk   symbol port clock gate       fast   1     0.600 0.600 0.600 ``make insertion-delay``
+core_clk   LLR port flops               slow   63    1.973 1.997 2.117 ``make insertion-delay``
+core_clk   LLR port flops               fast   63    0.838 0.855 0.878 ``make insertion-delay``
+core_clk   LLR clock gates              slow   2     1.418 1.418 1.418 ``make insertion-delay``
+core_clk   LLR clock gates              fast   2     0.612 0.612 0.612 ``make insertion-delay``
+core_clk   all port registers           slow   183   \-    2.038 2.159 sign-off report
+core_clk   all port registers           fast   183   \-    0.895 0.948 sign-off report
+core_clk   all flops                    slow   7,372 1.871 1.981 2.139 ``make insertion-delay``
+core_clk   all flops                    fast   7,372 0.785 0.831 0.899 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    slow   10    1.563 1.587 1.619 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    fast   10    0.645 0.663 0.678 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   slow   10    1.817 1.866 1.919 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   fast   10    0.753 0.774 0.789 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.722 0.736 0.743 ``make insertion-delay``
+cfg_clk    register port flops          fast   83    0.298 0.308 0.310 ``make insertion-delay``
+cfg_clk    register port clock gate     slow   1     0.161 0.161 0.161 ``make insertion-delay``
+cfg_clk    register port clock gate     fast   1     0.065 0.065 0.065 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.719 0.738 \-    sign-off report
+cfg_clk    register port flops          fast   83    0.300 0.316 \-    sign-off report
+cfg_clk    all flops                    slow   144   0.722 0.732 0.743 ``make insertion-delay``
+cfg_clk    all flops                    fast   144   0.298 0.306 0.310 ``make insertion-delay``
 ========== ============================ ====== ===== ===== ===== ===== ========================
 
 The clock-gate rows are the gates whose enable comes from a port. Their
 clock pins sit above the flops of their branch, so an input that reaches one
 meets an earlier clock than at the port flops. The register port's gate sits
-on the ``cfg_clk`` net at the pin, ahead of the tree. The SRAM rows count the
-functional and the BIST clock pin of each SRAM port, which share one net.
+behind the root buffer of the ``cfg_clk`` tree, ahead of the rest of it.
+The SRAM rows count the functional and the BIST clock pin of each SRAM port,
+which share one net.
 
 A dash marks a figure that the sign-off report does not give. It gives the
 mean over the registers on the port paths and the one register farthest
-from it, which is the earliest except for ``cfg_clk`` at the slow corner.
-The sign-off report and the script extract the layout separately.
+from it, which is the latest for ``core_clk`` and the earliest for
+``cfg_clk``. The sign-off report and the script extract the layout
+separately.
 
 Resets
 ------
@@ -365,17 +372,19 @@ Test
 Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 ``scan_out[n]``. In the ``shift`` mode hold ``scan_en`` and ``scan_mode`` at
 1 and clock both ``core_clk`` and ``cfg_clk`` from one tester clock at
-40 ns. In run 08 (commit a6e741f) the shift mode met setup with 6.50 ns to
-spare and recovery with 1.32 ns at the slow corner, and hold with 0.086 ns
-at the fast corner. The recovery figure is the slack against the resets'
-7.5 ns bound, which in this mode runs from the reset pins straight to the
-flops.
+40 ns. In run 11 (commit 8fa1849) the shift mode met setup with
+6.40 ns to spare and recovery with 1.28 ns at the slow corner, and hold with
+0.066 ns at the fast corner. The recovery figure is the slack against the
+resets' 7.5 ns bound, which in this mode runs from the reset pins straight
+to the flops.
 
 ``scan_en`` reaches all 7,969 scan-enable pins (7,453 flops and 516 clock
 gates) through a buffer tree of equal depth, five buffers from the pin to
-every one of them. Timed with the budget of ``scan_in[1]``, it reaches them
-with at least 25.67 ns to spare in the 40 ns shift period at the slow corner
-(run 08, ``make scan-enable``).
+every one of them. ``sdm_shift.sdc`` gives it 20 ns of input delay, half
+the tester period, for your own enable tree. From that budget it reaches
+every pin with at least 15.635 ns to spare in the 40 ns shift period at the
+slow corner (run 11, ``make scan-enable``). The 63 spare flops have
+their scan pins tied low, so they are in no chain and off the tree.
 
 ====== ====== ===================================================================
 Chain  Flops  Order
@@ -391,8 +400,8 @@ Chain  Flops  Order
 ``cfg_clk`` is low, which holds the last ``cfg_clk`` flop's bit for the
 first ``core_clk`` flop behind it. Because chain 0 begins with ``cfg_clk``
 flops, ``scan_in[0]`` is timed on ``cfg_clk``. No chain ends on a
-synchronizer's first stage. The chain lengths are from run 08 (commit
-a6e741f), whose netlist passed the scan shift simulation.
+synchronizer's first stage. The chain lengths are from run 11 (commit
+8fa1849), whose netlist passed the scan shift simulation.
 
 The BIST port runs the five SRAMs at speed on ``core_clk`` with 3.75 ns of
 input and output delay. Hold ``bist_en`` at 0 in function. The memory
@@ -415,27 +424,77 @@ Port           Dir Width Use
 Power and IR drop
 -----------------
 
-Power was measured in run 08 (commit a6e741f) on the workload run of the
-bench (``test=workload``, 134.6 us of traffic) at the typical corner, 1.2 V
-and 25 C. It is an estimate, because the activity comes from a run without
-cell delays, which leaves glitches out, and the SRAMs' share rests on their
-Liberty tables.
+Power was measured in run 11 (commit 8fa1849) on the workload run of
+the bench (``test=workload``, 134.6 us of traffic) at the typical corner,
+1.2 V and 25 C. It is an estimate, because the activity comes from a run
+without cell delays, which leaves glitches out, and the SRAMs' share rests
+on their Liberty tables.
 
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            13.4 mW
-sequential cells         16.1 mW
-combinational cells      6.9 mW
+clock network            14.3 mW
+sequential cells         16.4 mW
+combinational cells      7.4 mW
 SRAMs                    12.2 mW
-total                    48.8 mW
+total                    50.3 mW
 ======================== =========
 
-Leakage is 0.013 mW of the total.
+Leakage is 0.014 mW of the total.
 
-The static IR drop of run 08 (commit a6e741f) was computed at that power
-with an ideal source on each of the 24 ``VDD`` and 23 ``VSS`` TopMetal1
-straps. ``VDD`` drops 1.10 mV (0.092%) and ``VSS`` 0.91 mV (0.076%), against
-the specification's 3% for each rail. This is an estimate too, because the
-SRAMs enter as abstracts that draw their current at their pins. Your grid
-above TopMetal1 adds its own drop, so budget the two together.
+The static IR drop of run 11 (commit 8fa1849) was computed at that
+power with an ideal source on each of the 24 ``VDD`` and 23 ``VSS``
+TopMetal1 straps. ``VDD`` drops 0.89 mV (0.0744%) and ``VSS`` 1.07 mV
+(0.0895%), against the specification's 3% for each rail. This is an estimate
+too, because the SRAMs enter as abstracts that draw their current at their
+pins. Your grid above TopMetal1 adds its own drop, so budget the two
+together.
+
+Changes since release 1.0
+-------------------------
+
+The outline, the pins and the supply straps are exactly those of release
+1.0, and the layout now places the pins from release 1.0's table.
+``make handoff-abstract`` compares ``sdm.lef`` with that table
+(``runs/r08_abstract.txt``) and found no difference in the outline, the 267
+pins or their 312 shapes, the 47 straps included. A floorplan, pin access
+and grid connection made for release 1.0 still fit.
+
+Every clock gate now drives an ``sg13g2_buf_8`` placed beside it, which
+keeps the gate's output within the clock-path limit. The clock arrivals rose
+with it, and the models changed with them, so balance your flops and time
+your interfaces again with the figures and models of this release.
+
+============================ ======== ======== ======== ========
+Mean clock arrival (ns)      1.0 slow 1.1 slow 1.0 fast 1.1 fast
+============================ ======== ======== ======== ========
+``core_clk``, all flops      1.880    1.981    0.800    0.831
+``cfg_clk``, all flops       0.680    0.732    0.295    0.306
+symbol port flops (west)     1.921    2.000    0.814    0.822
+LLR port flops (east)        1.844    1.997    0.795    0.855
+register port flops          0.683    0.736    0.296    0.308
+============================ ======== ======== ======== ========
+
+The figures of the Boundary timing table moved by up to 0.18 ns, most at the
+setup of the ``sym_*`` inputs at the slow corner (-0.581 ns in release 1.0,
+-0.402 ns now). The BIST inputs moved further, and their worst setup at the
+slow corner is now -0.445 ns against 0.162 ns. The models' pins carry the
+data transition limit, where release 1.0's carried 2.47 to 2.50 ns. In the
+abstract, 52 inputs have a new ``ANTENNAGATEAREA``, ``cfg_clk`` among them,
+and ``scan_en`` no longer carries a diode's ``ANTENNADIFFAREA``. The
+outputs' figures are unchanged. Let your router's antenna repair read the
+new abstract. Power rose from 48.8 mW to 50.3 mW, 0.9 mW of it in the clock
+network.
+
+Release 1.0's constraints set no transition limit and gave ``scan_en`` no
+budget. Both modes now set the transition limits, and the ``shift`` mode
+the ``scan_en`` budget, given under Clocks and constraints.
+``sdm_func.sdc`` and ``sdm_shift.sdc`` carry them.
+
+The layout now carries 63 groups of spare cells for a fix that changes metal
+masks only, 819 cells in all. Each is named ``spare_cCC_rRR_KIND_N`` after
+the column and row of its group, so ``get_cells spare_*`` finds them. Each
+group holds one ``sg13g2_sdfrbpq_1`` flop, whose clock pin is on
+``core_clk``, so the 63 flops are sinks of its tree. They are in no scan
+chain. The cells' outputs are left open. ``sdm.v`` and ``sdm_lvs.v`` contain
+all 819 cells, so your LVS and your timing see them.

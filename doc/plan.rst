@@ -249,8 +249,11 @@ keeps that logic beside its pins, and the 20 um corridor carries the nets
 that still pass the macro. The last few overflowing edges lay over the
 register file, an array of 2,944 flops and 384 clock gates whose pins crowd
 Metal2. Placement aims at a density of 0.55 and gives each of those cells a
-site of padding on either side, and global routing then ends with no edge
-over capacity, also after timing repair.
+site of padding on either side. Release 1.0's global routing then ended
+with no edge over capacity. In release 1.1 the repair to the transition
+limits and the spare cells add cells, and 13 gcell edges end 15 tracks over
+the reduced capacities in all, each with free tracks left, while detailed
+routing stays clean (run 11).
 
 Signals route on Metal1 to Metal5, and only Metal5 crosses a macro. The grid
 is Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical
