@@ -110,3 +110,6 @@ Release bars
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
     PASS  record       16 of 16 items passed
     SIGNOFF PASS sdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The test command, ``.ci/run`` (``make ci``), passed on a fresh clone of
+b91a313 with an empty home folder in 5 minutes 35 seconds.
