@@ -301,12 +301,14 @@ slot access and "config" a configuration write. Reset values are after
 =========== ================ ===== ============================================
 Address     Name             Kind  Fields
 =========== ================ ===== ============================================
-0x0000      ``ID``           read  [31:16] 0x5344, [15:8] LANES, [7:0] 0x01
+0x0000      ``ID``           read  [31:16] 0x5344, [15:8] LANES, [7:0] 0x02,
+                                   the revision
 0x0001      ``CTRL``         rw    [0] run, [1] hold, [2] freeze; reset 0;
                                    writes are config
 0x0002      ``STATUS``       read  [0] held, [1] input FIFO empty, [2] no
                                    symbol in flight and the LLR FIFO empty,
-                                   [3] a ring's refresh pending
+                                   [3] a ring's refresh pending, [4]
+                                   ``llr_stalled``; a read clears [4]
 0x0003      ``MODE``         rw    [2:0] bits, [6:4] rings - 1, [12:8]
                                    llr_shift, [19:16] point_step, [23:20]
                                    ring_step, [31:24] track_modcod; reset 0;
@@ -331,6 +333,20 @@ Address     Name             Kind  Fields
 
 r is 0 to 7 and k is 0 to 127. Writes to read-only registers are
 acknowledged and ignored. ``count`` 0 stands for 64.
+
+LLR stall flag
+    ``STATUS.llr_stalled`` tells you that the decoder held the LLR stream
+    back. It is set at every ``core_clk`` edge at which ``llr_valid`` is high
+    and ``llr_ready`` is low. A read of ``STATUS`` returns the flag as it
+    stood before the edge at which the block serves the read, and clears it
+    at that edge. A stall at that same edge sets it again, so no stall is
+    lost between two reads. ``core_rst_n`` clears the flag, and
+    ``cfg_rst_n`` leaves it as it is. A write to ``STATUS`` is acknowledged
+    and changes nothing, the flag included.
+
+Revision
+    ``ID[7:0]`` gives the revision of the register map: 0x01 for the first
+    release and 0x02 from the one that added ``STATUS.llr_stalled``.
 
 Resets
 ------

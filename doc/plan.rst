@@ -317,6 +317,28 @@ stitch it into a chain. Every cell is named
 ``get_cells spare_*`` finds them all and ``get_cells spare_*_mux2_*`` the
 muxes alone.
 
+Metal-only change
+-----------------
+
+Release 1.2 adds ``STATUS.llr_stalled`` and sets ``ID[7:0]`` to 0x02
+(doc/interface.rst, Register map). Both reach the chip in metal alone, so the
+base layers of release 1.1 stay as they are and only new wiring connects its
+spare cells. The RTL change is the one after freeze, and this change is its
+reason. In ``sdm_regs`` the flag is one register on the core reset:
+
+* set term: ``llr_valid & ~llr_ready``, the LLR stall of this edge;
+* hold term: the flag itself, unless ``done & ~access_we & is_status``, the
+  edge at which a ``STATUS`` read is taken into ``rdata``;
+* read: bit 4 of the ``STATUS`` word.
+
+The set term wins over the clear, so a stall at the edge of the clearing read
+sets the flag again. The change takes one spare flop, a few spare gates to
+form the two terms, and spare muxes in front of the read data bits that
+change (``rdata`` 0, 1 and 4). The flop goes into a chain of 931 flops, so
+that the eight chains stay within one flop of each other. Its scan enable
+comes from a ``scan_en`` leaf with fewer than eight loads and its reset from
+the core reset tree.
+
 Budgets
 -------
 
