@@ -305,6 +305,8 @@ module sdm
     .fifo_empty          (fifo_empty),
     .llr_empty           (llr_empty),
     .refresh_pending     (refresh_pending),
+    .llr_valid           (llr_valid),
+    .llr_ready           (llr_ready),
     .slot_point_write    (slot_point_write),
     .slot_point_read     (slot_point_read),
     .slot_hits_read      (slot_hits_read),

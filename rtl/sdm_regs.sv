@@ -31,6 +31,8 @@ module sdm_regs #(
   input  logic             fifo_empty,
   input  logic             llr_empty,
   input  logic             refresh_pending,
+  input  logic             llr_valid,
+  input  logic             llr_ready,
 
   // slot access
   output logic             slot_point_write,
@@ -334,6 +336,22 @@ module sdm_regs #(
   assign weight_ring  = access_addr[2:0];
   assign weight_data  = access_wdata[7:0];
 
+  // STATUS.llr_stalled
+  // Set at each edge at which the LLR stream is held back, and cleared at the edge that
+  // takes a STATUS read into rdata, unless the stream is held back at that edge too.
+  logic llr_stalled;
+  logic status_read;
+
+  assign status_read = done & ~access_we & is_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr_stalled <= 1'b0;
+    end else begin
+      llr_stalled <= (llr_valid & ~llr_ready) | (llr_stalled & ~status_read);
+    end
+  end
+
   // Read data
   logic [31:0] direct_value;
   logic [31:0] read_value;
@@ -342,13 +360,13 @@ module sdm_regs #(
   always_comb begin
     direct_value = '0;
     if (is_id) begin
-      direct_value = {16'h5344, 8'(LANES), 8'h01};
+      direct_value = {16'h5344, 8'(LANES), 8'h02};
     end
     if (is_ctrl) begin
       direct_value = {29'd0, freeze, hold, run};
     end
     if (is_status) begin
-      direct_value = {28'd0, refresh_pending, ~pipe_symbols & llr_empty, fifo_empty, held};
+      direct_value = {27'd0, llr_stalled, refresh_pending, ~pipe_symbols & llr_empty, fifo_empty, held};
     end
     if (is_mode) begin
       direct_value = {track_modcod, ring_step, point_step, 3'd0, llr_shift, 1'b0, rings_minus1, 1'b0, bits};
