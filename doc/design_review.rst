@@ -303,6 +303,75 @@ records. None of them needed an RTL change.
        inside the clip with the same traffic.
      - ``make bench-lanes-fault``, which now fails all 24 runs
 
+Release 1.2
+-----------
+
+These cases were worked through the sticky LLR stall flag of release 1.2
+(Demapper interface, Register map, LLR stall flag). Each row gives a case in
+which a plain flag would fail, what the RTL does, and the bench run that tests
+it. The register port gives no serving edge, so the model keeps the span of
+edges from the request to ``reg_ack`` in which a read can be served, and
+accepts a flag only if one serving edge in that span explains it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - What the design does
+     - Covered by
+   * - 27
+     - A clearing read and a stall meet at one edge. If the clear wins, that
+       stall is lost between two reads. If the read returns the flag after
+       the edge, the stall is reported twice.
+     - high
+     - The flag is set at every edge with ``llr_valid`` high and
+       ``llr_ready`` low, and held unless that edge takes a ``STATUS`` read
+       into the read data, so the set term wins. The read data takes the flag
+       as it stood before the edge.
+     - ``backpressure``: one single-cycle stall moved over every edge from
+       the request to ``reg_ack``, at each of the three phases of
+       ``cfg_clk`` against ``core_clk``, with a second read after each. One
+       of the two reads must show the stall, and the stall must cross the
+       serving edge at each phase.
+   * - 28
+     - A core reset during a stall leaves the flag of the traffic before the
+       reset, and a register port reset clears a flag that software has not
+       read yet.
+     - medium
+     - The flag is a ``core_clk`` register on the core reset alone. Writes to
+       ``STATUS`` and reads of other registers leave it.
+     - ``core_reset`` (flag read as set in a stall, then the core reset with
+       the stall going on), ``cfg_reset`` (a stall, a write to ``STATUS``,
+       reads of ``ID``, ``MODE`` and ``PLACE``, and ``cfg_rst_n`` alone, then
+       the flag read as set and cleared), and ``make xcheck``, which reads
+       ``STATUS`` and ``ID`` after reset with four states
+   * - 29
+     - A read in the first cycle after a core reset returns a stale flag, or
+       a flag set by ``llr_ready`` toggling while ``llr_valid`` is still low.
+     - medium
+     - The reset clears the flag at once, and the set term needs
+       ``llr_valid``, which stays low until ``run`` is set.
+     - ``core_reset``: the read is raised at the reset's release, with
+       ``llr_ready`` toggling through the reset and the read
+   * - 30
+     - With ``scan_en`` high every clock gate is open, so a flag behind a gate
+       would be set or cleared by whatever the gated registers load.
+     - low
+     - The flag's register is clocked by ``core_clk`` without a gate, and only
+       a served ``STATUS`` read clears it. The read data register does reload
+       in every cycle with ``scan_en`` high, so a read then returns the flag
+       after its own clear and can miss a stall that ended before it. This is
+       no functional mode, since the configuration registers and the LLR
+       output word reload as well. In the laid-out netlist ``scan_en`` shifts
+       the chains instead, which moves the flag like any other register.
+     - ``both_resets``: 2,000 cycles of stall with ``scan_en`` high, a read in
+       the stall, the end of the stall, a write to ``STATUS``, and reads
+       after ``scan_en`` falls. A netlist whose ``scan_out`` shifts ones is
+       only reset, because its chains hold no function.
+
 Mutants that no port can see
 ----------------------------
 

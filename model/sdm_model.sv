@@ -20,6 +20,7 @@ package sdm_model_pkg;
   localparam int UPDATE_DISTANCE = 12;
   localparam int SNAPSHOT_PERIOD = 1024;
   localparam int REFRESH_DELAY   = 512;
+  localparam logic [7:0] REVISION = 8'h02;
 
   class sdm_model;
 
@@ -48,6 +49,13 @@ package sdm_model_pkg;
 
     int unsigned issued;
     int unsigned place;
+
+    // STATUS.llr_stalled as the stalled core_clk edges since the last clear. The ports show
+    // only the handshake around the edge that serves a read, so that clear is known to lie
+    // between clear_low and clear_high.
+    longint unsigned edge_now;
+    longint unsigned clear_low, clear_high;
+    longint unsigned stall_edges[$];
 
     // last symbol, for debug prints
     int last_theta, last_near, last_second;
@@ -78,6 +86,9 @@ package sdm_model_pkg;
       commits.delete();
       issued = 0;
       place = 0;
+      clear_low = edge_now + 1;
+      clear_high = edge_now + 1;
+      stall_edges.delete();
     endfunction
 
     function int ring_count(int r);
@@ -198,9 +209,9 @@ package sdm_model_pkg;
         settle(issued);
         place = issued;
       end
-      if (addr == 16'h0000) data = {16'h5344, 8'(lanes), 8'h01};
+      if (addr == 16'h0000) data = {16'h5344, 8'(lanes), REVISION};
       else if (addr == 16'h0001) data = {29'd0, freeze, hold, run};
-      else if (addr == 16'h0002) known = 0;
+      else if (addr == 16'h0002) known = 0;  // bit 4 comes from status_read
       else if (addr == 16'h0003)
         data = {8'(track_modcod), 4'(ring_step), 4'(point_step), 3'd0, 5'(llr_shift),
                 1'b0, 3'(rings - 1), 1'b0, 3'(bits)};
@@ -221,6 +232,53 @@ package sdm_model_pkg;
       end else if (addr >= 16'h0300 && addr <= 16'h037f)
         data = {9'd0, 7'(file_label[addr & 127]), 8'(file_q[addr & 127]), 8'(file_i[addr & 127])};
       return data;
+    endfunction
+
+    // One core_clk edge, with or without an LLR stall
+    function void llr_edge(longint unsigned number, bit stall);
+      edge_now = number;
+      if (stall) stall_edges.push_back(number);
+    endfunction
+
+    // Whether a stall lies at an edge from first up to, not including, last
+    function bit stalled_between(longint unsigned first, longint unsigned last);
+      foreach (stall_edges[s]) begin
+        if (stall_edges[s] >= last) return 0;
+        if (stall_edges[s] >= first) return 1;
+      end
+      return 0;
+    endfunction
+
+    function longint unsigned first_stall_from(longint unsigned number);
+      foreach (stall_edges[s])
+        if (stall_edges[s] >= number) return stall_edges[s];
+      return 64'hffff_ffff_ffff_ffff;
+    endfunction
+
+    // A STATUS read served at one edge from first to last returned seen in bit 4. It holds
+    // the stalls from the last clear up to that edge, and a stall at that edge stays for the
+    // next read. known is 0 where the serving edge would decide the value. The result is 0
+    // when no serving edge explains seen, that is when a stall was lost or invented.
+    function bit status_read(longint unsigned first, longint unsigned last, bit seen,
+                             output bit expected, output bit known);
+      bit fewest = stalled_between(clear_high, first);
+      bit most = stalled_between(clear_low, last);
+      known = fewest == most;
+      expected = most;
+      if (seen && !most || !seen && fewest) return 0;
+
+      // keep the serving edges that explain the read
+      if (seen) begin
+        longint unsigned stall = first_stall_from(clear_low);
+        clear_low = (stall + 1 > first) ? stall + 1 : first;
+        clear_high = last;
+      end else begin
+        longint unsigned stall = first_stall_from(clear_high);
+        clear_low = first;
+        clear_high = (stall < last) ? stall : last;
+      end
+      while (stall_edges.size() > 0 && stall_edges[0] < clear_low) void'(stall_edges.pop_front());
+      return 1;
     endfunction
 
     // Angle in 1/1024 turn

@@ -156,6 +156,21 @@ module sdm_tb;
   int unsigned slot_count = 0;
   longint unsigned cycle = 0;
 
+  // LLR stall flag
+  longint unsigned core_edges = 0;
+  longint unsigned edges_at_cfg_posedge = 0;
+  realtime         core_posedge_time = 0;
+  string           flag_case = "STATUS read";
+  int unsigned     flag_reads = 0;
+  int unsigned     flag_exact = 0;
+  longint unsigned status_first = 0;
+  longint unsigned status_last = 0;
+  bit              ready_low = 0;
+  longint unsigned stall_edge = 0;
+  bit              stall_placed = 0;
+  bit              stream_unchecked = 0;
+  bit              port_unchecked = 0;
+
   // traffic shape
   int gap_percent = 0;
   int tracked_since = 0;
@@ -245,6 +260,11 @@ module sdm_tb;
     end
   endfunction
 
+  always @(posedge core_clk) begin
+    core_edges++;
+    core_posedge_time = $realtime;
+  end
+
   // Sample and drive both streams at the falling edge. The outputs are registered, so what
   // is seen here is exactly what the next rising edge transfers.
   symbol_t   offer;
@@ -258,7 +278,10 @@ module sdm_tb;
     cycle++;
 
     // pick llr_ready
-    if (stall_left > 0) begin
+    if (ready_low || core_edges + 1 == stall_edge) begin
+      llr_ready = 0;
+      if (core_edges + 1 == stall_edge) stall_placed = (llr_valid === 1'b1);
+    end else if (stall_left > 0) begin
       llr_ready = 0;
       stall_left--;
     end else if (random_percent() < stall_percent) begin
@@ -272,6 +295,8 @@ module sdm_tb;
     now.modcod = llr_modcod;
     if (!core_rst_n) begin
       if (sym_ready !== 1'b0 || llr_valid !== 1'b0) fail("sym_ready or llr_valid high in core reset");
+      llr_waiting = 0;
+    end else if (stream_unchecked) begin
       llr_waiting = 0;
     end else begin
       if (llr_waiting && (llr_valid !== 1'b1 || now !== llr_held))
@@ -290,6 +315,9 @@ module sdm_tb;
       llr_waiting = (llr_valid === 1'b1) && !llr_ready;
       llr_held = now;
     end
+
+    // tell the model whether the next edge stalls
+    if (model != null) model.llr_edge(core_edges + 1, core_rst_n && llr_valid === 1'b1 && !llr_ready);
 
     // offer symbols
     if (sym_taken) offer_active = 0;
@@ -322,10 +350,13 @@ module sdm_tb;
   // register port checks
   bit ack_before = 0;
 
-  always @(posedge cfg_clk) last_cfg_posedge = $realtime;
+  always @(posedge cfg_clk) begin
+    last_cfg_posedge = $realtime;
+    edges_at_cfg_posedge = core_edges;
+  end
 
   always @(negedge cfg_clk) begin
-    if (reg_ack === 1'b1) begin
+    if (reg_ack === 1'b1 && !port_unchecked) begin
       if (!ack_before) begin
         ack_rise_time = last_cfg_posedge;
         ack_rdata = reg_rdata;
@@ -338,16 +369,36 @@ module sdm_tb;
     ack_before = (reg_ack === 1'b1);
   end
 
+  // The read was served at one of the core_clk edges from the request to reg_ack
+  function automatic void check_stall_flag(longint unsigned first, longint unsigned last, logic seen);
+    bit expected, known;
+    status_first = first;
+    status_last = last;
+    if (model == null) return;
+    flag_reads++;
+    if (seen !== 1'b0 && seen !== 1'b1) begin
+      fail($sformatf("%s: STATUS.llr_stalled reads %b", flag_case, seen));
+      return;
+    end
+    if (!model.status_read(first, last, seen, expected, known)) begin
+      string reason = seen ? "no stall since the last clear" : "a stall was lost";
+      fail($sformatf("%s: STATUS.llr_stalled read %0d, expected %0d (%s)", flag_case, seen, expected, reason));
+    end
+    if (known) flag_exact++;
+  endfunction
+
   // One handshake; keep leaves reg_req high for a request that follows at once
   task automatic port_cycle(input bit we, input int addr, input logic [31:0] wdata, input bit keep,
                                output logic [31:0] rdata, output int unsigned high);
     int waited = 0;
+    longint unsigned first_edge;
     if (raise_now) raise_now = 0;
     else @(negedge cfg_clk);
     reg_req = 1;
     reg_we = we;
     reg_addr = 16'(addr);
     reg_wdata = wdata;
+    first_edge = core_edges + 1;
     forever begin
       @(negedge cfg_clk);
       if (reg_ack === 1'b1) break;
@@ -360,6 +411,7 @@ module sdm_tb;
     rdata = reg_rdata;
     last_handshake = waited + 1;
     if (we && rdata !== 0) fail($sformatf("write to %04h acknowledged with data %08h", addr, rdata));
+    if (!we && addr == ADDR_STATUS) check_stall_flag(first_edge, edges_at_cfg_posedge, rdata[4]);
     @(posedge cfg_clk);
     high = accepted_total;
     access_count++;
@@ -494,7 +546,7 @@ module sdm_tb;
   task automatic read_status(output logic [31:0] status);
     int unsigned high;
     port_transfer(0, ADDR_STATUS, 0, status, high);
-    if (status[31:4] !== 0) fail($sformatf("STATUS %08h has bits outside its fields", status));
+    if (status[31:5] !== 0) fail($sformatf("STATUS %08h has bits outside its fields", status));
   endtask
 
   task automatic expect_place(input int unsigned place);
@@ -683,8 +735,8 @@ module sdm_tb;
     logic [31:0] id;
     int unsigned high;
     port_transfer(0, 16'h0000, 0, id, high);
-    if (id[31:16] !== 16'h5344 || id[7:0] !== 8'h01 || !(id[15:8] inside {3, 4, 5}))
-      fail($sformatf("ID reads %08h", id));
+    if (id[31:16] !== 16'h5344 || !(id[15:8] inside {3, 4, 5})) fail($sformatf("ID reads %08h", id));
+    if (id[7:0] !== REVISION) fail($sformatf("ID revision: ID reads %08h, expected %02h in [7:0]", id, REVISION));
     if (model == null) begin
       lanes = id[15:8];
       $display("[%0.1f ns] ID %08h, %0d lanes", $realtime, id, lanes);
@@ -699,6 +751,8 @@ module sdm_tb;
     $display("[%0.1f ns] %0d LLR words and %0d register accesses checked, %0d slot or configuration",
              $realtime, compared_run, access_count, slot_count);
     $display("[%0.1f ns] LLRs %0d inside the clip, %0d at +31, %0d at -31", $realtime, llr_inside, llr_high, llr_low);
+    $display("[%0.1f ns] %0d STATUS reads checked for llr_stalled, %0d of them predicted before the read", $realtime,
+             flag_reads, flag_exact);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
       $error("BENCH FAIL");
@@ -840,7 +894,9 @@ module sdm_tb;
 
   // 1: steady 128APSK at one symbol per cycle
   task automatic test_workload();
+    logic [31:0] status;
     int figure;
+    int reads = 0;
     track_modcod = 8'h21;
     load_shape(128, 77);
     source.sigma = 3.0;
@@ -851,7 +907,16 @@ module sdm_tb;
     repeat (100) @(negedge core_clk);
     arm_measure(10000);
     set_ctrl(1, 0, 0);
-    wait (measure_done);
+
+    // poll STATUS with llr_ready held high
+    flag_case = "long run without a stall";
+    while (!measure_done) begin
+      read_status(status);
+      if (status[4] !== 0) fail($sformatf("long run without a stall: STATUS %08h", status));
+      reads++;
+    end
+    $display("[%0.1f ns] %0d STATUS reads in the run, none with llr_stalled", $realtime, reads);
+    flag_case = "STATUS read";
     figure = measure_count / 10;
     $display("FIGURE llr_per_kcycle %0d", figure);
     if (figure < 1000) fail($sformatf("%0d transfers in 10000 cycles", measure_count));
@@ -916,6 +981,72 @@ module sdm_tb;
     drain();
     stall_percent = 0;
     check_all_state();
+    stall_sweep();
+  endtask
+
+  // Bucket of the core_clk phase at this instant, 0 to 2
+  function automatic int clock_phase();
+    return int'($floor(($realtime - core_posedge_time) * 3.0 / period_ns)) % 3;
+  endfunction
+
+  // Move a single-cycle stall over every core_clk edge of a STATUS read's handshake, at each
+  // of the three phases of cfg_clk against core_clk, so that one step stalls at the edge
+  // that serves the read. A second read must return every stall that the first one missed.
+  task automatic stall_sweep();
+    logic [31:0] first_read, second_read;
+    int span;
+    $display("[%0.1f ns] a single-cycle stall at each edge of a STATUS read", $realtime);
+    flag_case = "clear and stall at one edge";
+    stall_burst_percent = 0;
+    gap_percent = 0;
+    read_status(first_read);
+    span = int'(status_last - status_first) + 1;
+    for (int phase = 0; phase < 3; phase++) begin
+      int last_before = -1;
+      int first_after = -1;
+      for (int offset = 0; offset < span; offset++) begin
+        int unsigned start = received_total;
+        int waited = 0;
+
+        // start a stream that outlasts the stall, and let it settle to a word per cycle
+        send(offset + 32);
+        wait (received_total > start + 8);
+        @(negedge cfg_clk);
+        while (clock_phase() != phase && waited < 6) begin
+          @(negedge cfg_clk);
+          waited++;
+        end
+        if (clock_phase() != phase) fail($sformatf("clear and stall at one edge: phase %0d never reached", phase));
+
+        // Stall offset edges into the request, then read again with no stall. While core_clk
+        // is low, llr_ready for the next edge is already driven.
+        stall_placed = 0;
+        stall_edge = core_edges + (core_clk ? 1 : 2) + offset;
+        raise_now = 1;
+        read_status(first_read);
+        wait (core_edges >= stall_edge);
+        if (!stall_placed) fail($sformatf("clear and stall at one edge: no LLR word waiting at offset %0d", offset));
+        read_status(second_read);
+        if (first_read[4] + second_read[4] != 1)
+          fail($sformatf("clear and stall at one edge: offset %0d, phase %0d, reads gave %0d then %0d",
+                         offset, phase, first_read[4], second_read[4]));
+
+        // the stall falls before the serving edge up to some offset, and at or after it beyond
+        if (first_read[4]) begin
+          if (first_after >= 0)
+            fail($sformatf("clear and stall at one edge: a stall at offset %0d came before the serving edge, one at %0d did not",
+                           offset, first_after));
+          last_before = offset;
+        end else if (first_after < 0) first_after = offset;
+        drain();
+      end
+      if (last_before < 0 || first_after < 0)
+        fail($sformatf("clear and stall at one edge: the stall never crossed the serving edge at phase %0d", phase));
+      $display("[%0.1f ns] phase %0d: stall before the serving edge at offsets 0 to %0d, from it on at %0d to %0d",
+               $realtime, phase, last_before, first_after, span - 1);
+    end
+    stall_edge = 0;
+    flag_case = "STATUS read";
   endtask
 
   // Flip each address bit of a few named registers. Where that names nothing, a read must give 0
@@ -1310,6 +1441,43 @@ module sdm_tb;
     check(ADDR_POINT_HITS + index);
     check(ADDR_POINT_PUB + index);
     expect_idle_status();
+    core_reset_in_stall();
+  endtask
+
+  // Core reset while words wait behind a stall, then a STATUS read raised at the release
+  // with llr_ready still toggling
+  task automatic core_reset_in_stall();
+    logic [31:0] status;
+    $display("[%0.1f ns] core reset during a stall", $realtime);
+    flag_case = "core reset during a stall";
+    ready_low = 1;
+    send(40);
+    wait (stimulus_q.size() == 0 && !offer_active);
+    repeat (10) @(negedge core_clk);
+    read_status(status);
+    if (status[4] !== 1) fail($sformatf("core reset during a stall: STATUS %08h before the reset", status));
+    assert_core_reset();
+    stimulus_q.delete();
+    offer_active = 0;
+    ready_low = 0;
+    stall_percent = 50;
+    stall_burst_percent = 30;
+    repeat (RESET_CYCLES) @(posedge cfg_clk);
+    no_output_expected = 1;
+    release_core_reset();
+    flag_case = "first read after a core reset";
+    raise_now = 1;
+    read_status(status);
+    if (status[4] !== 0) fail($sformatf("first read after a core reset: STATUS %08h", status));
+    stall_percent = 0;
+    check_reset_values();
+    load_shape(16, 9);
+    no_output_expected = 0;
+    set_ctrl(1, 0, 0);
+    flag_case = "STATUS read";
+    send(100);
+    drain();
+    expect_idle_status();
   endtask
 
   // Start a handshake and assert cfg_rst_n after delay cycles unless it ends first
@@ -1343,6 +1511,36 @@ module sdm_tb;
     raise_now = 1;
   endtask
 
+  // Set the flag, then write STATUS, read other registers and reset the register port alone
+  task automatic flag_after_cfg_reset();
+    logic [31:0] status;
+    $display("[%0.1f ns] LLR stall flag over a write to STATUS and a cfg reset", $realtime);
+    read_status(status);
+    ready_low = 1;
+    send(20);
+    wait (stimulus_q.size() == 0 && !offer_active);
+    repeat (10) @(negedge core_clk);
+    ready_low = 0;
+    drain();
+    flag_case = "write to STATUS";
+    write(ADDR_STATUS, 32'hffff_ffff);
+    check(16'h0000);
+    check(ADDR_MODE);
+    check(ADDR_PLACE);
+    @(negedge cfg_clk);
+    cfg_rst_n = 0;
+    repeat (RESET_CYCLES) @(posedge cfg_clk);
+    #3;
+    cfg_rst_n = 1;
+    raise_now = 1;
+    flag_case = "cfg reset leaves the flag";
+    read_status(status);
+    if (status[4] !== 1) fail($sformatf("cfg reset leaves the flag: STATUS %08h after the stall", status));
+    read_status(status);
+    if (status[4] !== 0) fail($sformatf("cfg reset leaves the flag: STATUS %08h after a clearing read", status));
+    flag_case = "STATUS read";
+  endtask
+
   // 8: cfg_rst_n in each cycle of a handshake
   task automatic test_cfg_reset();
     int length, carried, dropped;
@@ -1353,6 +1551,7 @@ module sdm_tb;
     llr_shift = fitting_shift(16) + 1;
     load_shape(16, 30);
     set_ctrl(1, 0, 0);
+    flag_after_cfg_reset();
     check(ADDR_POINT_PUB + shape.index(1, 0));
     length = last_handshake;
     $display("[%0.1f ns] reads interrupted in traffic, handshake of %0d cycles", $realtime, length);
@@ -1530,6 +1729,83 @@ module sdm_tb;
     send(300);
     drain();
     check_all_state();
+    scan_stalls();
+    no_output_expected = 1;
+    load_shape(16, 60);
+    no_output_expected = 0;
+    set_ctrl(1, 0, 0);
+    send(200);
+    drain();
+    check_all_state();
+  endtask
+
+  // LLR stalls with scan_en high, which in the RTL opens every clock gate. The gated registers
+  // then reload each cycle, so the LLR words and the configuration are not checked, and both
+  // resets restore the block at the end. In a netlist with scan chains scan_en shifts them
+  // instead: ones from scan_in that reach scan_out show this, and the phase then only resets.
+  localparam int SCAN_CYCLES = 2000;
+
+  task automatic scan_stalls();
+    logic [31:0] status, rdata;
+    int unsigned high;
+    bit chains = 0;
+    $display("[%0.1f ns] LLR stalls with scan_en high", $realtime);
+    flag_case = "scan";
+    read_status(status);
+
+    // park words behind a stall
+    ready_low = 1;
+    send(40);
+    wait (stimulus_q.size() == 0 && !offer_active);
+    repeat (20) @(negedge core_clk);
+    read_status(status);
+    if (status[4] !== 1) fail($sformatf("scan: STATUS %08h after a stall", status));
+
+    // open the clock gates with the stall going on
+    @(negedge core_clk);
+    stream_unchecked = 1;
+    port_unchecked = 1;
+    scan_en = 1;
+    scan_in = '1;
+    repeat (SCAN_CYCLES) begin
+      @(negedge core_clk);
+      if (scan_out !== 0) chains = 1;
+    end
+    if (chains) begin
+      $display("[%0.1f ns] scan_out shifts, so the flag's checks with scan_en high are left to the RTL", $realtime);
+      scan_en = 0;
+      scan_in = 0;
+      ready_low = 0;
+      both_resets_pulse();
+      stream_unchecked = 0;
+      port_unchecked = 0;
+      flag_case = "STATUS read";
+      return;
+    end
+    port_unchecked = 0;
+
+    // read while the stall goes on, so that the flag stays set
+    read_status(status);
+    if (status[4] !== 1) fail($sformatf("scan: STATUS %08h in a stall", status));
+
+    // end the stall, then write STATUS with nothing read
+    ready_low = 0;
+    repeat (100) @(negedge core_clk);
+    port_transfer(1, ADDR_STATUS, 32'hffff_ffff, rdata, high);
+    repeat (20) @(negedge core_clk);
+    scan_en = 0;
+    scan_in = 0;
+    repeat (4) @(negedge core_clk);
+    read_status(status);
+    if (status[4] !== 1) fail($sformatf("scan: STATUS %08h after the clock gates closed", status));
+    read_status(status);
+    if (status[4] !== 0) fail($sformatf("scan: STATUS %08h after a clearing read", status));
+    $display("[%0.1f ns] flag kept through %0d cycles with scan_en high and a write to STATUS", $realtime, SCAN_CYCLES);
+
+    // the open gates reloaded the configuration
+    both_resets_pulse();
+    stream_unchecked = 0;
+    flag_case = "STATUS read";
   endtask
 
   // 11: hold at a frame boundary while the constellation is rewritten

@@ -16,8 +16,12 @@ module sdm_xcheck_tb;
   logic [31:0] reg_rdata;
   logic [7:0] scan_out;
   logic [31:0] bist_dout;
+  logic reg_req = 1'b0;
+  logic [15:0] reg_addr = 16'd0;
   int unknown_cycles = 0;
   int checked_cycles = 0;
+  int bad_reads = 0;
+  int reads = 0;
 
   sdm dut (
     .core_clk(core_clk),
@@ -35,9 +39,9 @@ module sdm_xcheck_tb;
     .llr_data(llr_data),
     .llr_frame_start(llr_frame_start),
     .llr_modcod(llr_modcod),
-    .reg_req(1'b0),
+    .reg_req(reg_req),
     .reg_we(1'b0),
-    .reg_addr(16'd0),
+    .reg_addr(reg_addr),
     .reg_wdata(32'd0),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
@@ -71,6 +75,33 @@ module sdm_xcheck_tb;
     end
   end
 
+  // Read one register and return what reg_rdata carries with reg_ack
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] data);
+    int waited = 0;
+    @(negedge cfg_clk);
+    reg_req = 1'b1;
+    reg_addr = addr;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 100);
+    data = (reg_ack === 1'b1) ? reg_rdata : 'x;
+    reg_req = 1'b0;
+    reads++;
+  endtask
+
+  // STATUS.llr_stalled and the rest of STATUS come only through the register port
+  initial begin
+    logic [31:0] status;
+    logic [31:0] id;
+    #800;
+    read_register(16'h0002, status);
+    read_register(16'h0000, id);
+    $display("XCHECK STATUS reads %h, ID reads %h", status, id);
+    if ($isunknown(status) || status[4] !== 1'b0) bad_reads++;
+    if ($isunknown(id) || id[7:0] !== 8'h02) bad_reads++;
+  end
+
   initial begin
     $display("XCHECK resets low for 32 cfg_clk cycles");
     #640;
@@ -81,8 +112,11 @@ module sdm_xcheck_tb;
     if (unknown_cycles != 0) begin
       $display("XCHECK FAIL: %0d of %0d cycles had an unknown control output", unknown_cycles, checked_cycles);
       $error("control output unknown after reset");
+    end else if (reads != 2 || bad_reads != 0) begin
+      $display("XCHECK FAIL: %0d of 2 register reads done, %0d unknown or wrong", reads, bad_reads);
+      $error("STATUS or ID unknown or wrong after reset");
     end else begin
-      $display("XCHECK PASS: %0d cycles, no unknown control output", checked_cycles);
+      $display("XCHECK PASS: %0d cycles, no unknown control output, STATUS and ID known", checked_cycles);
     end
     $finish;
   end
