@@ -172,23 +172,31 @@ $(RESULTS_DIR)/3_place.odb: $(call stamp,$(RESULTS_DIR)/2_3_pdn.odb flow/place.t
 	@grep -E "^(place|scan):" $(RESULTS_DIR)/3_place.log
 
 # Placed checks
-check-floorplan: $(RESULTS_DIR)/3_place.odb
-	$(LAYOUT) scripts/check_floorplan.tcl
+# The check reads the floorplan after the scan swap from FLOORPLAN_RESULTS and the placed
+# layout from FLOORPLAN_DEF. Sign-off points them at release 1.1's base and the final layout.
+FLOORPLAN_RESULTS ?= $(RESULTS_DIR)
+FLOORPLAN_DEF ?= $(RESULTS_DIR)/place.def
+FLOORPLAN_CHECK = RESULTS_DIR=$(FLOORPLAN_RESULTS) $(LAYOUT) scripts/check_floorplan.tcl
+
+$(RESULTS_DIR)/place.def: $(RESULTS_DIR)/3_place.odb ;
+
+check-floorplan: $(FLOORPLAN_DEF)
+	CHECK_DEF=$(FLOORPLAN_DEF) $(FLOORPLAN_CHECK)
 
 # Show that the check catches a flipped macro and a moved pin
 # Each faulty copy of the placed DEF must differ from it and must fail the check.
 FAULT_MACRO := $(subst .*,,$(MACRO_INPUT_FIFO))
 
-check-floorplan-fault: $(RESULTS_DIR)/3_place.odb
+check-floorplan-fault: $(FLOORPLAN_DEF)
 	sed -E 's/^( *- $(FAULT_MACRO)[^ ]* [A-Za-z0-9_]+ \+ FIXED \( [0-9]+ [0-9]+ \) )N /\1FN /' \
-		$(RESULTS_DIR)/place.def > $(RESULTS_DIR)/fault_flip.def
+		$(FLOORPLAN_DEF) > $(RESULTS_DIR)/fault_flip.def
 	awk '/^DIEAREA/ { width = $$7 } /^ *- sym_i\[0\] / { pin = 1 } \
 		pin && /PLACED|FIXED/ { sub(/\( [0-9]+ /, "( " width " "); pin = 0 } { print }' \
-		$(RESULTS_DIR)/place.def > $(RESULTS_DIR)/fault_pin.def
+		$(FLOORPLAN_DEF) > $(RESULTS_DIR)/fault_pin.def
 	@for fault in flip pin; do \
-		if cmp -s $(RESULTS_DIR)/place.def $(RESULTS_DIR)/fault_$$fault.def; then \
+		if cmp -s $(FLOORPLAN_DEF) $(RESULTS_DIR)/fault_$$fault.def; then \
 			echo "check-floorplan-fault: the $$fault fault changed nothing"; exit 1; fi; \
-		if CHECK_DEF=$(RESULTS_DIR)/fault_$$fault.def $(LAYOUT) scripts/check_floorplan.tcl \
+		if CHECK_DEF=$(RESULTS_DIR)/fault_$$fault.def $(FLOORPLAN_CHECK) \
 				> $(RESULTS_DIR)/fault_$$fault.log 2>&1; then \
 			echo "check-floorplan-fault: the $$fault fault passed the check"; exit 1; fi; \
 		echo "check-floorplan-fault: the $$fault fault was caught:"; \
@@ -217,7 +225,9 @@ doc-picture: $(RESULTS_DIR)/final.png
 
 # Back end and the simulator's own checks
 include flow/backend.mk
+include flow/metal_eco.mk
 include flow/handoff.mk
+include scripts/mask.mk
 include scripts/checks.mk
 include tools/sim.mk
 include tools/equivalence.mk
@@ -248,12 +258,14 @@ OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-de
 
 .PHONY: signoff layout own-checks
 signoff:
-	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR)
+	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR) $(BASE_DIR)
 	$(MAKE) layout
 	signoff run signoff/sdm.toml $(RECORD) --out $(BUILD)/signoff/sdm
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks FLOORPLAN_RESULTS=$(BASE_RESULTS) FLOORPLAN_DEF=$(RESULTS_DIR)/final.def
 
-layout: gds handoff
+# Release 1.2's layout is the metal-only change on release 1.1; the synthesis of the RTL is
+# the netlist that sign-off compares it with.
+layout: synth gds handoff
 
 # Release bars on the build that make signoff left
 .PHONY: release

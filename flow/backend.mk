@@ -47,7 +47,7 @@ $(STAMPS)/cts.settings: SETTINGS = $(FAST_LIB_FILES) $(CTS_SETUP_MARGIN) $(HOLD_
 $(STAMPS)/route.settings: SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) \
 	$(SRAM_HOLD_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(RCX_RULES)
 $(STAMPS)/eco.settings: SETTINGS = $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
-$(STAMPS)/finish.settings: SETTINGS = $(FILL_CELLS) $(RCX_RULES)
+$(STAMPS)/finish.settings: SETTINGS = $(FILL_CELLS) $(RCX_RULES) $(FINISH_FROM)
 
 # Clock tree
 cts: $(RESULTS_DIR)/4_cts.odb
@@ -75,9 +75,15 @@ $(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl flo
 	@grep "^eco:" $(RESULTS_DIR)/eco.log
 
 # Fill, final database, netlist and parasitics
+# Release 1.2's final database is the metal-only change on release 1.1 (flow/metal_eco.mk),
+# which keeps 1.1's fill. FINISH_FROM = eco finishes a full layout of the RTL instead.
+FINISH_FROM ?= metal_eco
+FINISH_FILL := $(if $(filter eco,$(FINISH_FROM)),1,0)
+export FINISH_FROM FINISH_FILL
+
 finish: $(RESULTS_DIR)/final.odb
 
-$(RESULTS_DIR)/final.odb: $(call stamp,$(RESULTS_DIR)/eco.odb flow/finish.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/finish.settings
+$(RESULTS_DIR)/final.odb: $(call stamp,$(RESULTS_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/finish.settings
 	$(LAYOUT) flow/finish.tcl > $(RESULTS_DIR)/final.log 2>&1 || (tail -20 $(RESULTS_DIR)/final.log; exit 1)
 	@grep "^finish:" $(RESULTS_DIR)/final.log
 

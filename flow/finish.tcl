@@ -7,7 +7,7 @@ foreach lib $::env(LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
-read_db $::env(RESULTS_DIR)/eco.odb
+read_db $::env(RESULTS_DIR)/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
@@ -17,9 +17,12 @@ set_mode func
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Fill the rows
-# Plain fill cells only, because the kit's decap cells break rule M1.b.
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Plain fill cells only, because the kit's decap cells break rule M1.b. A metal-only change
+# keeps the fill of its base.
+if {$::env(FINISH_FILL)} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
 check_placement -verbose
 
 # Write the layout

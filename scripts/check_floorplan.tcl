@@ -172,8 +172,8 @@ if {[info exists box(hit_counts)]} {
 }
 
 # Trace the scan chains
-# Each chain runs from scan_in through scan data pins to scan_out, past the buffers and
-# inverter pairs that repair put on the way; an odd count of inverters is a fault.
+# Each chain runs from scan_in through scan data pins to scan_out, past the buffers, delay
+# cells and inverter pairs that repair put on the way; an odd count of inverters is a fault.
 proc next_stage {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -185,7 +185,7 @@ proc next_stage {net {inverted 0}} {
         set master [[$inst getMaster] getName]
         if {$pin eq "SCD" || ($pin eq "D" && [string match $::env(SCAN_LOCKUP_CELL) $master])} {
             lappend found [list cell $inst $inverted]
-        } elseif {[string match sg13g2_buf* $master]} {
+        } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dly* $master]} {
             lappend found {*}[next_stage [[$inst findITerm X] getNet] $inverted]
         } elseif {[string match sg13g2_inv* $master]} {
             lappend found {*}[next_stage [[$inst findITerm Y] getNet] [expr {!$inverted}]]
