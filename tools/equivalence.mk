@@ -32,3 +32,23 @@ equivalence-final-fault: $(CHECKED_DIR)/final.v
 		echo "equivalence-final-fault: exit $$status, a planted fault and exit 1 or 2 expected"; exit 1; \
 	fi; \
 	echo "equivalence-final-fault: failed as expected, exit $$status"
+
+# Show that the proof sees release 1.2's register change
+# Release 1.1's final netlist, proved against the changed RTL, must fail on the STATUS and ID
+# read data bits and leave the flag register without a partner.
+EQUIVALENCE_BASE_NETLIST ?= $(BASE_RESULTS)/final.v
+EQUIVALENCE_BASE_POINTS := u_regs.rdata[0] u_regs.rdata[1] u_regs.rdata[4] u_regs.llr_stalled
+
+.PHONY: equivalence-base-fault
+equivalence-base-fault: $(EQUIVALENCE_BASE_NETLIST)
+	@mkdir -p $(CHECK_LOG_DIR)
+	@echo "equivalence-base-fault: proving $< against the changed RTL"
+	@$(EQUIVALENCE) $(FILE_LIST) $< - $(CHECK_LOG_DIR)/equivalence_base > $(CHECK_LOG_DIR)/equivalence_base.log 2>&1; status=$$?; \
+	grep -shE "points that differ|unmatched|suspect: |Verdict" $(CHECK_LOG_DIR)/equivalence_base.log \
+		$(CHECK_LOG_DIR)/equivalence_base/run.log | sed 's/^\[[^]]*\] \[info\] //' | awk '!seen[$$0]++' | cut -c1-200; \
+	if [ $$status = 0 ]; then echo "equivalence-base-fault: release 1.1 passed against the changed RTL"; exit 1; fi; \
+	for point in $(EQUIVALENCE_BASE_POINTS); do \
+		if ! grep -rqF "$$point" $(CHECK_LOG_DIR)/equivalence_base.log $(CHECK_LOG_DIR)/equivalence_base; then \
+			echo "equivalence-base-fault: $$point is not named"; exit 1; fi; \
+	done; \
+	echo "equivalence-base-fault: failed as expected, exit $$status, naming $(EQUIVALENCE_BASE_POINTS)"
