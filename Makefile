@@ -44,7 +44,7 @@ MACRO_LLR_LOW := u_llr_low_sram.*
 MACRO_POINT_STATE := u_point_sram.*
 MACRO_HIT_COUNTS := u_hits_sram.*
 # Pins stand where release 1.0 put them, as the extract of its abstract gives them.
-PIN_TABLE := runs/r08_abstract.txt
+PIN_TABLE := flow/pin_table.txt
 
 # Scan
 SCAN_TWINS := sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
@@ -254,7 +254,7 @@ OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-de
 	scan-shift scan-shift-fault scan-enable scan-enable-fault clock-gates clock-gates-fault \
 	clock-slew clock-slew-fault equivalence-final equivalence-final-fault \
 	handoff-lef-fault handoff-timing-fault handoff-abstract handoff-abstract-fault \
-	xcheck xcheck-fault
+	xcheck xcheck-fault eco-paths eco-paths-fault mask-list mask-list-fault equivalence-base-fault
 
 .PHONY: signoff layout own-checks
 signoff:

@@ -102,7 +102,7 @@ handoff-timing-fault: $(HANDOFF_WORK)/block_timing_slow.txt $(HANDOFF_FAST_LIB) 
 
 # Outline, pins and straps against release 1.0
 # The top level and both neighbours hold the released abstract, so any change fails.
-ABSTRACT_REFERENCE := runs/r08_abstract.txt
+ABSTRACT_REFERENCE := flow/pin_table.txt
 ABSTRACT_EXTRACT = $(PYTHON_EXE) scripts/abstract_extract.py
 
 handoff-abstract: $(HANDOFF_DIR)/sdm.lef

@@ -138,3 +138,25 @@ reason = "lockup latch between the cfg_clk segment and the core_clk flops of sca
 # they run on one core and take over half an hour on this die.
 [decks]
 extra_rules = false
+
+# Metal-only change
+# Release 1.2 connects spare cells of release 1.1 with new wiring alone. The start is
+# release 1.1's final database as make rebuilds it from commit 8fa1849.
+[frozen]
+start = "build/base/build/sdm/final.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+# The listed layers are held: TopMetal1 carries the supply straps and pins, and TopMetal2
+# belongs to the chip. Metal1 to Metal5 and their vias take the new wiring.
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the STATUS.llr_stalled and ID change of release 1.2 is wired on release 1.1's spare cells, on the signal layers alone"
+
+# Show that the frozen check sees a cell that an ECO moved or resized
+[[fault]]
+name = "frozen_moved_cell"
+build = "python3 tests/faults/frozen_cell.py move build/sdm/final.def"
+fails = "frozen:placement"
+
+[[fault]]
+name = "frozen_resized_cell"
+build = "python3 tests/faults/frozen_cell.py resize build/sdm/final.def"
+fails = "frozen:base_layers"
