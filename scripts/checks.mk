@@ -208,3 +208,23 @@ scan-shift-fault: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 	@if $(SIMULATE) scan_shift_tb -f $(SCAN_DIR)/cut.f; then \
 		echo "scan-shift-fault: a cut chain passed"; exit 1; fi
 	@echo "scan-shift-fault: failed as expected"
+
+# Figures of the compare run against release 1.1's record
+# The sign-off command's record check holds excepted_endpoints to an absolute 0.02, so this
+# compare holds every recorded figure to 2% of its value (a slack to 2% of the period), as
+# the record bar is written; the fault target scales the table by 5%, which must fail.
+RECORD_BASE_COMMIT := 475faf2
+RECORD_REPORT ?= $(BUILD)/signoff/sdm/report.json
+
+.PHONY: record-compare record-compare-fault
+record-compare:
+	git show $(RECORD_BASE_COMMIT):runs/signoff.csv > $(RESULTS_DIR)/record_base.csv
+	$(PYTHON_EXE) scripts/record_compare.py $(RECORD_REPORT) $(RESULTS_DIR)/record_base.csv 0.02
+
+record-compare-fault:
+	git show $(RECORD_BASE_COMMIT):runs/signoff.csv | awk -F, 'NR == 1 { print; next } \
+		{ print $$1 "," $$2 "," ($$2 ~ /slack_ns$$/ ? $$3 + 0.2 : $$3 * 1.05) }' > $(RESULTS_DIR)/record_fault.csv
+	@if $(PYTHON_EXE) scripts/record_compare.py $(RECORD_REPORT) $(RESULTS_DIR)/record_fault.csv 0.02 \
+			> $(RESULTS_DIR)/record_fault.log; then echo "record-compare-fault: a table 5% off passed"; exit 1; fi
+	@grep -c "FAIL " $(RESULTS_DIR)/record_fault.log | sed 's/$$/ figures failed/'
+	@echo "record-compare-fault: failed as expected"
