@@ -378,13 +378,14 @@ Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 resets' 7.5 ns bound, which in this mode runs from the reset pins straight
 to the flops.
 
-``scan_en`` reaches all 7,969 scan-enable pins (7,453 flops and 516 clock
+``scan_en`` reaches all 7,970 scan-enable pins (7,454 flops and 516 clock
 gates) through a buffer tree of equal depth, five buffers from the pin to
 every one of them. ``sdm_shift.sdc`` gives it 20 ns of input delay, half
 the tester period, for your own enable tree. From that budget it reaches
-every pin with at least 15.635 ns to spare in the 40 ns shift period at the
-slow corner (run 11, ``make scan-enable``). The 63 spare flops have
-their scan pins tied low, so they are in no chain and off the tree.
+every pin with at least 15.631 ns to spare in the 40 ns shift period at the
+slow corner (run 13, ``make scan-enable``). The 62 free spare flops have
+their scan pins tied low, so they are in no chain and off the tree. The
+spare flop that holds ``STATUS.llr_stalled`` since release 1.2 is in chain 5.
 
 ====== ====== ===================================================================
 Chain  Flops  Order
@@ -393,15 +394,20 @@ Chain  Flops  Order
               ``cfg_clk`` reset synchronizers), then the lockup latch
               ``scan_lockup``, then 788 ``core_clk`` flops
 1 to 4 932    ``core_clk`` flops
-5 to 7 931    ``core_clk`` flops
+5      932    ``core_clk`` flops; the 54th is ``spare_c08_r04_sdfrbpq_0``
+              (``STATUS.llr_stalled``), between ``lane_weight[13]`` and
+              ``lane_weight[14]``
+6, 7   931    ``core_clk`` flops
 ====== ====== ===================================================================
 
 ``scan_lockup`` is an ``sg13g2_dllrq_1`` latch, transparent while
 ``cfg_clk`` is low, which holds the last ``cfg_clk`` flop's bit for the
 first ``core_clk`` flop behind it. Because chain 0 begins with ``cfg_clk``
 flops, ``scan_in[0]`` is timed on ``cfg_clk``. No chain ends on a
-synchronizer's first stage. The chain lengths are from run 11 (commit
-8fa1849), whose netlist passed the scan shift simulation.
+synchronizer's first stage. The chain lengths are from run 13 (release
+1.2), whose final netlist passed the scan shift simulation. Every other flop
+keeps its place in its chain, so a pattern set for release 1.1 needs only
+chain 5's new flop added.
 
 The BIST port runs the five SRAMs at speed on ``core_clk`` with 3.75 ns of
 input and output delay. Hold ``bist_en`` at 0 in function. The memory
@@ -450,13 +456,45 @@ too, because the SRAMs enter as abstracts that draw their current at their
 pins. Your grid above TopMetal1 adds its own drop, so budget the two
 together.
 
+Changes since release 1.1
+-------------------------
+
+Release 1.2 adds the sticky ``STATUS[4]``, ``llr_stalled``, which is set at
+every ``core_clk`` edge at which ``llr_valid`` is high and ``llr_ready`` low
+and cleared by a ``STATUS`` read, and ``ID[7:0]`` now reads 0x02
+(``doc/interface.rst``, Register map). The change is in metal alone: every
+cell, the fill, the clock tree, the pins, the outline and the TopMetal1
+straps are release 1.1's, and new wiring on Metal1 to Metal5 connects 24 of
+its spare cells (``runs/r13_release.rst``). A floorplan, grid and pin access
+made for release 1.1 still fit, and ``make handoff-abstract`` finds no
+difference from release 1.0's abstract.
+
+The stall term taps ``llr_valid`` after its register and ``llr_ready``
+after its input buffer, so only their boundary figures moved. Every other
+figure of the models is unchanged.
+
+======================================== ======== ======== ======== ========
+Boundary figure (ns)                     1.1 slow 1.2 slow 1.1 fast 1.2 fast
+======================================== ======== ======== ======== ========
+``llr_valid`` clock to output, late      2.990    3.281    1.223    1.319
+``llr_valid`` clock to output, early     2.668    2.891    1.094    1.166
+``llr_ready`` setup                      0.929    1.046    0.460    0.497
+``llr_ready`` hold                       1.356    1.258    0.610    0.582
+======================================== ======== ======== ======== ========
+
+The block still meets the 3.75 ns budgets of both ports in run 13. Time the
+decoder's interface again with the
+models of this release. Chain 5 is one flop longer (Test). The figures of
+the other sections are from run 11 where they do not name run 13; the change
+moved none of them beyond the sign-off command's 2% record bar.
+
 Changes since release 1.0
 -------------------------
 
 The outline, the pins and the supply straps are exactly those of release
 1.0, and the layout now places the pins from release 1.0's table.
 ``make handoff-abstract`` compares ``sdm.lef`` with that table
-(``runs/r08_abstract.txt``) and found no difference in the outline, the 267
+(``flow/pin_table.txt``) and found no difference in the outline, the 267
 pins or their 312 shapes, the 47 straps included. A floorplan, pin access
 and grid connection made for release 1.0 still fit.
 

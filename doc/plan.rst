@@ -339,6 +339,17 @@ that the eight chains stay within one flop of each other. Its scan enable
 comes from a ``scan_en`` leaf with fewer than eight loads and its reset from
 the core reset tree.
 
+The layout of release 1.2 starts from release 1.1's final database, which
+make rebuilds from its commit (8fa1849), and one scripted stage
+(``flow/eco_metal.tcl``) finds the nets and the nearest free spares by
+query, connects them and routes the touched nets alone. It takes 24 spares
+from 12 groups: the flop, 17 inverters, one each of nand2, nor2 and a21oi,
+and three muxes. Seven of the inverter pairs are repeaters, because every
+new wire longer than 150 um gets a pair near its driver and another every
+300 um, which keeps the slew under the 0.64 ns limit at the slow corner.
+That leaves 543 spares for later changes: 109 inverters, 125 nand2, 125
+nor2, 62 a21oi, 60 muxes and 62 flops (``runs/r13_release.rst``).
+
 Budgets
 -------
 
