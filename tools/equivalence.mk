@@ -35,7 +35,8 @@ equivalence-final-fault: $(CHECKED_DIR)/final.v
 
 # Show that the proof sees release 1.2's register change
 # Release 1.1's final netlist, proved against the changed RTL, must fail on the STATUS and ID
-# read data bits and leave the flag register without a partner.
+# read data bits and leave the flag register without a partner. The points are read from the
+# checker's diagnosis lines alone, its register cells mapped to the reference's names.
 EQUIVALENCE_BASE_NETLIST ?= $(BASE_RESULTS)/final.v
 EQUIVALENCE_BASE_POINTS := u_regs.rdata[0] u_regs.rdata[1] u_regs.rdata[4] u_regs.llr_stalled
 
@@ -47,8 +48,11 @@ equivalence-base-fault: $(EQUIVALENCE_BASE_NETLIST)
 	grep -shE "points that differ|unmatched|suspect: |Verdict" $(CHECK_LOG_DIR)/equivalence_base.log \
 		$(CHECK_LOG_DIR)/equivalence_base/run.log | sed 's/^\[[^]]*\] \[info\] //' | awk '!seen[$$0]++' | cut -c1-200; \
 	if [ $$status = 0 ]; then echo "equivalence-base-fault: release 1.1 passed against the changed RTL"; exit 1; fi; \
+	$(PYTHON_EXE) tools/equivalence_points.py $(CHECK_LOG_DIR)/equivalence_base.log $(CHECK_LOG_DIR)/equivalence_base/run.log \
+		$(CHECK_LOG_DIR)/equivalence_base/ref/sdm_ref.v > $(CHECK_LOG_DIR)/equivalence_base_points.txt; \
+	echo "equivalence-base-fault: points named: $$(tr '\n' ' ' < $(CHECK_LOG_DIR)/equivalence_base_points.txt)"; \
 	for point in $(EQUIVALENCE_BASE_POINTS); do \
-		if ! grep -rqF "$$point" $(CHECK_LOG_DIR)/equivalence_base.log $(CHECK_LOG_DIR)/equivalence_base; then \
-			echo "equivalence-base-fault: $$point is not named"; exit 1; fi; \
+		if ! grep -qxF "$$point" $(CHECK_LOG_DIR)/equivalence_base_points.txt; then \
+			echo "equivalence-base-fault: FAIL, the proof's diagnosis does not name $$point"; exit 1; fi; \
 	done; \
 	echo "equivalence-base-fault: failed as expected, exit $$status, naming $(EQUIVALENCE_BASE_POINTS)"
