@@ -21,6 +21,8 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 09  0ceab5a RTL proof      -        -        -         -        -     -          r09_rtl_proof
 10  339fd2d layout trials  +0.530 g 0        +0.050 g  -        -     1,367,401  r10_transition_spares
 11  8fa1849 release        +0.382   0        +0.066    15 h     0     1,364,596  r11_release
+12  8fa1849 skew analysis  -        -        -         -        -     -          r12_clock_skew
+13  8c11458 metal-only ECO +0.381   0        +0.066    15 h     0     1,364,596  r13_release
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -33,4 +35,7 @@ Runs 07 and 08 give the sign-off command's figures, and run 08 also passed
 the release bars. (g) The flow's figures of trial T5; (h) tracks over the
 reduced capacities on 13 gcell edges, each with free tracks, and detailed
 routing ended with no violation. Run 11 gives the sign-off command's figures
-and passed the release bars of release 1.1.
+and passed the release bars of release 1.1. Run 12 reads run 08's and run
+11's trees and changes nothing. Run 13 is release 1.2, the metal-only change
+on run 11's layout, whose global route it keeps; its figures are the sign-off
+command's.
