@@ -99,6 +99,12 @@ if [ "$stages" = "-" ]; then
 else
     cp -r "$stages" "$work/stages"
 fi
+# Name the resets where asked
+# Without them a failing proof may find no relation between the registers and end with exit 2.
+if [ -n "${EQUIVALENCE_RESET:-}" ]; then
+    printf 'reset: {%s}\nreset_cycles: 4\n' "$EQUIVALENCE_RESET" >> "$work/job.yaml"
+    echo "eqcheck: resets held for 4 cycles: $EQUIVALENCE_RESET"
+fi
 echo "eqcheck: proving $netlist against the RTL in $work"
 cd "$work"
 set +e

@@ -34,18 +34,20 @@ equivalence-final-fault: $(CHECKED_DIR)/final.v
 	echo "equivalence-final-fault: failed as expected, exit $$status"
 
 # Show that the proof sees release 1.2's register change
-# Release 1.1's final netlist, proved against the changed RTL, must fail on the STATUS and ID
-# read data bits and leave the flag register without a partner. The points are read from the
-# checker's diagnosis lines alone, its register cells mapped to the reference's names.
+# Release 1.1's final netlist, proved against the changed RTL from both resets, must fail on
+# the ID read data bits and leave the STATUS flag register without a partner; the checker
+# names rdata[4] only as a point that rests on that register. The points are read from its
+# diagnosis lines alone, its register cells mapped to the reference's names.
 EQUIVALENCE_BASE_NETLIST ?= $(BASE_RESULTS)/final.v
-EQUIVALENCE_BASE_POINTS := u_regs.rdata[0] u_regs.rdata[1] u_regs.rdata[4] u_regs.llr_stalled
+EQUIVALENCE_BASE_POINTS := u_regs.rdata[0] u_regs.rdata[1] u_regs.llr_stalled
 
 .PHONY: equivalence-base-fault
 equivalence-base-fault: $(EQUIVALENCE_BASE_NETLIST)
 	@mkdir -p $(CHECK_LOG_DIR)
 	@echo "equivalence-base-fault: proving $< against the changed RTL"
-	@$(EQUIVALENCE) $(FILE_LIST) $< - $(CHECK_LOG_DIR)/equivalence_base > $(CHECK_LOG_DIR)/equivalence_base.log 2>&1; status=$$?; \
-	grep -shE "points that differ|unmatched|suspect: |Verdict" $(CHECK_LOG_DIR)/equivalence_base.log \
+	@EQUIVALENCE_RESET='core_rst_n: 0, cfg_rst_n: 0' $(EQUIVALENCE) $(FILE_LIST) $< - $(CHECK_LOG_DIR)/equivalence_base \
+		> $(CHECK_LOG_DIR)/equivalence_base.log 2>&1; status=$$?; \
+	grep -shE "points that differ|without partner \(none|suspect: |Verdict" $(CHECK_LOG_DIR)/equivalence_base.log \
 		$(CHECK_LOG_DIR)/equivalence_base/run.log | sed 's/^\[[^]]*\] \[info\] //' | awk '!seen[$$0]++' | cut -c1-200; \
 	if [ $$status = 0 ]; then echo "equivalence-base-fault: release 1.1 passed against the changed RTL"; exit 1; fi; \
 	$(PYTHON_EXE) tools/equivalence_points.py $(CHECK_LOG_DIR)/equivalence_base.log $(CHECK_LOG_DIR)/equivalence_base/run.log \
