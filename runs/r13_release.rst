@@ -12,7 +12,7 @@ release 1.1's ``runs/signoff.csv`` (see Record below); every other check of
 the sign-off command passed (31), and every own check of the commit passed
 with each fault target failing as it must (``own-checks: every check
 passed``). One of them, ``equivalence-base-fault``, proved weaker than
-written and now fails (Equivalence below). The figures were then recorded in a run of the
+written and was tightened after the run (Equivalence below). The figures were then recorded in a run of the
 sign-off command with ``--record`` on the same build, which gave SIGNOFF
 PASS (31 checks), and ``make release`` on that build gave SIGNOFF PASS under
 the release bars in 23 minutes::
@@ -178,17 +178,30 @@ The sign-off command's ``equiv`` compared the final netlist with the
 synthesis of the changed RTL (``files.synth``) and passed 6 of 6 items;
 ``rtl`` compared it with the RTL and passed, with 71 of 23,892 points left to
 random cycles as in release 1.1. ``make equivalence-final`` proved the final
-netlist EQUIVALENT to the changed RTL as a whole. ``make equivalence-base-fault`` ran the same proof on release 1.1's final
-netlist against the changed RTL. The proof failed, INCONCLUSIVE with exit 2
-after about 13 minutes: it found no relation between the registers without a
-named reset, and its diagnosis named two differing points, bits 0 and 1 of
-the reference's ``u_regs.rdata`` register (the ID bits), with suspects in the
-ID decode (``_21731_`` to ``_21733_``). It did not name ``rdata[4]`` or the
-flag register. The target passed in this run only because it looked for the
-names in its whole work folder, netlist copies included. It now reads the
-diagnosis lines alone (``tools/equivalence_points.py``), and on this run's
-logs it gives ``u_regs.rdata[0]`` and ``u_regs.rdata[1]``, so the target now
-fails on the STATUS point and the flag register. That item is open. The
+netlist EQUIVALENT to the changed RTL as a whole.
+
+``make equivalence-base-fault`` runs the same proof on release 1.1's final
+netlist against the changed RTL. In the run of ``make signoff`` it ended
+INCONCLUSIVE (exit 2) after about 13 minutes, with no relation found
+between the registers. Its diagnosis named bits 0 and 1 of the reference's
+``u_regs.rdata`` (the ID bits) and ``u_regs.llr_stalled`` as a register
+without a partner, but the target then looked for the names in its whole
+work folder, netlist copies included, so it could not have failed on a
+missing name. It now reads the diagnosis lines alone
+(``tools/equivalence_points.py``) and names both resets to the checker.
+Rerun on run 13's build after the release run, it ended NOT-EQUIVALENT
+(exit 1) in one minute::
+
+    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+    [eqcheck] diagnosis: points that differ, with registers paired by name or behaviour (2): _6166_[0]:data, _6166_[1]:data
+    equivalence-base-fault: points named: u_regs.llr_stalled u_select.base_up_q[0] u_select.base_up_q[1] u_select.base_up_q[2] u_regs.rdata[0] u_regs.rdata[1]
+    equivalence-base-fault: failed as expected, exit 1, naming u_regs.rdata[0] u_regs.rdata[1] u_regs.llr_stalled
+
+``_6166_`` is the reference's ``u_regs.rdata`` register. The checker names
+``rdata[4]`` only as one of two points that rest on a register without a
+partner and were not compared in full. The ``u_select.base_up_q`` bits are
+other registers that it left unpaired when the proof stopped at the first
+difference. The
 sign-off command's ``equiv`` on release 1.1's layout against the new
 synthesis, run while the stage was written, named all of them: 3 of 7,453
 registers differ (``u_regs.rdata[0]``, ``[1]`` and ``[4]``), and
