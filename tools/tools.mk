@@ -17,3 +17,6 @@ export PLACE_RUN_CHECKS := tools/place_checks.tcl
 
 # Equivalence of a layout netlist with the RTL
 EQUIVALENCE = tools/eqcheck.sh
+
+# Global-route overflow from the route stage's log
+ROUTE_OVERFLOW = python3 tools/route_overflow.py
