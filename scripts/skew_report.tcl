@@ -4,7 +4,7 @@ set database $::env(SKEW_DB)
 set parasitics $::env(SKEW_SPEF)
 set corner [expr {[info exists ::env(SKEW_CORNER)] ? $::env(SKEW_CORNER) : "slow"}]
 set constraints [expr {[info exists ::env(SKEW_SDC)] ? $::env(SKEW_SDC) : "constraints/func.sdc"}]
-puts "skew: reading $database with $parasitics at the $corner corner"
+puts "skew: reading $database with [expr {$parasitics eq "" ? "placement estimates" : $parasitics}] at the $corner corner"
 
 # Read the corner's views
 switch $corner {
@@ -20,7 +20,11 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $parasitics
+if {$parasitics eq ""} {
+    estimate_parasitics -placement
+} else {
+    read_spef $parasitics
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
