@@ -53,6 +53,8 @@ if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
 }
 
 # Repair timing on the global routes
+# The lines around it mark the router's report of the repaired routes for the overflow check.
+puts "route: repair on the global routes"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
@@ -69,6 +71,7 @@ foreach mode {func shift} {
 set_mode func
 detailed_placement
 global_route -end_incremental
+puts "route: global routes repaired"
 estimate_parasitics -global_routing
 report_slack route
 

@@ -228,3 +228,41 @@ record-compare-fault:
 			> $(RESULTS_DIR)/record_fault.log; then echo "record-compare-fault: a table 5% off passed"; exit 1; fi
 	@grep -c "FAIL " $(RESULTS_DIR)/record_fault.log | sed 's/$$/ figures failed/'
 	@echo "record-compare-fault: failed as expected"
+
+# Goals of release 1.3 beside the sign-off command's
+# The skew goals are read from the finished layout's slow SPEF, and the overflow from the
+# route stage's log after its repair on the global routes.
+GOAL_CLOCK_SKEW := 0.19
+GOAL_PORT_SKEW := 0.08
+GOALS_SKEW_RUN = SKEW_DB=$(CHECKED_DIR)/final.odb SKEW_SPEF=$(CHECKED_DIR)/final_slow.spef $(LAYOUT) scripts/skew_report.tcl
+GOALS_CHECK = python3 scripts/goals_check.py $(CHECK_LOG_DIR)/goals_skew.log
+
+.PHONY: goals-check goals-check-fault
+$(CHECK_LOG_DIR)/goals_skew.log: $(CHECKED_DIR)/final.odb
+	@mkdir -p $(CHECK_LOG_DIR)
+	@echo "goals: reading the clock skew of $(CHECKED_DIR)/final.odb at the slow corner"
+	@$(GOALS_SKEW_RUN) > $@.part 2>&1 || { tail -5 $@.part; echo "goals: FAIL, the skew report ended early"; exit 1; }
+	@mv $@.part $@
+
+goals-check: $(CHECK_LOG_DIR)/goals_skew.log
+	@$(ROUTE_OVERFLOW) $(CHECKED_DIR)/5_route.log > $(CHECK_LOG_DIR)/goals_overflow.log; cat $(CHECK_LOG_DIR)/goals_overflow.log
+	@$(GOALS_CHECK) $(CHECK_LOG_DIR)/goals_overflow.log --clock-skew $(GOAL_CLOCK_SKEW) --port-skew $(GOAL_PORT_SKEW)
+
+# Show that the goals check fails on a skew bound that no tree meets and on a route log
+# with an edge over capacity
+goals-check-fault: $(CHECK_LOG_DIR)/goals_skew.log
+	@echo "goals-check-fault: bounding both skews at 1 ps"
+	@$(ROUTE_OVERFLOW) $(CHECKED_DIR)/5_route.log > $(CHECK_LOG_DIR)/goals_overflow.log
+	@if $(GOALS_CHECK) $(CHECK_LOG_DIR)/goals_overflow.log --clock-skew 0.001 --port-skew 0.001 \
+		> $(CHECK_LOG_DIR)/goals_fault_skew.log; then echo "goals-check-fault: a 1 ps skew bound passed"; exit 1; fi
+	@grep "FAIL" $(CHECK_LOG_DIR)/goals_fault_skew.log
+	@echo "goals-check-fault: adding an edge 2 tracks over capacity to a copy of the route log"
+	@awk '{ print } /^route: repair on the global routes$$/ { print "[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks." }' \
+		$(CHECKED_DIR)/5_route.log > $(CHECK_LOG_DIR)/goals_fault_route.log
+	@if cmp -s $(CHECKED_DIR)/5_route.log $(CHECK_LOG_DIR)/goals_fault_route.log; then \
+		echo "goals-check-fault: the route fault changed nothing"; exit 1; fi
+	@$(ROUTE_OVERFLOW) $(CHECK_LOG_DIR)/goals_fault_route.log > $(CHECK_LOG_DIR)/goals_fault_overflow.log
+	@if $(GOALS_CHECK) $(CHECK_LOG_DIR)/goals_fault_overflow.log --clock-skew $(GOAL_CLOCK_SKEW) --port-skew $(GOAL_PORT_SKEW) \
+		> $(CHECK_LOG_DIR)/goals_fault_overflow_check.log; then echo "goals-check-fault: an overflow of 2 tracks passed"; exit 1; fi
+	@grep "FAIL" $(CHECK_LOG_DIR)/goals_fault_overflow_check.log
+	@echo "goals-check-fault: failed as expected on both faults"
