@@ -5,10 +5,14 @@ design = "design.json"
 # its default limit of 2.
 patience = 2
 
+# A trial layout built elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/sdm/synth.v"
-def = "build/sdm/final.def"
-gds = "build/sdm/final.gds"
+synth = "$build/sdm/synth.v"
+def = "$build/sdm/final.def"
+gds = "$build/sdm/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -139,24 +143,17 @@ reason = "lockup latch between the cfg_clk segment and the core_clk flops of sca
 [decks]
 extra_rules = false
 
-# Metal-only change
-# Release 1.2 connects spare cells of release 1.1 with new wiring alone. The start is
-# release 1.1's final database as make rebuilds it from commit 8fa1849.
-[frozen]
-start = "build/base/build/sdm/final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-# The listed layers are held: TopMetal1 carries the supply straps and pins, and TopMetal2
-# belongs to the chip. Metal1 to Metal5 and their vias take the new wiring.
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the STATUS.llr_stalled and ID change of release 1.2 is wired on release 1.1's spare cells, on the signal layers alone"
+# Goals of release 1.3
+# Power and area recovery against release 1.2 (50.5 mW, 922,009 um2), with setup margin
+# kept for later metal-only changes.
+[[goal]]
+figure = "power_mw"
+max = 46.0
 
-# Show that the frozen check sees a cell that an ECO moved or resized
-[[fault]]
-name = "frozen_moved_cell"
-build = "python3 tests/faults/frozen_cell.py move build/sdm/final.def"
-fails = "frozen:placement"
+[[goal]]
+figure = "cell_area_um2"
+max = 900000
 
-[[fault]]
-name = "frozen_resized_cell"
-build = "python3 tests/faults/frozen_cell.py resize build/sdm/final.def"
-fails = "frozen:base_layers"
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
