@@ -254,17 +254,17 @@ OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-de
 	scan-shift scan-shift-fault scan-enable scan-enable-fault clock-gates clock-gates-fault \
 	clock-slew clock-slew-fault equivalence-final equivalence-final-fault \
 	handoff-lef-fault handoff-timing-fault handoff-abstract handoff-abstract-fault \
-	xcheck xcheck-fault eco-paths eco-paths-fault mask-list mask-list-fault equivalence-base-fault
+	xcheck xcheck-fault goals-check goals-check-fault
 
 .PHONY: signoff layout own-checks
 signoff:
-	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR) $(BASE_DIR)
+	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR)
 	$(MAKE) layout
 	signoff run signoff/sdm.toml $(RECORD) --out $(BUILD)/signoff/sdm
-	$(MAKE) -k own-checks FLOORPLAN_RESULTS=$(BASE_RESULTS) FLOORPLAN_DEF=$(RESULTS_DIR)/final.def
+	$(MAKE) -k own-checks FLOORPLAN_DEF=$(RESULTS_DIR)/final.def
 
-# Release 1.2's layout is the metal-only change on release 1.1; the synthesis of the RTL is
-# the netlist that sign-off compares it with.
+# The layout is built in full from the RTL, and its synthesis is the netlist that sign-off
+# compares it with.
 layout: synth gds handoff
 
 # Release bars on the build that make signoff left

@@ -5,11 +5,25 @@ FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
 # Clock tree and repair
+# Gates of up to eight flops drive them from the buffer beside the gate; larger ones get a
+# tree of their own, sized down to the slew aim before the taps' trees are balanced
+# against them (runs/r14_power_recovery.rst).
 CTS_SETUP_MARGIN := 0.2
 HOLD_MARGIN := 0.05
 SRAM_HOLD_MARGIN := 0.1
 INSERTION_LIMIT := 2.7
-CTS_GATE_ROOT_CELL := sg13g2_buf_8
+CTS_GATE_ROOT_CELL := sg13g2_buf_4
+CTS_GATE_STRONG_CELL := sg13g2_buf_8
+CTS_GATE_DIRECT_FANOUT := 8
+CTS_BUFFER_CELLS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_SIZING_CELLS := sg13g2_buf_4 sg13g2_buf_8
+CTS_SLEW_AIM := 0.16
+CTS_MAX_SKEW := 0.08
+CTS_SPLIT_CELL := sg13g2_buf_8
+CTS_TAP_TOLERANCE := 0.02
+CTS_DELAY_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_PORT_TOLERANCE := 0.04
+CTS_PORT_REACH := 100
 
 # Routing
 ROUTE_LAYER_ADJUSTMENTS := Metal1 0.8 Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15
@@ -28,14 +42,20 @@ GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 PYTHON_EXE ?= python3
 
 # Timing ECO
-# The ECO repairs where the extracted setup slack is under ECO_SETUP_MARGIN or hold slack
-# under HOLD_MARGIN. Sign-off's SPEF of the routed database may be named here; the ECO
-# extracts its own without it.
+# Each round of the ECO balances the clock tree on extracted wires and repairs where the
+# setup slack is under ECO_SETUP_MARGIN or hold slack under HOLD_MARGIN. A round reroutes
+# the nets that it touched, so the next one starts from a fresh extraction. Sign-off's SPEF
+# of the routed database may be named here; the ECO extracts its own without it.
 ECO_SETUP_MARGIN := 0.3
+ECO_SKEW_TOLERANCE := 0.02
+ECO_DRIVE_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+ECO_CLOCK_SLEW_AIM := 0.18
+ECO_ROUNDS := 2
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
-export ECO_SETUP_MARGIN FAST_LIB_FILES CTS_SETUP_MARGIN CTS_GATE_ROOT_CELL HOLD_MARGIN SRAM_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN \
+export ECO_SETUP_MARGIN ECO_SKEW_TOLERANCE ECO_DRIVE_CELLS ECO_CLOCK_SLEW_AIM FAST_LIB_FILES CTS_SETUP_MARGIN CTS_GATE_ROOT_CELL CTS_GATE_DIRECT_FANOUT CTS_GATE_STRONG_CELL CTS_SLEW_AIM CTS_BUFFER_CELLS \
+	CTS_SIZING_CELLS CTS_MAX_SKEW CTS_SPLIT_CELL CTS_TAP_TOLERANCE CTS_DELAY_CELLS CTS_PORT_TOLERANCE CTS_PORT_REACH HOLD_MARGIN SRAM_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN \
 	ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES GDS_LAYER_MAP GDS_FILES \
 	ECO_SPEF_SLOW ECO_SPEF_FAST
 
@@ -43,10 +63,11 @@ export ECO_SETUP_MARGIN FAST_LIB_FILES CTS_SETUP_MARGIN CTS_GATE_ROOT_CELL HOLD_
 
 # Settings of each stage
 $(STAMPS)/cts.settings: SETTINGS = $(FAST_LIB_FILES) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) \
-	$(INSERTION_LIMIT) $(LLR_EAST_GAP) $(CTS_GATE_ROOT_CELL)
+	$(INSERTION_LIMIT) $(LLR_EAST_GAP) $(CTS_GATE_ROOT_CELL) $(CTS_GATE_DIRECT_FANOUT) $(CTS_GATE_STRONG_CELL) $(CTS_SLEW_AIM) $(CTS_BUFFER_CELLS) \
+	$(CTS_SIZING_CELLS) $(CTS_MAX_SKEW) $(CTS_SPLIT_CELL) $(CTS_TAP_TOLERANCE) $(CTS_DELAY_CELLS) $(CTS_PORT_TOLERANCE) $(CTS_PORT_REACH)
 $(STAMPS)/route.settings: SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) \
 	$(SRAM_HOLD_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(RCX_RULES)
-$(STAMPS)/eco.settings: SETTINGS = $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+$(STAMPS)/eco.settings: SETTINGS = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SKEW_TOLERANCE) $(ECO_DRIVE_CELLS) $(ECO_CLOCK_SLEW_AIM) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 $(STAMPS)/finish.settings: SETTINGS = $(FILL_CELLS) $(RCX_RULES) $(FINISH_FROM)
 
 # Clock tree
@@ -68,16 +89,23 @@ eco: $(RESULTS_DIR)/eco.odb
 
 $(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) \
 		$(STAMPS)/eco.settings
-	EXTRACT_DB=$(RESULTS_DIR)/5_route.odb EXTRACT_PREFIX=$(RESULTS_DIR)/eco $(LAYOUT) flow/extract.tcl \
-		> $(RESULTS_DIR)/eco_extract.log 2>&1 || (tail -20 $(RESULTS_DIR)/eco_extract.log; exit 1)
-	ECO_SPEF_SLOW=$(or $(ECO_SPEF_SLOW),$(RESULTS_DIR)/eco_slow.spef) ECO_SPEF_FAST=$(or $(ECO_SPEF_FAST),$(RESULTS_DIR)/eco_fast.spef) \
-		$(LAYOUT) flow/eco.tcl > $(RESULTS_DIR)/eco.log 2>&1 || (tail -20 $(RESULTS_DIR)/eco.log; exit 1)
-	@grep "^eco:" $(RESULTS_DIR)/eco.log
+	cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/eco_0.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		before=$(RESULTS_DIR)/eco_$$((round - 1)).odb; \
+		EXTRACT_DB=$$before EXTRACT_PREFIX=$(RESULTS_DIR)/eco_$$round $(LAYOUT) flow/extract.tcl \
+			> $(RESULTS_DIR)/eco_extract_$$round.log 2>&1 || { tail -20 $(RESULTS_DIR)/eco_extract_$$round.log; exit 1; }; \
+		ECO_INPUT=$$before ECO_OUTPUT=$(RESULTS_DIR)/eco_$$round.odb \
+			ECO_SPEF_SLOW=$(or $(ECO_SPEF_SLOW),$(RESULTS_DIR)/eco_$${round}_slow.spef) \
+			ECO_SPEF_FAST=$(or $(ECO_SPEF_FAST),$(RESULTS_DIR)/eco_$${round}_fast.spef) \
+			$(LAYOUT) flow/eco.tcl > $(RESULTS_DIR)/eco_$$round.log 2>&1 || { tail -20 $(RESULTS_DIR)/eco_$$round.log; exit 1; }; \
+		grep "^eco:" $(RESULTS_DIR)/eco_$$round.log | sed "s/^eco:/eco: round $$round,/"; \
+	done
+	cp $(RESULTS_DIR)/eco_$(ECO_ROUNDS).odb $@
 
 # Fill, final database, netlist and parasitics
-# Release 1.2's final database is the metal-only change on release 1.1 (flow/metal_eco.mk),
-# which keeps 1.1's fill. FINISH_FROM = eco finishes a full layout of the RTL instead.
-FINISH_FROM ?= metal_eco
+# The final database is the timing ECO's. FINISH_FROM = metal_eco finishes a metal-only
+# change on a base layout instead (flow/metal_eco.mk), which keeps the base's fill.
+FINISH_FROM ?= eco
 FINISH_FILL := $(if $(filter eco,$(FINISH_FROM)),1,0)
 export FINISH_FROM FINISH_FILL
 
@@ -118,3 +146,34 @@ $(RESULTS_DIR)/congestion.png: $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/5_route_c
 
 .PHONY: congestion-map
 congestion-map: $(RESULTS_DIR)/congestion.png
+
+# Power estimate of a trial
+# The timer's power at the typical corner, with the workload's activity from a sign-off
+# run's activity file on every pin that this layout shares with that run. It compares
+# trials at one stage; the goal itself is the sign-off command's figure. The open timer
+# runs it, because its figures are the sign-off command's on the same files.
+TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+POWER_STAGE ?= 4_cts
+POWER_ACTIVITY ?= $(BUILD)/signoff/sdm/activity/activity.tcl
+POWER_SPEF ?=
+
+.PHONY: power-estimate
+power-estimate: $(RESULTS_DIR)/$(POWER_STAGE).def
+	POWER_LIBS="$(TYP_LIB_FILES)" POWER_DEF=$< POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) \
+		POWER_REPORT=$(RESULTS_DIR)/power_$(POWER_STAGE).rpt \
+		openroad -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/power_estimate.tcl \
+		> $(RESULTS_DIR)/power_$(POWER_STAGE).log 2>&1 || (tail -20 $(RESULTS_DIR)/power_$(POWER_STAGE).log; exit 1)
+	@grep "^power:" $(RESULTS_DIR)/power_$(POWER_STAGE).log
+
+# Skew by group of a trial
+# The flops' arrivals by tap, gate and stage, on the stage's own wires (SPEF, or the
+# placement estimate where none is named).
+SKEW_STAGE ?= 4_cts
+SKEW_SPEF ?=
+
+.PHONY: skew-report
+skew-report: $(RESULTS_DIR)/$(SKEW_STAGE).odb
+	SKEW_DB=$< SKEW_SPEF=$(SKEW_SPEF) SKEW_SINKS=$(RESULTS_DIR)/skew_$(SKEW_STAGE).tsv $(LAYOUT) scripts/skew_report.tcl \
+		> $(RESULTS_DIR)/skew_$(SKEW_STAGE).log 2>&1 || (tail -20 $(RESULTS_DIR)/skew_$(SKEW_STAGE).log; exit 1)
+	@grep "^skew:" $(RESULTS_DIR)/skew_$(SKEW_STAGE).log

@@ -235,22 +235,99 @@ puts "cts: [llength $gated_nets] nets behind clock gates"
 # Build the trees behind the clock gates
 # These go first, so that the taps' trees are later built and balanced against the time
 # behind each gate. The library's fanout limit of 8 binds the clock nets too, so each leaf
-# drives 8 sinks at most.
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.15 -root_buf $::env(CTS_GATE_ROOT_CELL)
+# drives 8 sinks at most. A gate with no more sinks than that gets no tree of its own: the
+# buffer beside it drives them.
+set small_nets {}
+set large_nets {}
+foreach name $gated_nets {
+    set loads [lmap iterm [[$block findNet $name] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] <= $::env(CTS_GATE_DIRECT_FANOUT)} {
+        lappend small_nets $name
+    } else {
+        lappend large_nets $name
+    }
+}
+puts "cts: [llength $small_nets] gates drive their sinks from one buffer, [llength $large_nets] get a tree"
+set buffer_options [list -buf_list $::env(CTS_BUFFER_CELLS)]
+if {[llength $large_nets]} {
+    clock_tree_synthesis -clk_nets $large_nets -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) \
+        -root_buf $::env(CTS_GATE_ROOT_CELL) {*}$buffer_options
+}
+
+# Size the gated trees down
+# The builder sizes its cells by load and gives a leaf of eight flops the largest buffer,
+# with edges far sharper than the clock limit needs. Each cell of these trees, leaves
+# first, takes the smallest of the sizing cells that keeps the slow corner's estimated
+# slew at its loads within the aim.
+proc load_slew {inst} {
+    set slew 0.0
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $slew
+}
+set gated_cells {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        lappend gated_cells [list [expr {[string match clkbuf_leaf_* [$inst getName]] ? 0 : 1}] $inst]
+    }
+}
+set gated_cells [lmap entry [lsort -integer -index 0 $gated_cells] { lindex $entry 1 }]
+if {[llength $::env(CTS_SIZING_CELLS)]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set sized {}
+    foreach inst $gated_cells {
+        set original [[$inst getMaster] getName]
+        set smaller [lrange $::env(CTS_SIZING_CELLS) 0 [expr {[lsearch -exact $::env(CTS_SIZING_CELLS) $original] - 1}]]
+        foreach cell $smaller {
+            replace_cell [get_cells [$inst getName]] $cell
+            if {[load_slew $inst] <= $::env(CTS_SLEW_AIM)} {
+                break
+            }
+            replace_cell [get_cells [$inst getName]] $original
+        }
+        dict incr sized "$original>[[$inst getMaster] getName]"
+    }
+    puts "cts: gated tree cells sized: $sized"
+}
 
 # Drive each gate's tree from beside the gate
 # The builder puts a tree's first cell among its sinks, up to 135 um from the gate, and
 # the gate's single weak size drove that wire at up to 0.36 ns of slew at the slow corner.
 # A buffer with a small input next to every gate takes the wire, which also keeps the
 # delay behind each gate alike.
+set drive_buffers {}
 foreach name $gated_nets {
     set gate [[[$block findNet $name] getFirstOutput] getInst]
     lassign [$gate getLocation] x y
     set buffer [insert_buffer -buffer_cell $::env(CTS_GATE_ROOT_CELL) -net [get_nets $name] \
         -location [list [microns $x] [microns $y]] -buffer_name cts_gate_drive -net_name cts_gate_drive]
     lappend tree_cells [get_full_name $buffer]
+    lappend drive_buffers $buffer
 }
 puts "cts: [llength $gated_nets] gates drive a buffer beside them"
+
+# Size up the gate buffers that give too slow an edge
+# A gate's few flops, or the first cell of its tree, can lie far from the gate. Where the
+# slow corner's estimated slew at a load of the buffer passes the aim, the stronger cell
+# takes it. The gated trees then keep their sizes while the taps' trees are built and
+# balanced against them.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set resized 0
+foreach buffer $drive_buffers {
+    if {[load_slew [$block findInst [get_full_name $buffer]]] > $::env(CTS_SLEW_AIM)} {
+        replace_cell $buffer $::env(CTS_GATE_STRONG_CELL)
+        incr resized
+    }
+}
+puts "cts: [llength $drive_buffers] gate buffers, $resized of them sized up to $::env(CTS_GATE_STRONG_CELL)"
+set_dont_touch [concat [lmap inst $gated_cells { $inst getName }] [lmap buffer $drive_buffers { get_full_name $buffer }]]
 
 # Time the read ports early
 # Port A of every SRAM is its read port. Its clock pins are built 0.4 ns ahead of the flops,
@@ -262,11 +339,13 @@ puts "cts: [llength $read_clocks] read-port clock pins set 0.4 ns early"
 
 # Build the branches below the taps and the cfg_clk tree
 set root_nets [concat [lmap net $tap_nets { $net getName }] [list [$cfg_net getName]]]
-clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
+clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -latency_as_skew \
+    {*}$buffer_options
 
 # Split tap nets over the fanout limit
 # The builder can hang more than eight branches on a tap, which breaks the library's fanout
-# limit of 8. The branches nearest the tap beyond seven go behind one more buffer there.
+# limit of 8. Every branch of such a tap then goes behind one of a few equal buffers at the
+# tap, grouped by direction, so that all branches of the tap keep the same number of stages.
 foreach tap_net $tap_nets {
     set driver [$tap_net getFirstOutput]
     set loads [lmap iterm [$tap_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
@@ -274,19 +353,25 @@ foreach tap_net $tap_nets {
         continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
-    set by_distance [lsort -real -index 0 [lmap iterm $loads {
+    set by_angle [lsort -real -index 0 [lmap iterm $loads {
         lassign [$iterm getAvgXY] found x y
-        list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm
+        list [expr {atan2($y - $driver_y, $x - $driver_x)}] $iterm
     }]]
-    set moved [lrange $by_distance 0 [expr {[llength $loads] - 8}]]
-    set pins [lmap entry $moved {
-        set iterm [lindex $entry 1]
-        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
-    set name [[$driver getInst] getName]_split
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-        -location [list [microns $driver_x] [microns $driver_y]] -buffer_name $name -net_name $name
-    puts "cts: [llength $pins] branches of [$tap_net getName] moved behind $name"
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set tap_name [[$driver getInst] getName]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $by_angle [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set pins [lmap entry $members {
+            set iterm [lindex $entry 1]
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        set name ${tap_name}_split_$group
+        set buffer [insert_buffer -buffer_cell $::env(CTS_SPLIT_CELL) -load_pins $pins \
+            -location [list [microns $driver_x] [microns $driver_y]] -buffer_name $name -net_name $name]
+        lappend tree_cells [get_full_name $buffer]
+    }
+    puts "cts: [llength $loads] branches of [$tap_net getName] split over $groups equal buffers"
 }
 
 # Map each flop to its tap
@@ -316,8 +401,11 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Balance the taps
-# The builder balances each tap's tree on its own. Each tap whose flops are early against
-# the latest tap gets buffers ahead of it, one a round, until its mean is within 0.05 ns.
+# The builder balances each tap's tree on its own. Each round, every tap whose flops are
+# early against the latest tap by more than the tolerance tries a delay buffer ahead of it
+# in each of the delay cells, and keeps the one that brings its mean closest to the latest
+# mean without passing it by more than the tolerance, or none if none comes closer than
+# the tap already is.
 set_propagated_clock [all_clocks]
 proc tap_means {} {
     estimate_parasitics -placement
@@ -331,24 +419,222 @@ proc tap_means {} {
     }
     return $means
 }
+proc format_means {means} {
+    lmap {tap mean} $means { format %s=%.3f [string range $tap 8 end] $mean }
+}
+set tolerance $::env(CTS_TAP_TOLERANCE)
+set delay_cells $::env(CTS_DELAY_CELLS)
 set means [tap_means]
-set target [tcl::mathfunc::max {*}[dict values $means]]
 for {set round 0} {$round < 10} {incr round} {
-    puts "cts: round $round, tap means [lmap {tap mean} $means { format %s=%.3f [string range $tap 8 end] $mean }]"
-    set early_taps [lmap {tap mean} $means { if {$target - $mean > 0.05} { set tap } else continue }]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    puts "cts: round $round, target [format %.3f $target], tap means [format_means $means]"
+    set early_taps [lmap {tap mean} $means { if {$target - $mean > $tolerance} { set tap } else continue }]
     if {![llength $early_taps]} {
         break
     }
+
+    # Insert one delay buffer ahead of each early tap
+    set trials {}
+    set buffers {}
     foreach tap $early_taps {
         set inst [$block findInst $tap]
         lassign [$inst getLocation] x y
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $tap/A] \
+        set name ${tap}_delay_$round
+        set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $tap/A] \
             -location [list [microns $x] [microns [expr {$y + [[$inst getMaster] getHeight]}]]] \
-            -buffer_name ${tap}_delay -net_name ${tap}_delay]
-        lappend tree_cells [get_full_name $buffer]
+            -buffer_name $name -net_name $name]
+        dict set buffers $tap [get_full_name $buffer]
+        dict set trials $tap [list [dict get $means $tap] none]
+    }
+
+    # Try each delay cell on every early tap at once
+    # The taps' trees are apart, so one timing update serves all of them.
+    foreach cell $delay_cells {
+        foreach tap $early_taps {
+            replace_cell [get_cells [dict get $buffers $tap]] $cell
+        }
+        set tried [tap_means]
+        foreach tap $early_taps {
+            lassign [dict get $trials $tap] best_mean best_cell
+            set mean [dict get $tried $tap]
+            if {$mean <= $target + $tolerance && abs($target - $mean) < abs($target - $best_mean)} {
+                dict set trials $tap [list $mean $cell]
+            }
+        }
+    }
+
+    # Keep the best cell of each tap, or take the buffer out again
+    set kept 0
+    foreach tap $early_taps {
+        lassign [dict get $trials $tap] best_mean best_cell
+        set buffer [$block findInst [dict get $buffers $tap]]
+        if {$best_cell eq "none"} {
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm X] getNet]
+            set tap_input [[$block findInst $tap] findITerm A]
+            $tap_input disconnect
+            $tap_input connect $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        } else {
+            replace_cell [get_cells [dict get $buffers $tap]] $best_cell
+            lappend tree_cells [dict get $buffers $tap]
+            incr kept
+            puts [format "cts: %s takes %s, mean %.3f" $tap $best_cell $best_mean]
+        }
     }
     set means [tap_means]
+    if {!$kept} {
+        break
+    }
 }
+puts "cts: tap means [format_means $means]"
+
+# Bring early port registers to the mean
+# The neighbours balance their interface flops against the mean arrival, so a port register
+# that the builder left early moves to a nearby leaf of the same gate, or of no gate, whose
+# flops arrive near the mean and which drives fewer than eight pins.
+set port_registers {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {![$end is_path_delay] && [$end is_check]} {
+        dict set port_registers [get_full_name [[$end target_clk_path] pin]] 1
+    }
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end is_output_delay]} {
+        foreach start [get_fanin -to [$end pin] -flat -startpoints_only] {
+            dict set port_registers [get_full_name $start] 1
+        }
+    }
+}
+set flop_pins [concat {*}[dict values $tap_flops]]
+set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins { get_property $pin arrival_max_rise }]] / [llength $flop_pins]}]
+set tolerance $::env(CTS_PORT_TOLERANCE)
+
+# Name the gate above a clock net, or none
+proc gate_above {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[dict exists $::gate_masters [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# List the leaves that could take a register
+set leaves {}
+foreach pin $flop_pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    if {[dict exists $leaves [$net getName]]} {
+        continue
+    }
+    set loads [lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+    set arrivals [lmap load $loads {
+        set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        get_property $load_pin arrival_max_rise
+    }]
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    dict set leaves [$net getName] [list $net [llength $loads] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [gate_above $net] [microns $x] [microns $y]]
+}
+
+set moved 0
+set early 0
+set unplaced {}
+foreach pin $flop_pins {
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $port_registers $name] || $flop_mean - $arrival <= $tolerance} {
+        continue
+    }
+    incr early
+    set iterm [$block findITerm $name]
+    set net [$iterm getNet]
+    set gate [gate_above $net]
+    lassign [$iterm getAvgXY] found x y
+    set x [microns $x]
+    set y [microns $y]
+    set best ""
+    set best_distance $::env(CTS_PORT_REACH)
+    dict for {leaf entry} $leaves {
+        lassign $entry leaf_net count mean leaf_gate leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$leaf_net ne $net && $count < 8 && $leaf_gate eq $gate && abs($mean - $flop_mean) <= $tolerance &&
+                $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        lappend unplaced $name
+        continue
+    }
+    $iterm disconnect
+    $iterm connect [lindex [dict get $leaves $best] 0]
+    estimate_parasitics -placement
+    set new_arrival [get_property $pin arrival_max_rise]
+    if {abs($new_arrival - $flop_mean) >= abs($arrival - $flop_mean)} {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        puts [format "cts: %s early by %.3f, %s brings it no nearer" $name [expr {$flop_mean - $arrival}] $best]
+        continue
+    }
+    dict set leaves $best [lreplace [dict get $leaves $best] 1 1 [expr {[lindex [dict get $leaves $best] 1] + 1}]]
+    incr moved
+    puts [format "cts: %s moves to %s, %.0f um away, arrival %.3f to %.3f (mean %.3f)" \
+        $name $best $best_distance $arrival $new_arrival $flop_mean]
+}
+puts [format "cts: %d port registers, %d early by over %.3f, %d moved" [dict size $port_registers] $early $tolerance $moved]
+
+# Delay the early port registers that found no leaf
+# A delay buffer on the clock pin adds more than the tolerance, so it is kept only where
+# the register ends nearer the mean than it was by half the tolerance.
+foreach name $unplaced {
+    set pin [get_pins $name]
+    set arrival [get_property $pin arrival_max_rise]
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
+        -buffer_name cts_port_delay -net_name cts_port_delay]
+    set best_cell none
+    set best_arrival $arrival
+    foreach cell $delay_cells {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set delayed [get_property $pin arrival_max_rise]
+        if {abs($delayed - $flop_mean) < abs($best_arrival - $flop_mean) - $tolerance / 2.0} {
+            set best_cell $cell
+            set best_arrival $delayed
+        }
+    }
+    set inst [$block findInst [get_full_name $buffer]]
+    if {$best_cell eq "none"} {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set clock_pin [$block findITerm $name]
+        $clock_pin disconnect
+        $clock_pin connect $input
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        puts [format "cts: %s stays at %.3f, early by %.3f" $name $arrival [expr {$flop_mean - $arrival}]]
+    } else {
+        replace_cell $buffer $best_cell
+        lappend tree_cells [get_full_name $buffer]
+        puts [format "cts: %s takes a delay %s, arrival %.3f to %.3f (mean %.3f)" $name $best_cell $arrival $best_arrival $flop_mean]
+    }
+}
+
 set_dont_touch $tree_cells
 
 # Time both modes with the built tree

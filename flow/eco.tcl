@@ -7,7 +7,7 @@ foreach lib $::env(LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
@@ -52,12 +52,172 @@ proc count_violations {} {
 }
 
 load_parasitics $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
+
+# Note each cell and each net's pins before any change
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins {}
+foreach net [$block getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+}
+
+# Collect the flops below a clock net
+# Buffers and clock gates pass the clock on; SRAM clock pins are left out.
+proc flops_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *dfrbp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found [get_pins [$inst getName]/CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master] || $master eq "sg13g2_slgcp_1"} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[flops_below [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / double([llength $pins])}
+}
+
+# Take the worst slew on the loads of a buffer's input and output nets
+# A larger buffer loads the net that drives it, so both nets are read.
+proc buffer_slew {inst} {
+    set slew 0.0
+    foreach term {A X} {
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/$term]] -filter "direction == input"] {
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $slew
+}
+
+# Resize clock buffers towards the mean arrival
+# Each buffer of a group drives the flops listed for it, directly or through gates and
+# further buffers. Where a group's flops arrive off the mean of all flops by more than the
+# tolerance, its buffer takes the size that brings them nearest the mean while the slew on
+# its input and output nets stays within the aim. The groups furthest off go first, one at
+# a time, so that each sees the sizes already chosen beside it.
+proc balance {label groups} {
+    set tolerance $::env(ECO_SKEW_TOLERANCE)
+    set resized 0
+    for {set round 0} {$round < 2} {incr round} {
+        set target [mean_arrival $::core_flops]
+        set off {}
+        dict for {name flops} $groups {
+            set mean [mean_arrival $flops]
+            if {abs($mean - $target) > $tolerance} {
+                lappend off [list [expr {abs($mean - $target)}] $name $mean]
+            }
+        }
+        puts [format "eco: %s, round %d, flop mean %.3f ns, %d of %d groups off by over %.3f ns" \
+            $label $round $target [llength $off] [dict size $groups] $tolerance]
+        if {![llength $off]} {
+            break
+        }
+        foreach entry [lsort -real -decreasing -index 0 $off] {
+            lassign $entry - name best_mean
+            set inst [$::block findInst $name]
+            set original [[$inst getMaster] getName]
+            set best_cell $original
+            unset_dont_touch [get_cells $name]
+            foreach cell $::env(ECO_DRIVE_CELLS) {
+                if {$cell eq $original} {
+                    continue
+                }
+                replace_cell [get_cells $name] $cell
+                set mean [mean_arrival [dict get $groups $name]]
+                if {abs($mean - $target) < abs($best_mean - $target) && [buffer_slew $inst] <= $::env(ECO_CLOCK_SLEW_AIM)} {
+                    set best_mean $mean
+                    set best_cell $cell
+                }
+            }
+            replace_cell [get_cells $name] $best_cell
+            set_dont_touch [get_cells $name]
+            if {$best_cell ne $original} {
+                incr resized
+            }
+        }
+    }
+    set target [mean_arrival $::core_flops]
+    dict for {name flops} $groups {
+        set mean [mean_arrival $flops]
+        if {abs($mean - $target) > 2.0 * $tolerance} {
+            puts [format "eco: %s %s stays %+.3f ns off the mean as %s, slew %.3f ns" $label $name \
+                [expr {$mean - $target}] [[[$::block findInst $name] getMaster] getName] [buffer_slew [$::block findInst $name]]]
+        }
+    }
+    return $resized
+}
+
+# Balance the clock tree on the extracted wires
+# The tree was balanced on placement estimates, which miss the routed delays by up to 0.1 ns
+# per group. The tree is walked from the top: the five taps, the branches and leaves of the
+# taps' trees, the buffer beside each clock gate, and the branches and leaves behind the
+# gates. Each buffer's group is every flop below it.
+set core_flops [flops_below [[$block findBTerm core_clk] getNet]]
+set core_names {}
+foreach pin $core_flops {
+    dict set core_names [get_full_name $pin] 1
+}
+set taps {}
+set tap_branches {}
+set tap_leaves {}
+set gate_buffers {}
+set gate_branches {}
+set gate_leaves {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(cts_tap_|clkbuf_|cts_gate_drive)} $name] || [string match *_delay* $name] || [string match *_split* $name]} {
+        continue
+    }
+    set flops [flops_below [[$inst findITerm X] getNet]]
+    if {![llength $flops] || ![dict exists $core_names [get_full_name [lindex $flops 0]]]} {
+        continue
+    }
+    if {[regexp {^cts_tap_(north|south)_(east|west)$|^cts_tap_channel$} $name]} {
+        dict set taps $name $flops
+    } elseif {[string match cts_gate_drive* $name]} {
+        dict set gate_buffers $name $flops
+    } elseif {[string match *cts_tap_* $name]} {
+        if {[string match clkbuf_leaf_* $name]} {
+            dict set tap_leaves $name $flops
+        } else {
+            dict set tap_branches $name $flops
+        }
+    } elseif {[string match clkbuf_leaf_* $name]} {
+        dict set gate_leaves $name $flops
+    } elseif {[string match clkbuf_* $name]} {
+        dict set gate_branches $name $flops
+    }
+}
+set resized 0
+incr resized [balance "taps" $taps]
+incr resized [balance "tap branches" $tap_branches]
+incr resized [balance "tap leaves" $tap_leaves]
+incr resized [balance "gate buffers" $gate_buffers]
+incr resized [balance "gated branches" $gate_branches]
+incr resized [balance "gated leaves" $gate_leaves]
+set spread [lmap pin $core_flops { get_property $pin arrival_max_rise }]
+puts [format "eco: %d clock buffers resized, flops now %.3f to %.3f ns" $resized \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
 set counts [count_violations]
 
 # Repair where a margin is short
 # Global routing foretells some long wires poorly, so the extracted slack can fall short of
 # what the route stage repaired to.
-set failing [expr {[dict get $counts slew] + [dict get $counts capacitance] > 0}]
+set failing [expr {[dict get $counts slew] + [dict get $counts capacitance] > 0 || $resized > 0}]
 foreach scene {slow fast shift_slow shift_fast} {
     if {[dict get $counts ${scene}_setup] < $::env(ECO_SETUP_MARGIN) ||
             [dict get $counts ${scene}_hold] < $::env(HOLD_MARGIN)} {
@@ -68,20 +228,10 @@ foreach scene {slow fast shift_slow shift_fast} {
 # Keep the routed database where every margin holds
 # It is copied, so that the database stays exactly the routed one.
 if {!$failing} {
-    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/eco.odb
-    file mtime $::env(RESULTS_DIR)/eco.odb [clock seconds]
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+    file mtime $::env(ECO_OUTPUT) [clock seconds]
     puts "eco: nothing to repair, the routed database is kept"
 } else {
-    # Note each cell and each net's pins before the repair
-    set cells {}
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    set pins {}
-    foreach net [$block getNets] {
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-    }
-
     # Repair on the extracted wires
     global_route -start_incremental
     repair_design
@@ -165,6 +315,6 @@ if {!$failing} {
     }
     puts "eco: $antennas antenna violations"
     check_placement -verbose
-    write_db $::env(RESULTS_DIR)/eco.odb
+    write_db $::env(ECO_OUTPUT)
     puts "eco: repaired database written, the finish stage times it on new parasitics"
 }
