@@ -192,8 +192,8 @@ missing name. It now reads the diagnosis lines alone
 Rerun on run 13's build after the release run, it ended NOT-EQUIVALENT
 (exit 1) in one minute::
 
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-    [eqcheck] diagnosis: points that differ, with registers paired by name or behaviour (2): _6166_[0]:data, _6166_[1]:data
+    Verdict: NOT-EQUIVALENT (exit 1)
+    diagnosis: points that differ, with registers paired by name or behaviour (2): _6166_[0]:data, _6166_[1]:data
     equivalence-base-fault: points named: u_regs.llr_stalled u_select.base_up_q[0] u_select.base_up_q[1] u_select.base_up_q[2] u_regs.rdata[0] u_regs.rdata[1]
     equivalence-base-fault: failed as expected, exit 1, naming u_regs.rdata[0] u_regs.rdata[1] u_regs.llr_stalled
 
@@ -250,7 +250,11 @@ bench time (s)                   18.7           32.4
 
 The synthesized cell count is the new synthesis of the changed RTL, which
 ``equiv`` compares the final netlist with; the layout keeps release 1.1's
-46,701 cells. The flag register's data, scan and reset pins were tied before
+46,701 cells. The count fell although logic was added because synthesis maps
+the whole changed text afresh: the two netlists of ``synth.log`` differ in 45
+cell types, with 141 fewer ``buf_4``, 118 fewer ``or2_1`` and 103 fewer
+``xnor2_1`` against 179 more ``buf_2`` and 137 more ``a22oi_1``, 208 cells
+fewer in all for one more register. The flag register's data, scan and reset pins were tied before
 the change and are driven now, which is where the six new timed endpoints
 and two new excepted endpoints are expected; they were not listed one by
 one.

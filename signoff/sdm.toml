@@ -157,3 +157,11 @@ max = 900000
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.30
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.19
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.08
