@@ -48,7 +48,7 @@ PYTHON_EXE ?= python3
 # of the routed database may be named here; the ECO extracts its own without it.
 ECO_SETUP_MARGIN := 0.3
 ECO_SKEW_TOLERANCE := 0.02
-ECO_DRIVE_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+ECO_DRIVE_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 ECO_CLOCK_SLEW_AIM := 0.18
 ECO_ROUNDS := 2
 ECO_SPEF_SLOW ?=

@@ -599,40 +599,28 @@ foreach pin $flop_pins {
 puts [format "cts: %d port registers, %d early by over %.3f, %d moved" [dict size $port_registers] $early $tolerance $moved]
 
 # Delay the early port registers that found no leaf
-# A delay buffer on the clock pin adds more than the tolerance, so it is kept only where
-# the register ends nearer the mean than it was by half the tolerance.
+# A delay buffer of its own on the clock pin takes the size that brings the register nearest
+# the mean. One size step moves it by more than the tolerance, so the ECO stage sizes it
+# again on the routed wires.
 foreach name $unplaced {
     set pin [get_pins $name]
     set arrival [get_property $pin arrival_max_rise]
     set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
         -buffer_name cts_port_delay -net_name cts_port_delay]
-    set best_cell none
+    set best_cell ""
     set best_arrival $arrival
     foreach cell $delay_cells {
         replace_cell $buffer $cell
         estimate_parasitics -placement
         set delayed [get_property $pin arrival_max_rise]
-        if {abs($delayed - $flop_mean) < abs($best_arrival - $flop_mean) - $tolerance / 2.0} {
+        if {$best_cell eq "" || abs($delayed - $flop_mean) < abs($best_arrival - $flop_mean)} {
             set best_cell $cell
             set best_arrival $delayed
         }
     }
-    set inst [$block findInst [get_full_name $buffer]]
-    if {$best_cell eq "none"} {
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        set clock_pin [$block findITerm $name]
-        $clock_pin disconnect
-        $clock_pin connect $input
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        estimate_parasitics -placement
-        puts [format "cts: %s stays at %.3f, early by %.3f" $name $arrival [expr {$flop_mean - $arrival}]]
-    } else {
-        replace_cell $buffer $best_cell
-        lappend tree_cells [get_full_name $buffer]
-        puts [format "cts: %s takes a delay %s, arrival %.3f to %.3f (mean %.3f)" $name $best_cell $arrival $best_arrival $flop_mean]
-    }
+    replace_cell $buffer $best_cell
+    lappend tree_cells [get_full_name $buffer]
+    puts [format "cts: %s takes a delay %s, arrival %.3f to %.3f (mean %.3f)" $name $best_cell $arrival $best_arrival $flop_mean]
 }
 
 set_dont_touch $tree_cells

@@ -102,17 +102,28 @@ proc buffer_slew {inst} {
     return $slew
 }
 
-# Resize clock buffers towards the mean arrival
+# Read the arrival that the groups are brought to
+# It is the mean of all flops at the start of the round, held through the round so that
+# groups made slower do not drag it after them.
+proc target_arrival {} {
+    if {![info exists ::target]} {
+        set ::target [mean_arrival $::core_flops]
+    }
+    return $::target
+}
+
+# Resize clock buffers towards the target arrival
 # Each buffer of a group drives the flops listed for it, directly or through gates and
-# further buffers. Where a group's flops arrive off the mean of all flops by more than the
-# tolerance, its buffer takes the size that brings them nearest the mean while the slew on
-# its input and output nets stays within the aim. The groups furthest off go first, one at
-# a time, so that each sees the sizes already chosen beside it.
+# further buffers. Where a group's flops arrive off the target by more than the tolerance,
+# its buffer takes the smallest size that brings them within it, or else the size that
+# brings them nearest, while the slew on its input and output nets stays within the aim.
+# The groups furthest off go first, one at a time, so that each sees the sizes already
+# chosen beside it.
 proc balance {label groups} {
     set tolerance $::env(ECO_SKEW_TOLERANCE)
     set resized 0
     for {set round 0} {$round < 2} {incr round} {
-        set target [mean_arrival $::core_flops]
+        set target [target_arrival]
         set off {}
         dict for {name flops} $groups {
             set mean [mean_arrival $flops]
@@ -120,40 +131,46 @@ proc balance {label groups} {
                 lappend off [list [expr {abs($mean - $target)}] $name $mean]
             }
         }
-        puts [format "eco: %s, round %d, flop mean %.3f ns, %d of %d groups off by over %.3f ns" \
+        puts [format "eco: %s, round %d, target %.3f ns, %d of %d groups off by over %.3f ns" \
             $label $round $target [llength $off] [dict size $groups] $tolerance]
         if {![llength $off]} {
             break
         }
         foreach entry [lsort -real -decreasing -index 0 $off] {
-            lassign $entry - name best_mean
+            lassign $entry - name mean
             set inst [$::block findInst $name]
             set original [[$inst getMaster] getName]
-            set best_cell $original
+            set within ""
+            set nearest $original
+            set nearest_mean $mean
             unset_dont_touch [get_cells $name]
             foreach cell $::env(ECO_DRIVE_CELLS) {
-                if {$cell eq $original} {
+                replace_cell [get_cells $name] $cell
+                if {[buffer_slew $inst] > $::env(ECO_CLOCK_SLEW_AIM)} {
                     continue
                 }
-                replace_cell [get_cells $name] $cell
                 set mean [mean_arrival [dict get $groups $name]]
-                if {abs($mean - $target) < abs($best_mean - $target) && [buffer_slew $inst] <= $::env(ECO_CLOCK_SLEW_AIM)} {
-                    set best_mean $mean
-                    set best_cell $cell
+                if {$within eq "" && abs($mean - $target) <= $tolerance} {
+                    set within $cell
+                }
+                if {abs($mean - $target) < abs($nearest_mean - $target)} {
+                    set nearest $cell
+                    set nearest_mean $mean
                 }
             }
-            replace_cell [get_cells $name] $best_cell
+            set chosen [expr {$within ne "" ? $within : $nearest}]
+            replace_cell [get_cells $name] $chosen
             set_dont_touch [get_cells $name]
-            if {$best_cell ne $original} {
+            if {$chosen ne $original} {
                 incr resized
             }
         }
     }
-    set target [mean_arrival $::core_flops]
+    set target [target_arrival]
     dict for {name flops} $groups {
         set mean [mean_arrival $flops]
         if {abs($mean - $target) > 2.0 * $tolerance} {
-            puts [format "eco: %s %s stays %+.3f ns off the mean as %s, slew %.3f ns" $label $name \
+            puts [format "eco: %s %s stays %+.3f ns off the target as %s, slew %.3f ns" $label $name \
                 [expr {$mean - $target}] [[[$::block findInst $name] getMaster] getName] [buffer_slew [$::block findInst $name]]]
         }
     }
@@ -163,8 +180,9 @@ proc balance {label groups} {
 # Balance the clock tree on the extracted wires
 # The tree was balanced on placement estimates, which miss the routed delays by up to 0.1 ns
 # per group. The tree is walked from the top: the five taps, the branches and leaves of the
-# taps' trees, the buffer beside each clock gate, and the branches and leaves behind the
-# gates. Each buffer's group is every flop below it.
+# taps' trees, the buffers that drive port registers, the buffer beside each clock gate,
+# and the branches and leaves behind the gates. Each buffer's group is every flop below
+# it, or the port registers alone for their drivers.
 set core_flops [flops_below [[$block findBTerm core_clk] getNet]]
 set core_names {}
 foreach pin $core_flops {
@@ -201,16 +219,47 @@ foreach inst [$block getInsts] {
         dict set gate_branches $name $flops
     }
 }
+# Find the port registers and the buffers that drive them
+# As sign-off counts them, these capture from an input with an input delay, or launch to an
+# output with an output delay. The neighbours balance against their mean arrival, so the
+# buffer that drives them is brought to the target for them alone; the gates below it are
+# balanced again afterwards.
+set port_names {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {![$end is_path_delay] && [$end is_check]} {
+        dict set port_names [get_full_name [[$end target_clk_path] pin]] 1
+    }
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end is_output_delay]} {
+        foreach start [get_fanin -to [$end pin] -flat -startpoints_only] {
+            dict set port_names [get_full_name $start] 1
+        }
+    }
+}
+set port_drivers {}
+foreach pin $core_flops {
+    if {![dict exists $port_names [get_full_name $pin]]} {
+        continue
+    }
+    set driver [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput]
+    set name [[$driver getInst] getName]
+    if {[regexp {^(clkbuf_|cts_gate_drive|cts_port_delay)} $name]} {
+        dict lappend port_drivers $name $pin
+    }
+}
+
 set resized 0
 incr resized [balance "taps" $taps]
 incr resized [balance "tap branches" $tap_branches]
 incr resized [balance "tap leaves" $tap_leaves]
+incr resized [balance "port register drivers" $port_drivers]
 incr resized [balance "gate buffers" $gate_buffers]
 incr resized [balance "gated branches" $gate_branches]
 incr resized [balance "gated leaves" $gate_leaves]
 set spread [lmap pin $core_flops { get_property $pin arrival_max_rise }]
-puts [format "eco: %d clock buffers resized, flops now %.3f to %.3f ns" $resized \
-    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+puts [format "eco: %d clock buffers resized, flops now %.3f to %.3f ns, mean %.3f ns" $resized \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [mean_arrival $core_flops]]
 
 set counts [count_violations]
 
