@@ -247,7 +247,7 @@ ci-function:
 
 # Sign-off from a clean build
 # Every stage is rebuilt, the sign-off command runs in full, and then the project's own
-# checks; make -k runs them all even when one fails. The run's main figures are held to
+# checks, also where sign-off failed; make -k runs them all even when one fails. The run's main figures are held to
 # runs/signoff.csv; make signoff RECORD=--record writes them there instead.
 RECORD ?=
 OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-delay-fault \
@@ -260,8 +260,10 @@ OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-de
 signoff:
 	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR)
 	$(MAKE) layout
-	signoff run signoff/sdm.toml $(RECORD) --out $(BUILD)/signoff/sdm
-	$(MAKE) -k own-checks FLOORPLAN_DEF=$(RESULTS_DIR)/final.def
+	status=0; \
+	signoff run signoff/sdm.toml $(RECORD) --out $(BUILD)/signoff/sdm || status=1; \
+	$(MAKE) -k own-checks FLOORPLAN_DEF=$(RESULTS_DIR)/final.def || status=1; \
+	exit $$status
 
 # The layout is built in full from the RTL, and its synthesis is the netlist that sign-off
 # compares it with.
