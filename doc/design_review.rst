@@ -372,6 +372,86 @@ accepts a flag only if one serving edge in that span explains it.
        after ``scan_en`` falls. A netlist whose ``scan_out`` shifts ones is
        only reset, because its chains hold no function.
 
+Release 1.3
+-----------
+
+Release 1.3 lays the block out again from the same RTL to draw less power and
+hold fewer cells. These cases come from the clock tree of releases 1.1 and 1.2
+and from the trials of run 14 (runs, Run 14). No RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - A tap with more than eight branches puts the nearest ones behind one
+       more buffer, and the tap is then balanced on its mean, so those
+       branches arrive about 0.13 ns after the rest (181 flops, 0.256 ns of
+       skew in release 1.1).
+     - high
+     - Every branch of such a tap goes behind one of a few equal buffers at
+       the tap, grouped by direction, so all its branches keep one number of
+       stages.
+     - the sign-off command's ``clocks`` check and ``clock_skew_ns`` goal,
+       ``make goals-check``
+   * - 32
+     - The tap balancing kept its first round's target, and one delay buffer
+       adds 0.13 to 0.15 ns. With the target read again every round, a tap
+       that passes it becomes the new target and the others chase it (in
+       one trial the tap means rose to 2.61 ns).
+     - medium
+     - The target is read each round, each early tap tries four delay cells,
+       and none is kept that passes the target by more than 0.02 ns.
+     - ``make insertion-delay`` (2.7 ns limit at every sink)
+   * - 33
+     - The tree builder sizes its cells by load and gives a leaf of eight
+       flops a ``buf_16`` with a 46 ps edge. The control layout held 1,475
+       of them and drew 15.1 mW in its clock network, 30% of the block.
+     - high
+     - A gate with up to eight flops drives them from the buffer beside it.
+       Larger gated trees are sized down to a 0.16 ns slew aim and held
+       while the taps' trees are built and balanced against them.
+     - ``make clock-slew``, the sign-off command's ``electrical`` check and
+       ``power_mw`` goal
+   * - 34
+     - Sizing the trees down after the taps' trees are built takes the
+       balance that the builder made: 0.36 to 0.46 ns of skew at the tree
+       stage in two trials.
+     - medium
+     - Only the gated trees are sized, before the taps' trees exist; the
+       taps' trees keep the builder's sizes.
+     - run 14, the trials that sized every tree after the taps' trees
+   * - 35
+     - A tree balanced on placement estimates misses the routed delay of a
+       gated group by up to 0.1 ns either way, so 0.20 ns of estimated skew
+       became 0.245 ns after routing.
+     - high
+     - Each round of the timing ECO resizes clock buffers towards the mean
+       arrival on extracted wires, from the taps down to the leaves, and the
+       next round starts from a fresh extraction of the rerouted nets.
+     - ``make goals-check``, the sign-off command's ``clocks`` check
+   * - 36
+     - A clock buffer made larger in that loop loads the net that drives it:
+       46 clock pins over the 0.2 ns clock-path limit in one trial.
+     - high
+     - A size is kept only if the slew on the buffer's input and output nets
+       stays within 0.18 ns.
+     - ``make clock-slew`` at both corners in both modes
+   * - 37
+     - Bypassing the FIFO SRAMs for a word that is written and read at
+       consecutive edges saves their access energy at the same port timing,
+       but a mutant that stops the bypass changes no port, and the mutant
+       bar fell to 25 of 30.
+     - medium
+     - Not adopted. It needs a bench run that observes the SRAMs' accesses,
+       and the bench is fixed for this release.
+     - run 14, the FIFO bypass trial
+
 Mutants that no port can see
 ----------------------------
 

@@ -10,9 +10,9 @@ registers and their behaviour are in the interface document (Demapper
 interface), and the implementation is in the design plan (Demapper design
 plan).
 
-The figures come from run 11 at commit 8fa1849, ``make signoff`` from
-a clean checkout: the sign-off report of that build, the project's own
-checks on it and ``make handoff`` on its routed layout. Figures marked as
+The figures come from run 15 at commit ff19484 (release 1.3), ``make
+signoff`` from a clean checkout: the sign-off report of that build, the
+project's own checks on it and ``make handoff`` on its routed layout. Figures marked as
 estimates rest on the SRAMs' abstracts or on their Liberty tables at the
 typical corner.
 
@@ -221,7 +221,7 @@ Boundary timing
 ---------------
 
 The table gives the block's own routed timing at its pins, at each corner,
-under ``func.sdc``, from run 11's layout (commit 8fa1849). Times are
+under ``func.sdc``, from run 15's layout (commit ff19484). Times are
 from the clock edge at the block's clock pin and include the clock
 uncertainty. Setup is the time an input must arrive before the capturing
 edge (negative where the block's clock latency gives room past it), hold the
@@ -232,39 +232,39 @@ port of its group.
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ns)   Fast (ns)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup                   -0.402      -0.069
-``sym_*`` inputs     hold                    1.450       0.635
-``llr_ready``        setup                   0.929       0.460
-``llr_ready``        hold                    1.356       0.610
-``reg_*`` inputs     setup                   0.792       0.669
-``reg_*`` inputs     hold                    0.410       0.203
-``sym_ready``        clock to output, late   2.866       1.162
-``sym_ready``        clock to output, early  2.577       1.046
-``llr_*`` outputs    clock to output, late   2.990       1.223
-``llr_*`` outputs    clock to output, early  2.365       1.004
-``reg_ack``,         clock to output, late   1.642       0.654
+``sym_*`` inputs     setup                   -0.292      -0.002
+``sym_*`` inputs     hold                    1.675       0.736
+``llr_ready``        setup                   0.589       0.350
+``llr_ready``        hold                    1.607       0.713
+``reg_*`` inputs     setup                   0.894       0.711
+``reg_*`` inputs     hold                    0.477       0.224
+``sym_ready``        clock to output, late   3.536       1.394
+``sym_ready``        clock to output, early  3.172       1.252
+``llr_*`` outputs    clock to output, late   3.521       1.421
+``llr_*`` outputs    clock to output, early  2.689       1.121
+``reg_ack``,         clock to output, late   1.589       0.617
 ``reg_rdata``
-``reg_ack``,         clock to output, early  1.234       0.505
+``reg_ack``,         clock to output, early  1.176       0.474
 ``reg_rdata``
 ==================== ======================= =========== ===========
 
 ``make handoff`` times these figures from each Liberty model in a wrapper
 and compares them, port by port, with the routed block under the same
-constraints. It fails if one differs by more than 10 ps. On run 11's
-layout (commit 8fa1849) the worst differences, model less block, were
+constraints. It fails if one differs by more than 10 ps. On run 15's
+layout (commit ff19484) the worst differences, model less block, were
 these.
 
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ps)   Fast (ps)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup, hold             -1.2, +1.4  -0.5, +0.5
-``llr_ready``        setup, hold             -1.1, +1.3  -0.4, +0.5
-``reg_*`` inputs     setup, hold             -1.9, +2.1  -0.8, +0.9
-``bist_*`` inputs    setup, hold             -1.2, +1.4  -0.5, +0.5
-``sym_ready``        late, early             +2.5, +1.2  +0.7, +0.5
-``llr_*`` outputs    late, early             +2.7, +1.2  +1.1, +0.5
-``reg_*`` outputs    late, early             +2.8, +1.9  +1.2, +0.8
-``bist_dout``        late, early             +2.9, +1.3  +0.9, +0.5
+``sym_*`` inputs     setup, hold             -1.4, +1.5  -0.6, +0.7
+``llr_ready``        setup, hold             -1.1, +1.2  -0.5, +0.6
+``reg_*`` inputs     setup, hold             -1.3, +1.7  -0.5, +0.7
+``bist_*`` inputs    setup, hold             -1.4, +1.5  -0.6, +0.7
+``sym_ready``        late, early             +2.8, +1.4  +1.4, +0.6
+``llr_*`` outputs    late, early             +3.3, +1.4  +1.2, +0.6
+``reg_*`` outputs    late, early             +2.5, +1.6  +1.0, +0.7
+``bist_dout``        late, early             +3.2, +1.4  +1.4, +0.6
 ==================== ======================= =========== ===========
 
 The remaining few picoseconds come from the port drivers, which see a
@@ -282,63 +282,65 @@ Insertion delay
 ---------------
 
 ``core_clk`` runs from its pin on a buffered trunk and an H-tree to four
-quadrant taps, and the tree builder completes the branches below them.
-``cfg_clk`` has a small tree of its own. The specification caps every
+quadrant taps, and the tree builder completes the branches below them. The
+trees behind the clock gates use small buffers, and the routed tree was
+balanced once more on its extracted wires. ``cfg_clk`` has a small tree of
+its own. The specification caps every
 ``core_clk`` sink at 2.7 ns at the slow corner, SRAM clock pins included.
 The figures below are in ns from the clock pin, each taken midway between
 the early and late arrival.
 
 Balance the flops at your side of each interface to the mean arrival at the
-block's port flops of that interface (run 11, commit 8fa1849,
+block's port flops of that interface (run 15, commit ff19484,
 ``make insertion-delay``).
 
 ============================== ========= ========= =========
 Neighbour                      Clock     Slow (ns) Fast (ns)
 ============================== ========= ========= =========
-carrier recovery (west)        core_clk  2.000     0.822
-decoder (east)                 core_clk  1.997     0.855
-register port master           cfg_clk   0.736     0.308
+carrier recovery (west)        core_clk  2.231     0.922
+decoder (east)                 core_clk  2.230     0.934
+register port master           cfg_clk   0.723     0.294
 ============================== ========= ========= =========
 
 The port budgets count from the mean over all the block's flops of their
-clock instead, which is 1.981 ns and 0.831 ns for ``core_clk`` and 0.732 ns
-and 0.306 ns for ``cfg_clk``. The ``core_clk`` mean includes the 63 spare
-flops. The interface means lie within 24 ps of it. The models' arcs hold the
+clock instead, which is 2.229 ns and 0.917 ns for ``core_clk`` and 0.734 ns
+and 0.298 ns for ``cfg_clk``. The ``core_clk`` mean includes the 63 spare
+flops. The interface means lie within 17 ps of it. The models' arcs hold the
 block's real arrivals, so timing your top level with them accounts for the
 difference. ``make insertion-delay`` traces no BIST port registers, so
 balance your BIST controller to the ``core_clk`` mean over all flops, from
 which its budgets count.
 
-The table gives every group that the checks measure, all from run 11
-(commit 8fa1849).
+The table gives every group that the checks measure, all from run 15
+(commit ff19484).
 
 ========== ============================ ====== ===== ===== ===== ===== ========================
 Clock      Sinks                        Corner Count Min   Mean  Max   Source
 ========== ============================ ====== ===== ===== ===== ===== ========================
-core_clk   symbol port flops            slow   27    1.985 2.000 2.002 ``make insertion-delay``
-core_clk   symbol port flops            fast   27    0.804 0.822 0.825 ``make insertion-delay``
-core_clk   symbol port clock gate       slow   1     1.478 1.478 1.478 ``make insertion-delay``
-core_clk   symbol port clock gate       fast   1     0.600 0.600 0.600 ``make insertion-delay``
-core_clk   LLR port flops               slow   63    1.973 1.997 2.117 ``make insertion-delay``
-core_clk   LLR port flops               fast   63    0.838 0.855 0.878 ``make insertion-delay``
-core_clk   LLR clock gates              slow   2     1.418 1.418 1.418 ``make insertion-delay``
-core_clk   LLR clock gates              fast   2     0.612 0.612 0.612 ``make insertion-delay``
-core_clk   all port registers           slow   183   \-    2.038 2.159 sign-off report
-core_clk   all port registers           fast   183   \-    0.895 0.948 sign-off report
-core_clk   all flops                    slow   7,372 1.871 1.981 2.139 ``make insertion-delay``
-core_clk   all flops                    fast   7,372 0.785 0.831 0.899 ``make insertion-delay``
-core_clk   SRAM read-port clock pins    slow   10    1.563 1.587 1.619 ``make insertion-delay``
-core_clk   SRAM read-port clock pins    fast   10    0.645 0.663 0.678 ``make insertion-delay``
-core_clk   SRAM write-port clock pins   slow   10    1.817 1.866 1.919 ``make insertion-delay``
-core_clk   SRAM write-port clock pins   fast   10    0.753 0.774 0.789 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    0.722 0.736 0.743 ``make insertion-delay``
-cfg_clk    register port flops          fast   83    0.298 0.308 0.310 ``make insertion-delay``
-cfg_clk    register port clock gate     slow   1     0.161 0.161 0.161 ``make insertion-delay``
-cfg_clk    register port clock gate     fast   1     0.065 0.065 0.065 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    0.719 0.738 \-    sign-off report
-cfg_clk    register port flops          fast   83    0.300 0.316 \-    sign-off report
-cfg_clk    all flops                    slow   144   0.722 0.732 0.743 ``make insertion-delay``
-cfg_clk    all flops                    fast   144   0.298 0.306 0.310 ``make insertion-delay``
+core_clk   symbol port flops            slow   27    2.228 2.231 2.276 ``make insertion-delay``
+core_clk   symbol port flops            fast   27    0.915 0.922 0.934 ``make insertion-delay``
+core_clk   symbol port clock gate       slow   1     1.564 1.564 1.564 ``make insertion-delay``
+core_clk   symbol port clock gate       fast   1     0.653 0.653 0.653 ``make insertion-delay``
+core_clk   LLR port flops               slow   64    2.214 2.230 2.297 ``make insertion-delay``
+core_clk   LLR port flops               fast   64    0.903 0.934 0.941 ``make insertion-delay``
+core_clk   LLR clock gates              slow   2     1.537 1.537 1.537 ``make insertion-delay``
+core_clk   LLR clock gates              fast   2     0.657 0.657 0.657 ``make insertion-delay``
+core_clk   all port registers           slow   185   \-    2.267 2.343 sign-off report
+core_clk   all port registers           fast   185   \-    0.962 0.985 sign-off report
+core_clk   all flops                    slow   7,373 2.137 2.229 2.300 ``make insertion-delay``
+core_clk   all flops                    fast   7,373 0.859 0.917 0.960 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    slow   10    1.816 1.827 1.843 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    fast   10    0.748 0.765 0.772 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   slow   10    2.185 2.209 2.233 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   fast   10    0.895 0.913 0.930 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.701 0.723 0.731 ``make insertion-delay``
+cfg_clk    register port flops          fast   83    0.288 0.294 0.298 ``make insertion-delay``
+cfg_clk    register port clock gate     slow   1     0.033 0.033 0.033 ``make insertion-delay``
+cfg_clk    register port clock gate     fast   1     0.014 0.014 0.014 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.695 0.731 \-    sign-off report
+cfg_clk    register port flops          fast   83    0.289 0.301 \-    sign-off report
+cfg_clk    all flops                    slow   144   0.701 0.734 0.762 ``make insertion-delay``
+cfg_clk    all flops                    fast   144   0.288 0.298 0.309 ``make insertion-delay``
 ========== ============================ ====== ===== ===== ===== ===== ========================
 
 The clock-gate rows are the gates whose enable comes from a port. Their
@@ -372,9 +374,9 @@ Test
 Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 ``scan_out[n]``. In the ``shift`` mode hold ``scan_en`` and ``scan_mode`` at
 1 and clock both ``core_clk`` and ``cfg_clk`` from one tester clock at
-40 ns. In run 11 (commit 8fa1849) the shift mode met setup with
-6.40 ns to spare and recovery with 1.28 ns at the slow corner, and hold with
-0.066 ns at the fast corner. The recovery figure is the slack against the
+40 ns. In run 15 (commit ff19484) the shift mode met setup and recovery
+with at least 2.11 ns to spare at the slow corner, and hold with 0.063 ns at
+the fast corner. The recovery figure is the slack against the
 resets' 7.5 ns bound, which in this mode runs from the reset pins straight
 to the flops.
 
@@ -382,10 +384,9 @@ to the flops.
 gates) through a buffer tree of equal depth, five buffers from the pin to
 every one of them. ``sdm_shift.sdc`` gives it 20 ns of input delay, half
 the tester period, for your own enable tree. From that budget it reaches
-every pin with at least 15.631 ns to spare in the 40 ns shift period at the
-slow corner (run 13, ``make scan-enable``). The 62 free spare flops have
-their scan pins tied low, so they are in no chain and off the tree. The
-spare flop that holds ``STATUS.llr_stalled`` since release 1.2 is in chain 5.
+every pin with at least 15.316 ns to spare in the 40 ns shift period at the
+slow corner (run 15, ``make scan-enable``). The 63 spare flops have their
+scan pins tied low, so they are in no chain and off the tree.
 
 ====== ====== ===================================================================
 Chain  Flops  Order
@@ -393,10 +394,7 @@ Chain  Flops  Order
 0      932    144 ``cfg_clk`` flops (the register port and the two
               ``cfg_clk`` reset synchronizers), then the lockup latch
               ``scan_lockup``, then 788 ``core_clk`` flops
-1 to 4 932    ``core_clk`` flops
-5      932    ``core_clk`` flops; the 54th is ``spare_c08_r04_sdfrbpq_0``
-              (``STATUS.llr_stalled``), between ``lane_weight[13]`` and
-              ``lane_weight[14]``
+1 to 5 932    ``core_clk`` flops
 6, 7   931    ``core_clk`` flops
 ====== ====== ===================================================================
 
@@ -404,10 +402,11 @@ Chain  Flops  Order
 ``cfg_clk`` is low, which holds the last ``cfg_clk`` flop's bit for the
 first ``core_clk`` flop behind it. Because chain 0 begins with ``cfg_clk``
 flops, ``scan_in[0]`` is timed on ``cfg_clk``. No chain ends on a
-synchronizer's first stage. The chain lengths are from run 13 (release
-1.2), whose final netlist passed the scan shift simulation. Every other flop
-keeps its place in its chain, so a pattern set for release 1.1 needs only
-chain 5's new flop added.
+synchronizer's first stage. The chain lengths are from run 15 (release
+1.3), whose final netlist passed the scan shift simulation. Release 1.3 is
+placed and stitched anew, and ``STATUS.llr_stalled`` is an ordinary
+register of ``sdm_regs`` in its chains, so pattern sets of earlier releases
+must be generated again from its netlist.
 
 The BIST port runs the five SRAMs at speed on ``core_clk`` with 3.75 ns of
 input and output delay. Hold ``bist_en`` at 0 in function. The memory
@@ -430,7 +429,7 @@ Port           Dir Width Use
 Power and IR drop
 -----------------
 
-Power was measured in run 11 (commit 8fa1849) on the workload run of
+Power was measured in run 15 (commit ff19484) on the workload run of
 the bench (``test=workload``, 134.6 us of traffic) at the typical corner,
 1.2 V and 25 C. It is an estimate, because the activity comes from a run
 without cell delays, which leaves glitches out, and the SRAMs' share rests
@@ -439,22 +438,60 @@ on their Liberty tables.
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            14.3 mW
-sequential cells         16.4 mW
-combinational cells      7.4 mW
-SRAMs                    12.2 mW
-total                    50.3 mW
+clock network            9.96 mW
+sequential cells         16.39 mW
+combinational cells      7.18 mW
+SRAMs                    12.24 mW
+total                    45.77 mW
 ======================== =========
 
-Leakage is 0.014 mW of the total.
+Leakage is 0.012 mW of the total. Release 1.2 drew 50.46 mW, of which 14.38
+mW in the clock network.
 
-The static IR drop of run 11 (commit 8fa1849) was computed at that
+The static IR drop of run 15 (commit ff19484) was computed at that
 power with an ideal source on each of the 24 ``VDD`` and 23 ``VSS``
-TopMetal1 straps. ``VDD`` drops 0.89 mV (0.0744%) and ``VSS`` 1.07 mV
-(0.0895%), against the specification's 3% for each rail. This is an estimate
+TopMetal1 straps. ``VDD`` drops 0.72 mV (0.0598%) and ``VSS`` 0.80 mV
+(0.0663%), against the specification's 3% for each rail. This is an estimate
 too, because the SRAMs enter as abstracts that draw their current at their
 pins. Your grid above TopMetal1 adds its own drop, so budget the two
 together.
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 has release 1.2's RTL, function, registers, outline, pins and
+TopMetal1 straps (``make handoff-abstract``: 0 differences from release
+1.0's abstract), but a new layout. Its clock tree uses small buffers, so the
+clock arrives later: the ``core_clk`` mean over all flops rose from 2.038 to
+2.267 ns at the slow corner (sign-off figures), and the symbol and LLR port
+flops from about 2.00 to 2.23 ns. Balance your interface flops to the new
+figures of Insertion delay. Every port budget counts from that mean, so the
+budgets themselves are unchanged, and the clock-to-output and hold figures
+below moved with the latency.
+
+======================================== ======== ======== ======== ========
+Boundary figure (ns)                     1.2 slow 1.3 slow 1.2 fast 1.3 fast
+======================================== ======== ======== ======== ========
+``sym_*`` inputs setup                   -0.402   -0.292   -0.069   -0.002
+``sym_*`` inputs hold                    1.450    1.675    0.635    0.736
+``llr_ready`` setup                      1.046    0.589    0.497    0.350
+``llr_ready`` hold                       1.258    1.607    0.582    0.713
+``reg_*`` inputs setup                   0.792    0.894    0.669    0.711
+``reg_*`` inputs hold                    0.410    0.477    0.203    0.224
+``sym_ready`` clock to output, late      2.866    3.536    1.162    1.394
+``sym_ready`` clock to output, early     2.577    3.172    1.046    1.252
+``llr_valid`` clock to output, late      3.281    3.521    1.319    1.421
+``llr_valid`` clock to output, early     2.891    3.128    1.166    1.265
+``llr_*`` outputs clock to output, late  3.281    3.521    1.319    1.421
+``llr_*`` outputs clock to output, early 2.365    2.689    1.004    1.121
+``reg_*`` outputs clock to output, late  1.642    1.589    0.654    0.617
+``reg_*`` outputs clock to output, early 1.234    1.176    0.505    0.474
+======================================== ======== ======== ======== ========
+
+``llr_valid`` leaves 0.24 ns later than in release 1.2 at the slow corner,
+all of it from the later clock: measured from the mean clock arrival it
+leaves at 1.254 ns, against 1.243 ns in release 1.2. The metal-only wire of
+release 1.2 on ``llr_valid`` is gone, since the layout is new.
 
 Changes since release 1.1
 -------------------------

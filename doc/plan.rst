@@ -273,9 +273,26 @@ with the flops, because the single-cycle update path drives those write
 ports. The read-port clock pins may be tapped up to 0.5 ns early, which
 helps the read path and the read address's hold. Insertion delay stays at or
 under 2.7 ns at the slow corner for every sink, SRAM clock pins included.
-Every clock gate drives a buffer beside it, ahead of the tree behind it, so
-that the gate's output stays within the clock-path transition limit.
 ``cfg_clk`` has its own small tree.
+
+Every clock gate drives a buffer beside it, so that the gate's output stays
+within the clock-path transition limit. A gate with up to eight flops has no
+tree of its own, and that buffer drives them directly. Larger gated trees are
+built first and sized down, leaves first, to the smallest buffer that keeps
+the slow corner's slew at its loads within 0.16 ns, since the builder sizes
+by load and would give a leaf of eight flops the largest buffer. These trees
+are then held while the taps' trees are built and balanced against them.
+Where a tap has more than eight branches, every branch goes behind one of a
+few equal buffers, so that all branches of a tap keep one number of stages.
+The taps are balanced with delay buffers ahead of them, and an early port
+register moves to a nearby leaf whose flops arrive near the mean.
+
+The tree is balanced on placement estimates, which miss the routed delay of a
+gated group by up to 0.1 ns. Each of the two rounds of the timing ECO
+therefore extracts the routed layout and resizes the tree's buffers, from the
+taps down to the leaves, towards the mean arrival of all flops, keeping the
+slew on each buffer's input and output nets within 0.18 ns. Run 14 gives the
+figures (runs, Run 14).
 
 Spare cells
 -----------
@@ -319,6 +336,11 @@ muxes alone.
 
 Metal-only change
 -----------------
+
+This section describes release 1.2, a metal-only change on release 1.1. The
+procedure stays for the next such change (``tools/README.rst``, Metal-only
+change). Release 1.3 is a full layout of the same RTL, and ``make signoff``
+no longer runs these steps.
 
 Release 1.2 adds ``STATUS.llr_stalled`` and sets ``ID[7:0]`` to 0x02
 (doc/interface.rst, Register map). Both reach the chip in metal alone, so the

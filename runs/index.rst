@@ -23,6 +23,9 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 11  8fa1849 release        +0.382   0        +0.066    15 h     0     1,364,596  r11_release
 12  8fa1849 skew analysis  -        -        -         -        -     -          r12_clock_skew
 13  8c11458 metal-only ECO +0.381   0        +0.066    15 h     0     1,364,596  r13_release
+14  1962f5d control        +0.380   0        +0.040    3 i      0     1,364,930  r14_power_recovery
+14  (trial) trial U        +0.611   0        +0.055    0        0     1,307,116  r14_power_recovery
+15  ff19484 release        +0.594   0        +0.063    0        0     1,310,489  r15_release
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -38,4 +41,8 @@ routing ended with no violation. Run 11 gives the sign-off command's figures
 and passed the release bars of release 1.1. Run 12 reads run 08's and run
 11's trees and changes nothing. Run 13 is release 1.2, the metal-only change
 on run 11's layout, whose global route it keeps; its figures are the sign-off
-command's.
+command's. (i) Tracks over the reduced capacities on one gcell edge. Run 14
+is the control of release 1.3 (release 1.2's RTL through the flow of commit
+1962f5d), its clock-tree trials and trial U, routed from the control's
+placement; run 15 is release 1.3. Their figures are the sign-off command's,
+and their areas are cells and SRAMs.
