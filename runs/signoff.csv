@@ -1,15 +1,15 @@
 name,figure,value
 sdm,bench_llr_per_kcycle,1000
-sdm,cell_area_um2,922009
+sdm,cell_area_um2,867902
 sdm,core_area_um2,2.23069e+06
 sdm,die_area_um2,2.30041e+06
 sdm,excepted_endpoints,8560
 sdm,exceptions,16
-sdm,hold_slack_ns,0.066005
+sdm,hold_slack_ns,0.062707
 sdm,max_delays_ns,7.5
 sdm,period_ns,7.5
-sdm,power_mw,50.4609
-sdm,setup_slack_ns,0.381417
+sdm,power_mw,45.7714
+sdm,setup_slack_ns,0.59411
 sdm,synth_cells,33601
 sdm,timed_endpoints,40665
-sdm,wire_length_um,3.09503e+06
+sdm,wire_length_um,2.85956e+06
