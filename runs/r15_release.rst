@@ -157,4 +157,21 @@ Figure              1.2 record   1.3          Cause
 ``wire_length_um``  3,095,033    2,859,559    fewer clock and repair cells
 =================== ============ ============ ================================
 
+``signoff run signoff/sdm.toml --record`` on the same build then wrote
+``runs/signoff.csv`` and gave SIGNOFF PASS (29 checks), and ``make release``
+ran the release bars there in 19 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 728 s
+            note: not a full proof: 70 of 23892 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 1114 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make equivalence-final`` proved the final netlist equal to the RTL as a
+whole, the 70 points included. The test command, ``.ci/run``, passed on a
+fresh clone of commit b522dca with an empty home folder in 7 minutes 23
+seconds.
+
 Not run: the deck's extra DRC rules, as at every release (``[decks]``).
