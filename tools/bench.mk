@@ -7,7 +7,7 @@ BENCH_LANES_DIR ?= $(BUILD)/bench-lanes
 BENCH_LANES_PLUSARGS ?=
 
 # Read one field of design.json
-DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_DESCRIPTION)")); print($(1))')
 
 BENCH_RTL = $(call DESIGN_FIELD,*d["files"])
 BENCH_FILES = $(call DESIGN_FIELD,*d["bench"]["files"])
@@ -20,7 +20,7 @@ BENCH_RUN_COUNT = $(call DESIGN_FIELD,len(d["bench"]["plusargs"]))
 .PHONY: bench-lanes bench-lanes-fault
 bench-lanes:
 	@echo "bench-lanes: $(BENCH_RUN_COUNT) runs at LANES $(BENCH_LANES), $(BENCH_LANES_JOBS) at a time"
-	@[ "$(BENCH_RUN_COUNT)" -gt 0 ] 2>/dev/null || { echo "bench-lanes: FAIL, no runs read from design.json"; exit 1; }
+	@[ "$(BENCH_RUN_COUNT)" -gt 0 ] 2>/dev/null || { echo "bench-lanes: FAIL, no runs read from $(DESIGN_DESCRIPTION)"; exit 1; }
 
 # Start from empty folders
 	@rm -rf $(foreach lanes,$(BENCH_LANES),$(BENCH_LANES_DIR)/$(lanes))
@@ -69,7 +69,7 @@ BENCH_LANES_TIMEOUT ?= 120
 
 $(BENCH_LANES_DIR)/%.result:
 	@lanes=$(*D); run=$(patsubst run%,%,$(*F)); log=$(BENCH_LANES_DIR)/$*.log; \
-	args=$$(python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' $$run); \
+	args=$$(python3 -c 'import json, sys; print(json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' $$run); \
 	name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	start=$$(date +%s.%N); \
 	timeout $(BENCH_LANES_TIMEOUT) $(BENCH_LANES_DIR)/$$lanes/obj/bench $$args $(BENCH_LANES_PLUSARGS) \
