@@ -6,8 +6,31 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 DESIGN_NAME := sdm
 BUILD ?= build
-RESULTS_DIR ?= $(BUILD)/$(DESIGN_NAME)
-STAMPS := $(BUILD)/stamps
+
+# Speed grade
+# GRADE selects the grade that make builds and signs off: 133 (the default, core_clk at
+# 7.5 ns) or 150 (6.666 ns). It names the sign-off configuration, the design description,
+# the build folders and the grade's own settings in flow/grade_GRADE.mk, and it reaches the
+# constraints as SDM_GRADE. The 133 MHz grade keeps the folders of earlier releases.
+GRADE ?= 133
+ifeq ($(GRADE),133)
+CONFIG_NAME := sdm
+DESIGN_DESCRIPTION := design.json
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),150)
+CONFIG_NAME := sdm_150
+DESIGN_DESCRIPTION := design_150.json
+GRADE_SUFFIX := _150
+else
+$(error GRADE must be 133 or 150, not $(GRADE))
+endif
+SDM_GRADE := $(GRADE)
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
+export SDM_GRADE
+
+RESULTS_DIR ?= $(BUILD)/$(CONFIG_NAME)
+STAMPS := $(BUILD)/stamps$(GRADE_SUFFIX)
 FILE_LIST ?= rtl/sdm_files.f
 
 include tools/tools.mk
@@ -206,7 +229,7 @@ check-floorplan-fault: $(FLOORPLAN_DEF)
 ci-flow: check-floorplan
 
 early: $(RESULTS_DIR)/3_place.odb
-	signoff run signoff/sdm.toml --early $(RESULTS_DIR)/place.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/place.def --out $(BUILD)/signoff-early$(GRADE_SUFFIX)
 
 equivalence: $(RESULTS_DIR)/3_place.odb
 	$(EQUIVALENCE) $(FILE_LIST) $(RESULTS_DIR)/place.v $(RESULTS_DIR)/synth_stages $(RESULTS_DIR)/equivalence
@@ -233,6 +256,9 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/bench.mk
 
+# Settings of the grade, after the defaults that they replace
+include flow/grade_$(GRADE).mk
+
 # Continuous integration
 # The function checks first, then the flow through placement with its checks, the
 # equivalence of the placed netlist, the early sign-off run and the reset check.
@@ -243,7 +269,7 @@ ci: ci-function bench-lanes bench-lanes-fault ci-flow check-floorplan-fault equi
 	@echo "ci: every step passed"
 
 ci-function:
-	signoff run signoff/sdm.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci$(GRADE_SUFFIX)
 
 # Sign-off from a clean build
 # Every stage is rebuilt, the sign-off command runs in full, and then the project's own
@@ -261,7 +287,7 @@ signoff:
 	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR)
 	$(MAKE) layout
 	status=0; \
-	signoff run signoff/sdm.toml $(RECORD) --out $(BUILD)/signoff/sdm || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks FLOORPLAN_DEF=$(RESULTS_DIR)/final.def || status=1; \
 	exit $$status
 
@@ -272,10 +298,10 @@ layout: synth gds handoff
 # Release bars on the build that make signoff left
 .PHONY: release
 release:
-	signoff run signoff/sdm.toml --release --out $(BUILD)/signoff/release
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release$(GRADE_SUFFIX)
 
 own-checks: $(OWN_CHECKS)
 	@echo "own-checks: every check passed"
 
 clean:
-	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-ci
+	rm -rf $(RESULTS_DIR) $(STAMPS) $(HANDOFF_DIR) $(BUILD)/signoff-early$(GRADE_SUFFIX) $(BUILD)/signoff-ci$(GRADE_SUFFIX)

@@ -6,8 +6,19 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
+# Speed grade
+# SDM_GRADE selects the grade: 133 (the default) runs core_clk at 7.5 ns, 150 at 6.666 ns.
+# The flow exports it, and each grade's sign-off configuration sets it for this mode.
+if {![info exists ::env(SDM_GRADE)] || $::env(SDM_GRADE) eq "133"} {
+    set core_period 7.5
+} elseif {$::env(SDM_GRADE) eq "150"} {
+    set core_period 6.666
+} else {
+    error "func.sdc: unknown speed grade SDM_GRADE=$::env(SDM_GRADE), expected 133 or 150"
+}
+
 # Clocks
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks cfg_clk]
@@ -79,22 +90,22 @@ set_output_delay {*}$cfg_edge -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 # held address, data and write flag (and the returned read data) are stable while the
 # synchronized flag that qualifies them is seen. Each path is bounded to one core_clk
 # period, which is shorter than either synchronizer's latency, and has no hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cfg_port.hold_*}] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_cfg_port.hold_*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_cfg_port.hold_*}] -to [get_clocks core_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_cfg_port.reg_rdata*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_cfg_port.reg_rdata*}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_cfg_port.reg_rdata*}]
-set_max_delay 7.5 -ignore_clock_latency -to [get_pins {*sync.meta*/D}]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins {*sync.meta*/D}]
 set_false_path -hold -to [get_pins {*sync.meta*/D}]
 
 # Scan lockup latch
 # In this mode the latch after the cfg_clk segment of chain 0 only feeds a scan data pin
 # that scan_en = 0 deselects, yet the timer still checks it across the clocks. It is
 # bounded like the other crossings; shift.sdc times it as a plain path.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells scan_lockup]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells scan_lockup]
 set_false_path -hold -from [get_cells scan_lockup]
 
 # Asynchronous resets
 # Both resets assert at any time and are released through synchronizers inside the block.
 # They get a bound instead of an input delay.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

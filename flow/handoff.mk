@@ -1,6 +1,6 @@
 # Hand-off views
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff$(GRADE_SUFFIX)
 export HANDOFF_DIR
 
 HANDOFF_WORK := $(HANDOFF_DIR)/work

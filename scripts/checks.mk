@@ -9,7 +9,7 @@ TCLSH ?= tclsh
 
 # Scan shift simulation
 SCAN_NETLIST ?= $(RESULTS_DIR)/final.v
-SCAN_DIR := $(BUILD)/scan_shift
+SCAN_DIR := $(BUILD)/scan_shift$(GRADE_SUFFIX)
 SRAM_SIM_DIR := $(KIT)/sg13g2_sram/verilog
 SCAN_MODELS := $(SCAN_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v \
 	$(foreach m,$(SRAMS),$(SRAM_SIM_DIR)/$(m).v) $(SRAM_SIM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -214,7 +214,7 @@ scan-shift-fault: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 # compare holds every recorded figure to 2% of its value (a slack to 2% of the period), as
 # the record bar is written; the fault target scales the table by 5%, which must fail.
 RECORD_BASE_COMMIT := 475faf2
-RECORD_REPORT ?= $(BUILD)/signoff/sdm/report.json
+RECORD_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 .PHONY: record-compare record-compare-fault
 record-compare:

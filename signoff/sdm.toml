@@ -23,6 +23,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SDM_GRADE = "133" }
 
 [[mode]]
 name = "shift"
