@@ -1,4 +1,6 @@
 # Run figures against a recorded table
+# The table keys its figures by configuration name (runs/signoff.csv holds both grades), so
+# only the rows of the report's own configuration are compared.
 
 import csv
 import json
@@ -8,11 +10,15 @@ report_path, table_path, bar = sys.argv[1], sys.argv[2], float(sys.argv[3])
 
 # Read both sides
 with open(report_path) as handle:
-    figures = json.load(handle)["figures"]
+    report = json.load(handle)
+figures = report["figures"]
+config = report.get("name")
+if not config:
+    sys.exit(f"record-compare: FAIL, no configuration name in {report_path}")
 with open(table_path) as handle:
-    recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(handle)}
+    recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(handle) if row["name"] == config}
 if not recorded:
-    sys.exit(f"record-compare: FAIL, no figure in {table_path}")
+    sys.exit(f"record-compare: FAIL, no figure of {config} in {table_path}")
 
 # Compare each recorded figure
 # A slack is held to the bar as a share of the period, every other figure to the bar as a
@@ -31,6 +37,6 @@ for name, old in sorted(recorded.items()):
     failures += verdict == "FAIL"
     print(f"record-compare: {verdict} {name}: {new:g} against {old:g}, {100 * change:.3f}% "
           f"of {'the period' if name.endswith('slack_ns') else 'the recorded value'}")
-print(f"record-compare: {'FAIL' if failures else 'PASS'}, {len(recorded) - failures} of {len(recorded)} "
+print(f"record-compare: {'FAIL' if failures else 'PASS'}, {config}: {len(recorded) - failures} of {len(recorded)} "
       f"figures within {100 * bar:g}%")
 sys.exit(1 if failures else 0)
