@@ -51,23 +51,32 @@ ECO_SKEW_TOLERANCE := 0.02
 ECO_DRIVE_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 ECO_CLOCK_SLEW_AIM := 0.18
 ECO_ROUNDS := 2
+
+# Hold repair
+# Hold is repaired after the tree, on the global routes and in every ECO round, unless
+# these settings leave it to later: HOLD_REPAIR_CTS and HOLD_REPAIR_ROUTE (1 or 0), and
+# ECO_HOLD_ROUNDS (all, or last for the last round alone).
+HOLD_REPAIR_CTS := 1
+HOLD_REPAIR_ROUTE := 1
+ECO_HOLD_ROUNDS := all
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
 export ECO_SETUP_MARGIN ECO_SKEW_TOLERANCE ECO_DRIVE_CELLS ECO_CLOCK_SLEW_AIM FAST_LIB_FILES CTS_SETUP_MARGIN CTS_GATE_ROOT_CELL CTS_GATE_DIRECT_FANOUT CTS_GATE_STRONG_CELL CTS_SLEW_AIM CTS_BUFFER_CELLS \
 	CTS_SIZING_CELLS CTS_MAX_SKEW CTS_SPLIT_CELL CTS_TAP_TOLERANCE CTS_DELAY_CELLS CTS_PORT_TOLERANCE CTS_PORT_REACH HOLD_MARGIN SRAM_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN \
 	ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES GDS_LAYER_MAP GDS_FILES \
-	ECO_SPEF_SLOW ECO_SPEF_FAST
+	ECO_SPEF_SLOW ECO_SPEF_FAST HOLD_REPAIR_CTS HOLD_REPAIR_ROUTE ECO_HOLD_ROUNDS ECO_ROUNDS
 
 .PHONY: cts route eco finish gds
 
 # Settings of each stage
 $(STAMPS)/cts.settings: SETTINGS = $(FAST_LIB_FILES) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) \
 	$(INSERTION_LIMIT) $(LLR_EAST_GAP) $(CTS_GATE_ROOT_CELL) $(CTS_GATE_DIRECT_FANOUT) $(CTS_GATE_STRONG_CELL) $(CTS_SLEW_AIM) $(CTS_BUFFER_CELLS) \
-	$(CTS_SIZING_CELLS) $(CTS_MAX_SKEW) $(CTS_SPLIT_CELL) $(CTS_TAP_TOLERANCE) $(CTS_DELAY_CELLS) $(CTS_PORT_TOLERANCE) $(CTS_PORT_REACH)
+	$(CTS_SIZING_CELLS) $(CTS_MAX_SKEW) $(CTS_SPLIT_CELL) $(CTS_TAP_TOLERANCE) $(CTS_DELAY_CELLS) $(CTS_PORT_TOLERANCE) $(CTS_PORT_REACH) \
+	$(HOLD_REPAIR_CTS)
 $(STAMPS)/route.settings: SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) \
-	$(SRAM_HOLD_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(RCX_RULES)
-$(STAMPS)/eco.settings: SETTINGS = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SKEW_TOLERANCE) $(ECO_DRIVE_CELLS) $(ECO_CLOCK_SLEW_AIM) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+	$(SRAM_HOLD_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(RCX_RULES) $(HOLD_REPAIR_ROUTE)
+$(STAMPS)/eco.settings: SETTINGS = $(ECO_HOLD_ROUNDS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SKEW_TOLERANCE) $(ECO_DRIVE_CELLS) $(ECO_CLOCK_SLEW_AIM) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 $(STAMPS)/finish.settings: SETTINGS = $(FILL_CELLS) $(RCX_RULES) $(FINISH_FROM)
 
 # Clock tree
@@ -94,7 +103,7 @@ $(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl flo
 		before=$(RESULTS_DIR)/eco_$$((round - 1)).odb; \
 		EXTRACT_DB=$$before EXTRACT_PREFIX=$(RESULTS_DIR)/eco_$$round $(LAYOUT) flow/extract.tcl \
 			> $(RESULTS_DIR)/eco_extract_$$round.log 2>&1 || { tail -20 $(RESULTS_DIR)/eco_extract_$$round.log; exit 1; }; \
-		ECO_INPUT=$$before ECO_OUTPUT=$(RESULTS_DIR)/eco_$$round.odb \
+		ECO_ROUND=$$round ECO_INPUT=$$before ECO_OUTPUT=$(RESULTS_DIR)/eco_$$round.odb \
 			ECO_SPEF_SLOW=$(or $(ECO_SPEF_SLOW),$(RESULTS_DIR)/eco_$${round}_slow.spef) \
 			ECO_SPEF_FAST=$(or $(ECO_SPEF_FAST),$(RESULTS_DIR)/eco_$${round}_fast.spef) \
 			$(LAYOUT) flow/eco.tcl > $(RESULTS_DIR)/eco_$$round.log 2>&1 || { tail -20 $(RESULTS_DIR)/eco_$$round.log; exit 1; }; \
@@ -155,7 +164,7 @@ congestion-map: $(RESULTS_DIR)/congestion.png
 TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 POWER_STAGE ?= 4_cts
-POWER_ACTIVITY ?= $(BUILD)/signoff/sdm/activity/activity.tcl
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_SPEF ?=
 
 .PHONY: power-estimate
@@ -177,3 +186,20 @@ skew-report: $(RESULTS_DIR)/$(SKEW_STAGE).odb
 	SKEW_DB=$< SKEW_SPEF=$(SKEW_SPEF) SKEW_SINKS=$(RESULTS_DIR)/skew_$(SKEW_STAGE).tsv $(LAYOUT) scripts/skew_report.tcl \
 		> $(RESULTS_DIR)/skew_$(SKEW_STAGE).log 2>&1 || (tail -20 $(RESULTS_DIR)/skew_$(SKEW_STAGE).log; exit 1)
 	@grep "^skew:" $(RESULTS_DIR)/skew_$(SKEW_STAGE).log
+
+# Setup timing profile of a stage
+# PROFILE_STAGE is place, cts, global_route (routed afresh from the clock tree stage) or
+# final (the finished layout's extraction). The report gives WNS, TNS, failing endpoints,
+# a histogram by slack, the failing paths by unit and the worst paths split into clock,
+# cells and wires (scripts/timing_profile.py).
+PROFILE_STAGE ?= final
+PROFILE_DB = $(RESULTS_DIR)/$(if $(filter place,$(PROFILE_STAGE)),3_place,$(if $(filter cts global_route,$(PROFILE_STAGE)),4_cts,final)).odb
+PROFILE_OUT = $(RESULTS_DIR)/profile_$(PROFILE_STAGE)
+
+.PHONY: timing-profile
+timing-profile: $(PROFILE_DB)
+	PROFILE_STAGE=$(PROFILE_STAGE) PROFILE_DB=$(PROFILE_DB) PROFILE_SPEF=$(RESULTS_DIR)/final_slow.spef \
+		PROFILE_OUT=$(PROFILE_OUT) $(LAYOUT) scripts/timing_profile.tcl > $(PROFILE_OUT).log 2>&1 \
+		|| (tail -20 $(PROFILE_OUT).log; exit 1)
+	$(PYTHON_EXE) scripts/timing_profile.py $(PROFILE_OUT) $(PROFILE_STAGE) $(PROFILE_OUT).rpt
+	@head -1 $(PROFILE_OUT).rpt

@@ -600,7 +600,8 @@ puts [format "cts: %d port registers, %d early by over %.3f, %d moved" [dict siz
 
 # Delay the early port registers that found no leaf
 # A delay buffer of its own on the clock pin takes the size that brings the register nearest
-# the mean. One size step moves it by more than the tolerance, so the ECO stage sizes it
+# the mean, and is taken out again where every size leaves it further from the mean than
+# it was. One size step moves it by more than the tolerance, so the ECO stage sizes it
 # again on the routed wires.
 foreach name $unplaced {
     set pin [get_pins $name]
@@ -613,10 +614,26 @@ foreach name $unplaced {
         replace_cell $buffer $cell
         estimate_parasitics -placement
         set delayed [get_property $pin arrival_max_rise]
-        if {$best_cell eq "" || abs($delayed - $flop_mean) < abs($best_arrival - $flop_mean)} {
+        if {abs($delayed - $flop_mean) < abs($best_arrival - $flop_mean)} {
             set best_cell $cell
             set best_arrival $delayed
         }
+    }
+    if {$best_cell eq ""} {
+        # No size brings it nearer the mean than it is without one: the buffer goes again,
+        # and the register keeps its leaf.
+        set inst [$block findInst [get_full_name $buffer]]
+        set leaf_net [[$inst findITerm A] getNet]
+        set delay_net [[$inst findITerm X] getNet]
+        set iterm [$block findITerm $name]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $delay_net
+        estimate_parasitics -placement
+        puts [format "cts: %s early by %.3f, no delay brings it nearer, arrival %.3f (mean %.3f)" $name \
+            [expr {$flop_mean - $arrival}] [get_property $pin arrival_max_rise] $flop_mean]
+        continue
     }
     replace_cell $buffer $best_cell
     lappend tree_cells [get_full_name $buffer]
@@ -647,17 +664,22 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 # Repair hold at both corners
 # The SRAMs' address and data pins need up to 1 ns of hold, so their clock pins get a larger
 # hold uncertainty for this repair alone, which leaves them SRAM_HOLD_MARGIN in hand.
-set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
-foreach mode {func shift} {
-    set_mode $mode
-    set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
+# HOLD_REPAIR_CTS = 0 leaves hold to the timing ECO's extracted wires.
+if {$::env(HOLD_REPAIR_CTS)} {
+    set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_clock_uncertainty -hold $sram_clocks
+    }
+    set_mode func
+} else {
+    puts "cts: hold is left to the timing ECO"
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-foreach mode {func shift} {
-    set_mode $mode
-    unset_clock_uncertainty -hold $sram_clocks
-}
-set_mode func
 
 # Legalize
 detailed_placement

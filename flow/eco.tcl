@@ -285,17 +285,22 @@ if {!$failing} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
-    set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
-    foreach mode {func shift} {
-        set_mode $mode
-        set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
+    # ECO_HOLD_ROUNDS = last repairs hold in the last round alone, on the final extraction
+    if {$::env(ECO_HOLD_ROUNDS) eq "all" || $::env(ECO_ROUND) == $::env(ECO_ROUNDS)} {
+        set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
+        foreach mode {func shift} {
+            set_mode $mode
+            set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
+        }
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
+        foreach mode {func shift} {
+            set_mode $mode
+            unset_clock_uncertainty -hold $sram_clocks
+        }
+        set_mode func
+    } else {
+        puts "eco: hold is left to the last round"
     }
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
-    foreach mode {func shift} {
-        set_mode $mode
-        unset_clock_uncertainty -hold $sram_clocks
-    }
-    set_mode func
 
     # Legalize the new, resized and moved cells alone
     # Every other cell is locked, so that the routed wires around it stay valid.

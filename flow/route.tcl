@@ -58,17 +58,22 @@ puts "route: repair on the global routes"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
-foreach mode {func shift} {
-    set_mode $mode
-    set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
+# HOLD_REPAIR_ROUTE = 0 leaves hold to the timing ECO's extracted wires.
+if {$::env(HOLD_REPAIR_ROUTE)} {
+    set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_clock_uncertainty -hold $sram_clocks
+    }
+    set_mode func
+} else {
+    puts "route: hold is left to the timing ECO"
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-foreach mode {func shift} {
-    set_mode $mode
-    unset_clock_uncertainty -hold $sram_clocks
-}
-set_mode func
 detailed_placement
 global_route -end_incremental
 puts "route: global routes repaired"
