@@ -640,6 +640,55 @@ foreach name $unplaced {
     puts [format "cts: %s takes a delay %s, arrival %.3f to %.3f (mean %.3f)" $name $best_cell $arrival $best_arrival $flop_mean]
 }
 
+# Delay the early port registers of the other clocks
+# CTS_PORT_CLOCKS names further clocks whose port registers are held to their own clock's
+# mean arrival in the same way, by a delay buffer only, kept where a size brings the
+# register nearer the mean.
+foreach clock_name $::env(CTS_PORT_CLOCKS) {
+    set clock_pins [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins]
+    set clock_mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]] / [llength $clock_pins]}]
+    set delayed 0
+    foreach pin $clock_pins {
+        set name [get_full_name $pin]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $port_registers $name] || $clock_mean - $arrival <= $tolerance} {
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
+            -buffer_name cts_port_delay -net_name cts_port_delay]
+        set best_cell ""
+        set best_arrival $arrival
+        foreach cell $delay_cells {
+            replace_cell $buffer $cell
+            estimate_parasitics -placement
+            set later [get_property $pin arrival_max_rise]
+            if {abs($later - $clock_mean) < abs($best_arrival - $clock_mean)} {
+                set best_cell $cell
+                set best_arrival $later
+            }
+        }
+        if {$best_cell eq ""} {
+            set inst [$block findInst [get_full_name $buffer]]
+            set leaf_net [[$inst findITerm A] getNet]
+            set delay_net [[$inst findITerm X] getNet]
+            set iterm [$block findITerm $name]
+            $iterm disconnect
+            $iterm connect $leaf_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $delay_net
+            estimate_parasitics -placement
+            puts [format "cts: %s early by %.3f on %s, no delay brings it nearer" $name [expr {$clock_mean - $arrival}] $clock_name]
+            continue
+        }
+        replace_cell $buffer $best_cell
+        lappend tree_cells [get_full_name $buffer]
+        incr delayed
+        puts [format "cts: %s takes a delay %s, arrival %.3f to %.3f (%s mean %.3f)" $name $best_cell $arrival \
+            $best_arrival $clock_name $clock_mean]
+    }
+    puts [format "cts: %s: %d port registers delayed, mean %.3f" $clock_name $delayed $clock_mean]
+}
+
 set_dont_touch $tree_cells
 
 # Time both modes with the built tree
