@@ -212,7 +212,8 @@ scan-shift-fault: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 # Figures of the compare run against release 1.1's record
 # The sign-off command's record check holds excepted_endpoints to an absolute 0.02, so this
 # compare holds every recorded figure to 2% of its value (a slack to 2% of the period), as
-# the record bar is written; the fault target scales the table by 5%, which must fail.
+# the record bar is written; the fault target scales the table by 5%, and gives its rows
+# another configuration's name, and each must fail.
 RECORD_BASE_COMMIT := 475faf2
 RECORD_REPORT ?= $(SIGNOFF_OUT)/report.json
 
@@ -227,6 +228,11 @@ record-compare-fault:
 	@if $(PYTHON_EXE) scripts/record_compare.py $(RECORD_REPORT) $(RESULTS_DIR)/record_fault.csv 0.02 \
 			> $(RESULTS_DIR)/record_fault.log; then echo "record-compare-fault: a table 5% off passed"; exit 1; fi
 	@grep -c "FAIL " $(RESULTS_DIR)/record_fault.log | sed 's/$$/ figures failed/'
+	git show $(RECORD_BASE_COMMIT):runs/signoff.csv | awk -F, 'NR == 1 { print; next } { print "other," $$2 "," $$3 }' \
+		> $(RESULTS_DIR)/record_fault_name.csv
+	@if $(PYTHON_EXE) scripts/record_compare.py $(RECORD_REPORT) $(RESULTS_DIR)/record_fault_name.csv 0.02 \
+			> $(RESULTS_DIR)/record_fault_name.log 2>&1; then echo "record-compare-fault: another configuration's rows passed"; exit 1; fi
+	@cat $(RESULTS_DIR)/record_fault_name.log
 	@echo "record-compare-fault: failed as expected"
 
 # Goals of release 1.3 beside the sign-off command's
