@@ -264,12 +264,18 @@ include flow/grade_$(GRADE).mk
 # equivalence of the placed netlist, the early sign-off run and the reset check.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function
-ci: ci-function bench-lanes bench-lanes-fault ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
+.PHONY: ci ci-function ci-grade-150
+ci: ci-function ci-grade-150 bench-lanes bench-lanes-fault ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
 	@echo "ci: every step passed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci$(GRADE_SUFFIX)
+
+# The 150 MHz grade's design description and bench at 6.666 ns. Its coverage and mutants
+# need every bench run to pass, and one cannot at that period (tb/pending), so they run on
+# the 133 MHz grade above, with the same RTL and bench.
+ci-grade-150:
+	signoff run signoff/sdm_150.toml --only lock,design,bench --out $(BUILD)/signoff-ci_150
 
 # Sign-off from a clean build
 # Every stage is rebuilt, the sign-off command runs in full, and then the project's own
