@@ -235,9 +235,11 @@ record-compare-fault:
 	@cat $(RESULTS_DIR)/record_fault_name.log
 	@echo "record-compare-fault: failed as expected"
 
-# Goals of release 1.3 beside the sign-off command's
-# The skew goals are read from the finished layout's slow SPEF, and the overflow from the
-# route stage's log after its repair on the global routes.
+# Skew and overflow goals beside the sign-off command's
+# Both grades bound the skews alike (release 1.3's goals, and the 150 MHz grade's in
+# signoff/sdm_150.toml). The skew goals are read from the finished layout's slow SPEF, for
+# core_clk's flops and port registers, and the overflow from the route stage's log after its
+# repair on the global routes. The sign-off command's port_skew_ns covers cfg_clk too.
 GOAL_CLOCK_SKEW := 0.19
 GOAL_PORT_SKEW := 0.08
 GOALS_SKEW_RUN = SKEW_DB=$(CHECKED_DIR)/final.odb SKEW_SPEF=$(CHECKED_DIR)/final_slow.spef $(LAYOUT) scripts/skew_report.tcl

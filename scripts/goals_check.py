@@ -50,7 +50,7 @@ def main():
     if failed:
         print("goals: FAIL")
         return 1
-    print("goals: PASS, clock skew, port register skew and overflow within the goals of release 1.3")
+    print("goals: PASS, clock skew, port register skew and overflow within their goals")
     return 0
 
 
