@@ -13,3 +13,17 @@ sdm,setup_slack_ns,0.59411
 sdm,synth_cells,33601
 sdm,timed_endpoints,40665
 sdm,wire_length_um,2.85956e+06
+sdm_150,bench_llr_per_kcycle,1000
+sdm_150,cell_area_um2,873692
+sdm_150,core_area_um2,2.23069e+06
+sdm_150,die_area_um2,2.30041e+06
+sdm_150,excepted_endpoints,8560
+sdm_150,exceptions,16
+sdm_150,hold_slack_ns,0.085487
+sdm_150,max_delays_ns,14.166
+sdm_150,period_ns,6.666
+sdm_150,power_mw,47.748
+sdm_150,setup_slack_ns,0.249353
+sdm_150,synth_cells,34045
+sdm_150,timed_endpoints,40665
+sdm_150,wire_length_um,2.95732e+06
