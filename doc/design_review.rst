@@ -452,6 +452,72 @@ and from the trials of run 14 (runs, Run 14). No RTL changed.
        and the bench is fixed for this release.
      - run 14, the FIFO bypass trial
 
+Release 1.4
+-----------
+
+Release 1.4 adds the 150 MHz grade from the same RTL, bench and flow. These
+cases come from its control layout, release 1.3's flow with only the grade's
+constraints (runs, Run 16). No RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - An early port register gets a delay buffer of the size nearest the
+       mean even where every size leaves it further away than it was: in
+       the 150 MHz control ``u_bist.test_mode`` went from 0.063 ns early to
+       0.077 ns late, and the sign-off port skew was 0.123 ns.
+     - high
+     - The buffer is kept only where a size brings the register nearer the
+       mean, and taken out again otherwise. The 133 MHz grade's two buffers
+       bring their registers nearer and stay.
+     - the sign-off command's ``clocks`` check and ``port_skew_ns`` goal
+   * - 39
+     - The tree stage brings only ``core_clk``'s port registers to the mean,
+       and the 150 MHz control left ``u_cfg_port.reg_ack`` 0.081 ns before
+       the ``cfg_clk`` mean, over the 0.08 ns goal.
+     - medium
+     - ``CTS_PORT_CLOCKS`` gives further clocks the same delay buffers; the
+       150 MHz grade sets ``cfg_clk``.
+     - the sign-off command's ``port_skew_ns`` goal. ``make goals-check``
+       reads ``core_clk``'s port registers only.
+   * - 40
+     - Hold is repaired after the tree, on the global routes and in each ECO
+       round, and every repair also pads endpoints that meet hold narrowly:
+       the first ECO round of release 1.3 placed 357 cells for one endpoint
+       under the margin, the 150 MHz control's 475.
+     - medium
+     - The 150 MHz grade repairs hold once, in the last ECO round on its
+       extraction: 1,284 hold cells against the control's 1,494. The 133 MHz
+       grade keeps its five repairs, since one repair saved it 48 cells for
+       822 um2 more area and 12 ps more skew.
+     - the sign-off command's ``slack`` check at the fast corner
+   * - 41
+     - The locked bench's STATUS-read stall sweep waits at most six
+       ``cfg_clk`` edges for each of three phases of ``cfg_clk`` against
+       ``core_clk``. At 6.666 ns against its 20 ns ``cfg_clk`` the phase
+       moves 2 ps a cycle, so ``test=backpressure`` stops with "phase 0
+       never reached" whatever the RTL.
+     - high
+     - None in the project: the bench is locked. The run and the checks that
+       need it (coverage, mutants, gate-level runs) stand in ``tb/pending``
+       for the 150 MHz grade, which is therefore not signed off.
+     - the sign-off command's ``bench`` check, which fails on it
+   * - 42
+     - ``scripts/record_compare.py`` read every row of ``runs/signoff.csv``
+       whatever its configuration, so with both grades recorded it would
+       compare one grade's figures with the other's.
+     - low
+     - It compares only the rows of the report's own configuration, and
+       fails where the report has no name or the table no row of it.
+     - ``make record-compare-fault``
+
 Mutants that no port can see
 ----------------------------
 

@@ -2,7 +2,8 @@ Demapper integration
 ====================
 
 ``sdm`` is delivered as a flat hard block of 1,795.20 x 1,281.42 um in IHP
-SG13G2 for the top level of the demodulator. It runs ``core_clk`` at 7.5 ns
+SG13G2 for the top level of the demodulator, in two speed grades. It runs
+``core_clk`` at 7.5 ns (the 133 MHz grade) or 6.666 ns (the 150 MHz grade)
 and the register port's ``cfg_clk`` at 20 ns, takes its symbols from carrier
 recovery on the west edge and gives its LLRs to the decoder on the east edge.
 This guide tells you what your top level must provide and keep. The ports,
@@ -10,8 +11,12 @@ registers and their behaviour are in the interface document (Demapper
 interface), and the implementation is in the design plan (Demapper design
 plan).
 
-The figures come from run 15 at commit ff19484 (release 1.3), ``make
-signoff`` from a clean checkout: the sign-off report of that build, the
+The sections below give the 133 MHz grade; the 150 MHz grade has a section
+of its own at the end (The 150 MHz grade), with every figure that differs.
+Both grades have the same outline, pins, straps, layers, resets, test
+access and register port. The 133 MHz grade's figures come from run 15 at
+commit ff19484 (release 1.3), ``make
+signoff`` from a clean checkout, which run 16 rebuilt unchanged: the sign-off report of that build, the
 project's own checks on it and ``make handoff`` on its routed layout. Figures marked as
 estimates rest on the SRAMs' abstracts or on their Liberty tables at the
 typical corner.
@@ -573,3 +578,130 @@ group holds one ``sg13g2_sdfrbpq_1`` flop, whose clock pin is on
 ``core_clk``, so the 63 flops are sinks of its tree. They are in no scan
 chain. The cells' outputs are left open. ``sdm.v`` and ``sdm_lvs.v`` contain
 all 819 cells, so your LVS and your timing see them.
+
+The 150 MHz grade
+-----------------
+
+The 150 MHz grade is the same block, with the same RTL, function, outline,
+pins, TopMetal1 straps, SRAM placement and spare groups
+(``make handoff-abstract GRADE=150``: no difference from release 1.0's
+abstract), laid out for ``core_clk`` at 6.666 ns. Its figures come from run
+16 (``runs/r16_speed_grade.rst``), ``make signoff GRADE=150`` from an empty
+build. That grade is not signed off: its sign-off verdict is SIGNOFF OPEN,
+because one run of the locked bench cannot pass at 6.666 ns (Open items in
+the README). Every other check passed, all its goals among them.
+
+Views
+    ``make handoff GRADE=150`` writes the grade's views into
+    ``build/handoff_150/``, with the same names as the 133 MHz grade's
+    (``sdm.gds``, ``sdm.lef``, both Liberty models, both netlists, both
+    SPEF files, ``sdm_func.sdc``, ``sdm_shift.sdc`` and
+    ``boundary_timing.txt``). Use one grade's set together: the layouts
+    differ, so the models, netlists and parasitics of one grade do not
+    describe the other. ``sdm.lef`` has the same pins and straps in both.
+
+Clocks
+    ``core_clk`` 6.666 ns with 0.225 ns of setup and 0.05 ns of hold
+    uncertainty; ``cfg_clk`` 20 ns; both clocks 40 ns in the ``shift``
+    mode; derates 0.95 and 1.05 on cells and nets. ``sdm_func.sdc`` carries
+    the period.
+
+Port budgets
+    Unchanged in nanoseconds, and counted from the mean clock arrival as in
+    the 133 MHz grade: ``sym_*`` and ``sym_ready`` 3.4 ns, ``llr_*`` and
+    ``llr_ready`` 3.75 ns, the register port 8 ns each way, the BIST port
+    3.75 ns, and the scan ports as in the table of Clocks and constraints.
+    At 6.666 ns, carrier recovery keeps 3.27 ns of the cycle for its own
+    side, and the decoder 2.92 ns.
+
+Crossing bounds
+    The paths of the crossing table are bounded to one ``core_clk`` period,
+    6.666 ns, with the clock latency ignored and no hold check. The bound is
+    shorter than either synchronizer's latency.
+
+Boundary timing (run 16, ``build/handoff_150/boundary_timing.txt``; same
+terms as the 133 MHz grade's table, worst port of each group):
+
+==================== ======================= =========== ===========
+Ports                Figure                  Slow (ns)   Fast (ns)
+==================== ======================= =========== ===========
+``sym_*`` inputs     setup                   -0.837      -0.227
+``sym_*`` inputs     hold                    1.823       0.776
+``llr_ready``        setup                   0.097       0.135
+``llr_ready``        hold                    1.588       0.727
+``reg_*`` inputs     setup                   0.884       0.708
+``reg_*`` inputs     hold                    0.423       0.209
+``bist_*`` inputs    setup                   -0.415      -0.104
+``bist_*`` inputs    hold                    1.879       0.802
+``sym_ready``        clock to output, late   3.435       1.375
+``sym_ready``        clock to output, early  3.034       1.215
+``llr_*`` outputs    clock to output, late   3.389       1.364
+``llr_*`` outputs    clock to output, early  2.758       1.153
+``reg_ack``,         clock to output, late   1.661       0.652
+``reg_rdata``
+``reg_ack``,         clock to output, early  1.250       0.508
+``reg_rdata``
+``bist_dout``        clock to output, late   3.860       1.514
+``bist_dout``        clock to output, early  2.950       1.204
+==================== ======================= =========== ===========
+
+Every figure of both models lies within 3.7 ps of the routed block (``make
+handoff GRADE=150``, limit 10 ps).
+
+Insertion delay (run 16, ``make insertion-delay``; ns from the clock pin,
+midway between the early and late arrival). Balance the flops at your side of
+each interface to these means:
+
+============================== ========= ========= =========
+Neighbour                      Clock     Slow (ns) Fast (ns)
+============================== ========= ========= =========
+carrier recovery (west)        core_clk  2.290     0.940
+decoder (east)                 core_clk  2.315     0.967
+register port master           cfg_clk   0.757     0.310
+============================== ========= ========= =========
+
+========== ============================ ====== ===== ===== ===== =====
+Clock      Sinks                        Corner Count Min   Mean  Max
+========== ============================ ====== ===== ===== ===== =====
+core_clk   all flops                    slow   7,373 2.190 2.301 2.363
+core_clk   all flops                    fast   7,373 0.889 0.942 0.973
+core_clk   symbol port flops            slow   27    2.257 2.290 2.302
+core_clk   LLR port flops               slow   64    2.295 2.315 2.346
+core_clk   SRAM read-port clock pins    slow   10    1.816 1.885 1.932
+core_clk   SRAM write-port clock pins   slow   10    2.257 2.286 2.311
+cfg_clk    all flops                    slow   144   0.665 0.752 0.803
+cfg_clk    register port flops          slow   83    0.725 0.757 0.803
+cfg_clk    register port flops          fast   83    0.296 0.310 0.330
+========== ============================ ====== ===== ===== ===== =====
+
+The sign-off command's means over the port registers are 2.338 ns
+(``core_clk``) and 0.750 ns (``cfg_clk``) at the slow corner, with every
+port register within 0.052 ns of its mean, and its clock skew over all flops
+is 0.170 ns. Every sink lies within the 2.7 ns cap. The register port's
+``reg_ack`` and ``req_pin`` each have a delay buffer on their clock pin,
+which holds them at the ``cfg_clk`` mean.
+
+Power and IR drop (run 16, workload run at 6.666 ns, typical corner; an
+estimate, as for the 133 MHz grade):
+
+======================== =========
+Part                     Power
+======================== =========
+clock network            11.12 mW
+sequential cells         17.03 mW
+combinational cells      7.72 mW
+SRAMs                    11.88 mW
+total                    47.75 mW
+======================== =========
+
+The static IR drop at that power, with an ideal source on every TopMetal1
+strap, is 0.97 mV on ``VDD`` (0.081%) and 1.02 mV on ``VSS`` (0.085%),
+against 3% for each rail.
+
+Test
+    The ``shift`` mode is the 133 MHz grade's. In run 16 it met setup with
+    2.346 ns to spare at the slow corner and hold with 0.085 ns at the fast
+    corner. The scan chains are stitched anew for this layout (8 chains of
+    931 or 932 flops, ``make scan-shift GRADE=150``), so pattern sets must
+    come from this grade's netlist.
+

@@ -50,8 +50,9 @@ Clocks, resets and register port (south edge)
 =================== === ===== ==============================================
 Port                Dir Width Meaning
 =================== === ===== ==============================================
-``core_clk``        in  1     133 MHz (7.5 ns), everything but the register
-                              port's own side
+``core_clk``        in  1     133 MHz (7.5 ns), or 150 MHz (6.666 ns) in
+                              the 150 MHz grade (see Speed grades),
+                              everything but the register port's own side
 ``cfg_clk``         in  1     50 MHz (20 ns), asynchronous to ``core_clk``
 ``core_rst_n``      in  1     core reset, active low, asynchronous assertion
 ``cfg_rst_n``       in  1     register port reset, active low, asynchronous
@@ -87,6 +88,39 @@ Port                Dir Width Meaning
 ``bist_din``        in  32    write data
 ``bist_dout``       out 32    read data
 =================== === ===== ==============================================
+
+Speed grades
+------------
+
+The block comes in two grades from one RTL, one bench and one layout flow,
+with the same function, outline, pins, memories, modes and straps. They
+differ only in the ``core_clk`` period that they are built and signed off
+for.
+
+=========================== ===================== =====================
+Figure                      133 MHz grade         150 MHz grade
+=========================== ===================== =====================
+``core_clk`` period, func   7.5 ns                6.666 ns
+``core_clk`` uncertainty    0.225 ns setup,       0.225 ns setup,
+                            0.05 ns hold          0.05 ns hold
+``cfg_clk`` period          20 ns                 20 ns
+shift mode, both clocks     40 ns                 40 ns
+``sym_*`` input delay       3.4 ns                3.4 ns
+``sym_ready`` output delay  3.4 ns                3.4 ns
+``llr_*`` output delay      3.75 ns               3.75 ns
+``llr_ready`` input delay   3.75 ns               3.75 ns
+register port, each way     8 ns on ``cfg_clk``   8 ns on ``cfg_clk``
+clock insertion delay       2.7 ns at most        2.7 ns at most
+on-chip variation           5% early and late     5% early and late
+=========================== ===================== =====================
+
+The neighbours' budgets stay in nanoseconds in the faster grade, because
+carrier recovery abuts the block and the decoder registers across a channel.
+Every cycle count on this page holds in both grades: the latency from symbol
+to LLR, the centroid update's one cycle from the registered state to the
+write-back and the forward, the update-to-lane count and the register
+access's cycles. Throughput is one symbol per ``core_clk`` cycle in either
+grade, so the 150 MHz grade moves 150 Msymbol/s.
 
 Handshakes
 ----------

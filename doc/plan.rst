@@ -428,3 +428,70 @@ Insertion delay
 IR drop
     3% of each rail at most for the block alone, static, at the workload's
     power.
+
+The 150 MHz grade
+-----------------
+
+The 150 MHz grade is the same design built for ``core_clk`` at 6.666 ns:
+one RTL, one bench and one flow, with the outline, pins, SRAM placement,
+TopMetal1 straps and the 63 spare groups of release 1.3. ``make GRADE=150``
+selects its constraints (``SDM_GRADE`` in ``constraints/func.sdc``), its
+design description (``design_150.json``), its sign-off configuration
+(``signoff/sdm_150.toml``), its build folders (``build/sdm_150``,
+``build/handoff_150``) and its settings (``flow/grade_150.mk``).
+
+Clocks
+    ``core_clk`` is 6.666 ns in ``func``, with 225 ps of setup and 50 ps of
+    hold uncertainty and 5% on-chip variation, as in the 133 MHz grade.
+    ``cfg_clk`` (20 ns), the ``shift`` mode (40 ns on both clocks) and the
+    register port are unchanged. The crossings' bounds follow the period
+    (6.666 ns), and still lie below either synchronizer's latency.
+
+Stage
+    6.666 ns less 225 ps of uncertainty leaves 6.441 ns. The flop's clock to
+    output and setup leave about 5.9 ns, and the 5% late derate on the data
+    path about 5.6 ns, or 13 to 17 gate levels, against 15 to 20 at 7.5 ns.
+    Synthesis maps to the grade's period from the same constraints, and
+    with 34,045 cells against 33,601 reaches it with 0.02 ns to spare by
+    its own estimate.
+
+SRAM read
+    5.8 ns of derated read, 0.225 ns of uncertainty, about 0.3 ns of the
+    capture flop's setup and 0.02 ns of wire need about 6.35 ns, so the
+    read path still fits without an early clock, with about 0.3 ns to
+    spare. The port B reads into ``b_dout_q`` are the grade's worst paths
+    (0.245 ns on the routed control, where the SRAM's clock pin arrived
+    0.25 ns after the capture flop's); port A's early clock gives its reads
+    0.4 ns more.
+
+Ports
+    The budgets stay in nanoseconds: ``sym_*`` 3.4 ns, ``llr_*`` and
+    ``llr_ready`` 3.75 ns, the register port 8 ns. Both streams stay
+    registered at their pins. ``llr_ready`` leaves 2.9 ns inside the block
+    for its load enables, against 3.5 ns at 7.5 ns; on the grade's control
+    layout it met setup with 0.51 ns to spare, the symbol inputs with 1.59 ns.
+
+Transitions
+    The 0.64 ns limit on data nets still holds at 6.666 ns. It rests on the
+    0.6408 ns step of the cells' delay tables, below which every delay is
+    read from the finer steps, and on the scan flop's setup growing by at
+    most 0.19 ns over that of a sharp edge; neither depends on the period.
+    At 6.666 ns it is 9.6% of the period, and a net at the limit costs its
+    path at most 0.19 ns of the stage's 5.6 ns. The setup-critical paths,
+    which repair sizes, run far below it. The clock-path limit of 0.2 ns
+    and the insertion-delay cap of 2.7 ns are unchanged.
+
+Clock tree and hold
+    The tree is release 1.3's, with two settings of the grade's own. The
+    ``cfg_clk`` port registers are held to their clock's mean arrival like
+    ``core_clk``'s, by a delay buffer kept only where it brings the
+    register nearer. Hold is repaired once, in the last ECO round on its
+    extraction, instead of after the tree, on the global routes and in each
+    round. On the trees' uncommon part the 5% derates cost the worst paths
+    about 0.09 ns; the tree is left as it is, because setup already meets
+    its goal and a larger tree draws more power (runs, Run 16).
+
+Utilization
+    The 53% of the floorplan belongs to the 133 MHz grade's RTL freeze,
+    where the outline was derived. The 150 MHz grade keeps that outline,
+    and its utilization is a figure, which the cell-area goal bounds.

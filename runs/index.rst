@@ -26,6 +26,10 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 14  1962f5d control        +0.380   0        +0.040    3 i      0     1,364,930  r14_power_recovery
 14  (trial) trial U        +0.611   0        +0.055    0        0     1,307,116  r14_power_recovery
 15  ff19484 release        +0.594   0        +0.063    0        0     1,310,489  r15_release
+16  026b9ea 150 control    +0.245   0        +0.096    0 j      0     1,319,093  r16_speed_grade
+16  (trial) 150 trial T5   +0.249   0        +0.085    0 j      -     1,316,279  r16_speed_grade
+16  4c93fbe 150 candidate  +0.249   0        +0.085    0 j      0     1,316,279  r16_speed_grade
+16  41b6587 133 rebuild    +0.594   0        +0.063    0        0     1,310,489  r16_speed_grade
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -45,4 +49,8 @@ command's. (i) Tracks over the reduced capacities on one gcell edge. Run 14
 is the control of release 1.3 (release 1.2's RTL through the flow of commit
 1962f5d), its clock-tree trials and trial U, routed from the control's
 placement; run 15 is release 1.3. Their figures are the sign-off command's,
-and their areas are cells and SRAMs.
+and their areas are cells and SRAMs. (j) Run 16 is the 150 MHz grade: its slacks are
+at 6.666 ns. Its route stage's first global route left one edge one track
+over the reduced capacity and its repair none. The candidate's sign-off
+verdict is SIGNOFF OPEN on the locked bench's one run; the 133 MHz rebuild
+equals run 15.
