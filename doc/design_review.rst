@@ -494,7 +494,8 @@ constraints (runs, Run 16). No RTL changed.
        under the margin, the 150 MHz control's 475.
      - medium
      - The 150 MHz grade repairs hold once, in the last ECO round on its
-       extraction: 1,284 hold cells against the control's 1,494. The 133 MHz
+       extraction: 1,326 hold cells in its candidate build against the
+       control's 1,494 (1,284 in trial T4). The 133 MHz
        grade keeps its five repairs, since one repair saved it 48 cells for
        822 um2 more area and 12 ps more skew.
      - the sign-off command's ``slack`` check at the fast corner

@@ -3,9 +3,10 @@
 # constraints), with two settings of its own (runs/r16_speed_grade.rst):
 # - Hold is repaired once, in the last ECO round on that round's extraction, and not
 #   after the tree, on the global routes or in the first round. The grade's control placed
-#   1,494 hold cells over five repairs; one repair placed 1,284, for 3,070 um2 less area
-#   and the same setup. The 133 MHz grade keeps its repairs: there the same change saved
-#   48 cells but took 822 um2 more and 12 ps more skew.
+#   1,494 hold cells over five repairs; one repair placed 1,284 (trial T4), for 3,070 um2
+#   less area and the same setup, and the candidate build 1,326. The 133 MHz grade keeps
+#   its repairs: there the same change saved 48 cells but took 822 um2 more and 12 ps more
+#   skew.
 # - The cfg_clk port registers are brought to their clock's mean too. In the control the
 #   tree left u_cfg_port.reg_ack 0.081 ns early, over the port skew goal of 0.08 ns.
 HOLD_REPAIR_CTS := 0

@@ -37,7 +37,14 @@ failing endpoints  0         0         0            0
 ================== ========= ========= ============ ======
 
 No endpoint failed at any stage, so there is no failing path to group by
-unit. The routed WNS equals the sign-off command's (+0.245 ns).
+unit. The routed WNS equals the sign-off command's (+0.245 ns). The reports
+of each stage, with the 20 worst paths each split into clock, the derates'
+share on the uncommon part, cells and wires, are in ``runs/r16_profiles/``
+(``control_*.txt``, written by ``make timing-profile``), beside those of
+both grades' release-candidate builds. ``llr_ready``, which had about
++0.06 ns on release 1.3's layout timed at 6.666 ns, met setup with +0.51 ns
+on the control and +0.38 ns on the candidate, since the grade's own repair
+sizes its path; it needed nothing more.
 
 From the tree stage on, the worst paths are the reads of the point-state
 SRAM's port B into ``u_point_sram.b_dout_q``; at placement the input FIFO's
@@ -145,7 +152,8 @@ the sign-off command's (``--only slack,clocks,power,placement``) unless noted.
    each take an ``sg13g2_buf_1`` and sit within 4 ps of the ``cfg_clk`` mean
    at the tree stage. Clock skew 0.170 ns, port register skew 0.052 ns, power
    47.75 mW, cell area 873,692 um2 (+256 um2), setup +0.249 ns, hold
-   +0.085 ns.
+   +0.085 ns, and 1,326 hold cells (657 buffers and 669 delay cells, 42 more
+   than T4 on its own layout).
 
 The 150 MHz grade carries all three (``flow/grade_150.mk`` and the port rule
 in ``flow/cts.tcl``). Trial T3, measure 1 alone from the control's database,
@@ -281,6 +289,10 @@ check's simulation time (27.6 s against 33.6 s). The inputs that changed
 since run 15, ``constraints/func.sdc`` (the period now read from
 ``SDM_GRADE``) and the flow scripts (the 150 MHz grade's settings, off by
 default), leave the 133 MHz grade's layout as it was.
+
+``runs/r16_profiles/grade_133_final.txt`` profiles the 133 MHz build on the
+flow's own extraction, which reads its WNS as +0.530 ns against the sign-off
+command's +0.594 ns; on the 150 MHz builds the two agree within 1 ps.
 
 Worst paths
 -----------
