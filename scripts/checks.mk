@@ -237,16 +237,18 @@ record-compare-fault:
 
 # Skew and overflow goals beside the sign-off command's
 # Both grades bound the skews alike (release 1.3's goals, and the 150 MHz grade's in
-# signoff/sdm_150.toml). The skew goals are read from the finished layout's slow SPEF, for
-# core_clk's flops and port registers, and the overflow from the route stage's log after its
-# repair on the global routes. The sign-off command's port_skew_ns covers cfg_clk too.
+# signoff/sdm_150.toml). The skew goals are read from the finished layout's slow SPEF: the
+# clock skew over core_clk's flops, and the port register skew of core_clk (against the mean
+# of all its flops) and of cfg_clk (against the mean of its port registers, as sign-off reads
+# it), both held to the port skew goal. The overflow comes from the route stage's log after
+# its repair on the global routes.
 GOAL_CLOCK_SKEW := 0.19
 GOAL_PORT_SKEW := 0.08
 GOALS_SKEW_RUN = SKEW_DB=$(CHECKED_DIR)/final.odb SKEW_SPEF=$(CHECKED_DIR)/final_slow.spef $(LAYOUT) scripts/skew_report.tcl
 GOALS_CHECK = python3 scripts/goals_check.py $(CHECK_LOG_DIR)/goals_skew.log
 
 .PHONY: goals-check goals-check-fault
-$(CHECK_LOG_DIR)/goals_skew.log: $(CHECKED_DIR)/final.odb
+$(CHECK_LOG_DIR)/goals_skew.log: $(CHECKED_DIR)/final.odb $(call stamp,scripts/skew_report.tcl)
 	@mkdir -p $(CHECK_LOG_DIR)
 	@echo "goals: reading the clock skew of $(CHECKED_DIR)/final.odb at the slow corner"
 	@$(GOALS_SKEW_RUN) > $@.part 2>&1 || { tail -5 $@.part; echo "goals: FAIL, the skew report ended early"; exit 1; }

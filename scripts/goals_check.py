@@ -7,6 +7,7 @@ import sys
 
 FLOPS = re.compile(r"^skew: \d+ flops of core_clk, \S+ to \S+ ns, mean \S+ ns, skew (\S+) ns$")
 PORTS = re.compile(r"^skew: port register skew (\S+) ns")
+CFG_PORTS = re.compile(r"^skew: cfg_clk port register skew (\S+) ns")
 OVERFLOW = re.compile(r"^overflow: (\d+) tracks on (\d+) gcell edges")
 
 
@@ -35,6 +36,7 @@ def main():
     checks = [
         ("clock skew", args.skew_log, FLOPS, args.clock_skew, "ns"),
         ("port register skew", args.skew_log, PORTS, args.port_skew, "ns"),
+        ("cfg_clk port register skew", args.skew_log, CFG_PORTS, args.port_skew, "ns"),
         ("global-route overflow", args.overflow_log, OVERFLOW, args.overflow, "tracks"),
     ]
     for name, path, pattern, limit, unit in checks:
@@ -50,7 +52,7 @@ def main():
     if failed:
         print("goals: FAIL")
         return 1
-    print("goals: PASS, clock skew, port register skew and overflow within their goals")
+    print("goals: PASS, clock skew, port register skew of both clocks and overflow within their goals")
     return 0
 
 

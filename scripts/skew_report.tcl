@@ -211,6 +211,33 @@ set port_offsets [lsort -real -decreasing -index 0 [lmap {name sink} $sinks {
 lassign [lindex $port_offsets 0] worst offset name
 puts [format "skew: port register skew %.3f ns, %s at %+.3f ns from the mean" $worst $name $offset]
 
+# The cfg_clk port registers
+# As sign-off reads a clock's port registers, each is measured from the mean over the port
+# registers of its own clock.
+set cfg_ports {}
+foreach pin [all_registers -clock [get_clocks cfg_clk] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $port_pins $name]} {
+        set latency [arrival $pin]
+        if {$latency eq ""} {
+            puts "skew: FAIL, no clock arrival at the cfg_clk port register $name"
+            exit 1
+        }
+        dict set cfg_ports $name $latency
+    }
+}
+if {![dict size $cfg_ports]} {
+    puts "skew: FAIL, no cfg_clk port register found"
+    exit 1
+}
+set cfg_mean [expr {[tcl::mathop::+ {*}[dict values $cfg_ports]] / [dict size $cfg_ports]}]
+set cfg_offsets [lsort -real -decreasing -index 0 [lmap {name latency} $cfg_ports {
+    list [expr {abs($latency - $cfg_mean)}] [expr {$latency - $cfg_mean}] $name
+}]]
+lassign [lindex $cfg_offsets 0] worst offset name
+puts [format "skew: cfg_clk port register skew %.3f ns, %s at %+.3f ns from the mean of %d port registers, %.3f ns" \
+    $worst $name $offset [dict size $cfg_ports] $cfg_mean]
+
 # Print the groups
 group_table "By kind (ns)" {dict get $sink kind} {"ungated flop" "gated flop" "spare flop" "SRAM B (write)" "SRAM A (read)"}
 group_table "Flops by tap (ns)" {
