@@ -485,8 +485,9 @@ constraints (runs, Run 16). No RTL changed.
      - medium
      - ``CTS_PORT_CLOCKS`` gives further clocks the same delay buffers; the
        150 MHz grade sets ``cfg_clk``.
-     - the sign-off command's ``port_skew_ns`` goal. ``make goals-check``
-       reads ``core_clk``'s port registers only.
+     - the sign-off command's ``port_skew_ns`` goal, and ``make goals-check``,
+       which now reads the ``cfg_clk`` port registers too (0.089 ns on the
+       control, a failure; 0.046 ns on the candidate)
    * - 40
      - Hold is repaired after the tree, on the global routes and in each ECO
        round, and every repair also pads endpoints that meet hold narrowly:

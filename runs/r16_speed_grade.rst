@@ -198,6 +198,12 @@ naming the planted gate, as before)::
     goals: pass global-route overflow 0 tracks, at most 0 (build/sdm_150/goals_overflow.log)
     own-checks: every check passed
 
+``make goals-check`` read ``core_clk``'s port registers only in this run.
+It now reads the ``cfg_clk`` port registers as well, against their own mean
+as the sign-off command does: 0.046 ns on this build, 0.022 ns on the 133 MHz
+build, and 0.089 ns on the control, which it fails (the sign-off command gave
+0.052, 0.036 and 0.081 ns).
+
 The figures of ``sdm_150`` were recorded in ``runs/signoff.csv`` by this run
 (``RECORD=--record``); the ``sdm`` rows are unchanged.
 
