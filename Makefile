@@ -255,6 +255,7 @@ include scripts/checks.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/bench.mk
+include tools/bench_change.mk
 
 # Settings of the grade, after the defaults that they replace
 include flow/grade_$(GRADE).mk
@@ -300,6 +301,49 @@ signoff:
 # The layout is built in full from the RTL, and its synthesis is the netlist that sign-off
 # compares it with.
 layout: synth gds handoff
+
+# Bench change that waits for the lock
+# tb/changes/cfg_clk_phase.patch changes the locked bench, so that the bench sets the phase of
+# cfg_clk against core_clk and every run holds at 6.666 ns as at 7.5 ns. The bench is locked,
+# so the change stays a patch until the lock holds it. For each grade, this applies it to a copy
+# of the committed project in the build folder, links the grade's built layout into the copy,
+# drops from the copy's tb/pending the 150 MHz grade's rows that the change closes, and runs
+# the function and power checks there with their own output folder. Each run must end SIGNOFF
+# PARTIAL, with none of these checks failing. The layout must be built first (make layout,
+# with GRADE=150 for the faster grade).
+# Then the power check runs again over the workload's stream at one symbol per cycle: from the
+# 2,000th to the 10,000th LLR word that the workload run checks, a window of 8,000 cycles, in a
+# configuration that adds that window to the grade's. Its figure is an estimate of the power
+# at one symbol per cycle (doc/integration.rst), not a sign-off figure.
+BENCH_CHANGE_PATCH = tb/changes/cfg_clk_phase.patch
+BENCH_CHANGE_DIR ?= $(BUILD)/bench-change
+BENCH_CHANGE_CHECKS = design,bench,coverage,mutants,gatesim,power
+BENCH_CHANGE_GRADES = 133 150
+WORKLOAD_LOG = bench/run.test=workload,seed=1.log
+
+.PHONY: bench-change bench-change-133 bench-change-150
+bench-change: $(foreach grade,$(BENCH_CHANGE_GRADES),bench-change-$(grade))
+
+bench-change-133 bench-change-150: bench-change-%:
+	@config=sdm$(if $(filter 150,$*),_150,); copy=$(BENCH_CHANGE_DIR)/copy_$*; out=$(abspath $(BENCH_CHANGE_DIR)); \
+	rm -rf $$copy $$out/signoff_$* $$out/window_$* && mkdir -p $$copy/build && \
+	git archive HEAD | tar -x -C $$copy && \
+	{ patch -s -d $$copy -p1 < $(BENCH_CHANGE_PATCH) || { echo "bench-change: $(BENCH_CHANGE_PATCH) does not apply"; exit 1; }; } && \
+	sed -i '/^# The 150 MHz grade/,$$d' $$copy/tb/pending && \
+	{ ! grep -q '^sdm_150:' $$copy/tb/pending || { echo "bench-change: sdm_150 rows left in the copy's tb/pending"; exit 1; }; } && \
+	ln -s $(abspath $(BUILD))/$$config $$copy/build/$$config && \
+	for file in synth.v final.def final.gds; do \
+	  test -s $$copy/build/$$config/$$file || { echo "bench-change: no $(BUILD)/$$config/$$file; build the layout first"; exit 1; }; done && \
+	echo "bench-change: $$config: signoff run --only $(BENCH_CHANGE_CHECKS) in $$copy" && \
+	(cd $$copy && signoff run signoff/$$config.toml --only $(BENCH_CHANGE_CHECKS) --out $$out/signoff_$*) && \
+	log=$$out/signoff_$*/$(WORKLOAD_LOG); \
+	from=$$(sed -n 's/^\[\([0-9.]*\) ns\] 2000 LLR words checked.*/\1/p' $$log); \
+	to=$$(sed -n 's/^\[\([0-9.]*\) ns\] 10000 LLR words checked.*/\1/p' $$log); \
+	{ [ -n "$$from" ] && [ -n "$$to" ] || { echo "bench-change: no stream window in $$log"; exit 1; }; } && \
+	{ cat $$copy/signoff/$$config.toml; printf '\n# Power over the stream at one symbol per cycle (make bench-change)\n[power]\nfrom_ns = %s\nto_ns = %s\n' $$from $$to; } \
+	  > $$copy/signoff/$${config}_stream.toml && \
+	echo "bench-change: $$config: power from $$from to $$to ns" && \
+	(cd $$copy && signoff run signoff/$${config}_stream.toml --only power --out $$out/window_$*)
 
 # Release bars on the build that make signoff left
 .PHONY: release
