@@ -261,12 +261,13 @@ include tools/bench_change.mk
 include flow/grade_$(GRADE).mk
 
 # Continuous integration
-# The function checks first, then the flow through placement with its checks, the
-# equivalence of the placed netlist, the early sign-off run and the reset check.
+# The function checks first, with the bench change at 6.666 ns and its fault, then the flow
+# through placement with its checks, the equivalence of the placed netlist, the early
+# sign-off run and the reset check.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-grade-150
-ci: ci-function ci-grade-150 bench-lanes bench-lanes-fault ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
+ci: ci-function ci-grade-150 ci-bench-change bench-change-fault bench-lanes bench-lanes-fault ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
 	@echo "ci: every step passed"
 
 ci-function:
@@ -321,16 +322,20 @@ BENCH_CHANGE_CHECKS = design,bench,coverage,mutants,gatesim,power
 BENCH_CHANGE_GRADES = 133 150
 WORKLOAD_LOG = bench/run.test=workload,seed=1.log
 
-.PHONY: bench-change bench-change-133 bench-change-150
+# Copy the committed project into folder $(1), apply the change and drop the open items it closes
+define bench_change_copy
+rm -rf $(1) && mkdir -p $(1)/build && git archive HEAD | tar -x -C $(1) && \
+{ patch -s -d $(1) -p1 < $(BENCH_CHANGE_PATCH) || { echo "bench-change: $(BENCH_CHANGE_PATCH) does not apply"; exit 1; }; } && \
+sed -i '/^# The 150 MHz grade/,$$d' $(1)/tb/pending && \
+{ ! grep -q '^sdm_150:' $(1)/tb/pending || { echo "bench-change: sdm_150 rows left in $(1)/tb/pending"; exit 1; }; }
+endef
+
+.PHONY: bench-change bench-change-133 bench-change-150 ci-bench-change
 bench-change: $(foreach grade,$(BENCH_CHANGE_GRADES),bench-change-$(grade))
 
 bench-change-133 bench-change-150: bench-change-%:
 	@config=sdm$(if $(filter 150,$*),_150,); copy=$(BENCH_CHANGE_DIR)/copy_$*; out=$(abspath $(BENCH_CHANGE_DIR)); \
-	rm -rf $$copy $$out/signoff_$* $$out/window_$* && mkdir -p $$copy/build && \
-	git archive HEAD | tar -x -C $$copy && \
-	{ patch -s -d $$copy -p1 < $(BENCH_CHANGE_PATCH) || { echo "bench-change: $(BENCH_CHANGE_PATCH) does not apply"; exit 1; }; } && \
-	sed -i '/^# The 150 MHz grade/,$$d' $$copy/tb/pending && \
-	{ ! grep -q '^sdm_150:' $$copy/tb/pending || { echo "bench-change: sdm_150 rows left in the copy's tb/pending"; exit 1; }; } && \
+	rm -rf $$out/signoff_$* $$out/window_$* && $(call bench_change_copy,$$copy) && \
 	ln -s $(abspath $(BUILD))/$$config $$copy/build/$$config && \
 	for file in synth.v final.def final.gds; do \
 	  test -s $$copy/build/$$config/$$file || { echo "bench-change: no $(BUILD)/$$config/$$file; build the layout first"; exit 1; }; done && \
@@ -344,6 +349,11 @@ bench-change-133 bench-change-150: bench-change-%:
 	  > $$copy/signoff/$${config}_stream.toml && \
 	echo "bench-change: $$config: power from $$from to $$to ns" && \
 	(cd $$copy && signoff run signoff/$${config}_stream.toml --only power --out $$out/window_$*)
+
+# The change's design and bench checks at 6.666 ns, for the test command
+ci-bench-change:
+	@copy=$(BENCH_CHANGE_DIR)/copy_ci; $(call bench_change_copy,$$copy) && \
+	cd $$copy && signoff run signoff/sdm_150.toml --only design,bench --out $(abspath $(BENCH_CHANGE_DIR))/signoff-ci_150
 
 # Release bars on the build that make signoff left
 .PHONY: release
