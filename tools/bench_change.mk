@@ -19,7 +19,7 @@ PHASE_VARIANT_PATCH_locked = tests/phase/locked_clocks.patch
 PHASE_VARIANT_PATCH_fault = tests/faults/bench_fixed_phase.patch
 PHASE_VARIANT_PATCH_changed =
 # The locked clocks fail at 6.666 ns (the stall sweep); they run on to print every section
-PHASE_VARIANT_ARGS_locked = +max_errors=1000000
+PHASE_VARIANT_ARGS_locked = +max_errors=1000000 +verilator+error+limit+1000000
 PHASE_RUN_COUNT = $(call DESIGN_FIELD,len(d["bench"]["plusargs"]))
 PHASE_RUNS = $(foreach period,$(BENCH_CHANGE_PERIODS),$(foreach run,$(shell seq 1 $(PHASE_RUN_COUNT)),$(period)/run$(run)))
 
