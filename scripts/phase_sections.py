@@ -38,7 +38,7 @@ def read_run(folder, period, run):
     name = result[1].split(" ", 2)[2]
     sections = []
     for line in log:
-        if " phase section " in line:
+        if re.match(r"^\[[0-9.]+ ns\] phase section ", line):
             match = SECTION.match(line)
             if not match:
                 return None, f"{base}.log: unparsed line: {line}"
