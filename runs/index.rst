@@ -30,6 +30,7 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 16  (trial) 150 trial T5   +0.249   0        +0.085    0 j      -     1,316,279  r16_speed_grade
 16  4c93fbe 150 candidate  +0.249   0        +0.085    0 j      0     1,316,279  r16_speed_grade
 16  41b6587 133 rebuild    +0.594   0        +0.063    0        0     1,310,489  r16_speed_grade
+17  197b034 bench change k -        -        -         -        -     -          r17_bench_change
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -53,4 +54,7 @@ and their areas are cells and SRAMs. (j) Run 16 is the 150 MHz grade: its slacks
 at 6.666 ns. Its route stage's first global route left one edge one track
 over the reduced capacity and its repair none. The candidate's sign-off
 verdict is SIGNOFF OPEN on the locked bench's one run; the 133 MHz rebuild
-equals run 15.
+equals run 15. (k) Run 17 changes no layout: it runs the sign-off command's
+function and power checks with a bench change, on run 16's layouts of both
+grades (SIGNOFF PARTIAL with every check passing in each), and the bench's
+section and fault runs at both periods.
