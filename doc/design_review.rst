@@ -520,6 +520,59 @@ constraints (runs, Run 16). No RTL changed.
        fails where the report has no name or the table no row of it.
      - ``make record-compare-fault``
 
+The next two rows come from the bench change for the 150 MHz grade (runs,
+Run 17). The change waits for the bench's lock as
+``tb/changes/cfg_clk_phase.patch``. It changes no check, tolerance,
+expected value, cycle count or data-path stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - Run 16's ``test=backpressure`` stopped at 6.666 ns with "clear and
+       stall at one edge: phase 0 never reached". The stall sweep waits for
+       ``cfg_clk`` to drift against ``core_clk``, and at 6.666 ns 20 ns is
+       three periods less 2 ps. The same cause narrows every short section:
+       with the locked clocks at 6.666 ns the three reset loops of
+       ``cfg_reset`` and the one of ``ack_reset`` each meet two thirds of
+       the ``core_clk`` period only, and at 7.5 ns one phase step of the
+       sweep meets two.
+     - high
+     - The ``cfg_clk`` generator lengthens one high phase once per
+       handshake, so that the phase walks through the ``core_clk`` period as
+       between free-running clocks. The stall sweep places ``cfg_clk`` in
+       the phase that it tests at every step, so that it needs no drift.
+       The bench counts every request, acknowledge and reset change by the
+       third of the period in which it meets ``cfg_clk``, and fails a
+       section that misses a third, so that the spread is checked and not
+       assumed. ``finish`` prints the moves and the run's counts.
+     - ``make bench-change`` (bench, gate-level runs, coverage, mutants and
+       power of both grades), ``make bench-change-phases`` (every section
+       with the locked clocks and with the change, at both periods) and
+       ``make bench-change-fault`` (``cfg_clk`` held at one phase fails the
+       section check at both periods)
+   * - 44
+     - The bench's random point write passes an integer sum to ``clip8``,
+       whose argument is real, and the sign-off command's simulator converts
+       it wrongly: most of these writes give 127 in both coordinates instead
+       of the point moved by at most 2. ``test=slots`` then checks that a
+       symbol at the centroid of a random ring-1 point decides that point,
+       and fails where that point was so written. This was seen while the
+       change was developed, once at 6.666 ns and once at 7.5 ns with two
+       earlier move rules, with every LLR word equal to the model's.
+     - medium
+     - None in the project, because the bench is locked and the change
+       keeps to the clocks. A ``real'`` cast on both arguments gives the
+       intended moves on that simulator. The adopted change's runs do not
+       pick such a point, and pass.
+     - no test yet; ``test=slots`` fails on a draw that picks such a point
+
 Mutants that no port can see
 ----------------------------
 

@@ -453,6 +453,17 @@ total                    45.77 mW
 Leakage is 0.012 mW of the total. Release 1.2 drew 50.46 mW, of which 14.38
 mW in the clock network.
 
+The workload run is not a stream at full rate. Its register set-up comes
+first, so with the bench change of run 17 (``tb/changes/cfg_clk_phase.patch``)
+58.8% of its cycles carry a symbol (10,700 symbols in 18,190 cycles), against
+59.6% with the locked bench. For a stream of one symbol per cycle, estimate
+82.9 mW. That is the power check of run 17 (``make bench-change``) over
+8,000 cycles of the same run's stream, from the 2,000th to the 10,000th
+LLR word, in which every cycle carries a symbol and STATUS is polled as in
+the rest of the run. It is an estimate like the figure above. It also
+depends on how many of the window's frames the run draws as tracked, since
+tracking accounts for most of the point and hit SRAMs' power.
+
 The static IR drop of run 15 (commit ff19484) was computed at that
 power with an ideal source on each of the 24 ``VDD`` and 23 ``VSS``
 TopMetal1 straps. ``VDD`` drops 0.72 mV (0.0598%) and ``VSS`` 0.80 mV
@@ -697,6 +708,14 @@ total                    47.75 mW
 The static IR drop at that power, with an ideal source on every TopMetal1
 strap, is 0.97 mV on ``VDD`` (0.081%) and 1.02 mV on ``VSS`` (0.085%),
 against 3% for each rail.
+
+With the bench change of run 17, 57.9% of the workload run's cycles carry a
+symbol (10,700 in 18,491 cycles), against 58.4% with the locked bench. The
+power check then gives 50.94 mW over the whole run, 6.7% more than run 16's
+47.75 mW, because that run's draw left 7,345 symbols tracked and the changed
+bench's leaves 9,715 (runs, Run 17). For a stream of one symbol per cycle,
+estimate 94.6 mW, from the power check over 8,000 cycles of the stream, as
+for the 133 MHz grade.
 
 Test
     The ``shift`` mode is the 133 MHz grade's. In run 16 it met setup with

@@ -193,6 +193,65 @@ pin sits five buffers below the port. The shift constraints give
 level's own enable tree, and its arrival at every pin is checked from that
 budget against the shift period on the routed layout (``make scan-enable``).
 
+Testbench
+---------
+
+The testbench (``tb/sdm_tb.sv``) checks every LLR word and every register
+read against the reference model (``model/sdm_model.sv``). It drives
+``core_clk`` at the period that the sign-off command passes and ``cfg_clk``
+at 20 ns. Two free-running clocks meet in every phase relation, but 20 ns is
+2.667 periods of 7.5 ns and three periods of 6.666 ns less 2 ps. At 7.5 ns
+the phase of ``cfg_clk`` against ``core_clk`` therefore steps by two thirds
+of a period each cycle, and at 6.666 ns it stays in one third of the period
+for over 1,100 cycles, so that a short test section meets one phase relation
+only. The bench has to move the phase itself. This change waits for the bench's lock, as
+``tb/changes/cfg_clk_phase.patch``, and ``make bench-change`` runs it.
+
+Phase moves
+    A move lengthens one high phase of ``cfg_clk``, once per handshake: the
+    one after a rising edge at which ``reg_req`` was low, while ``reg_ack``
+    is low, both resets are high and neither has changed for three rising
+    edges. No phase is ever shortened, so ``cfg_clk`` never runs faster than
+    50 MHz and every other cycle stays at 20 ns. The k-th move makes the lag
+    of ``cfg_clk`` behind a plain 20 ns clock k times 0.118 of a
+    ``core_clk`` period, modulo the period. The step, (sqrt(5) - 2) / 2,
+    spreads the lags evenly over the period at a cost of 0.8 to 0.9 ns a
+    handshake. A move that would put a rising edge within 2% of a period of
+    a ``core_clk`` edge lengthens the phase by another 4%.
+
+Stall sweep
+    The STATUS-read sweep of ``test=backpressure`` places the falling edge
+    that raises its first read a quarter of the way into the third of the
+    ``core_clk`` period that the sweep step tests, at every offset of the
+    step. It still fails when the phase is not reached.
+
+Crossing events
+    A request, an acknowledge and the assertion or release of either reset
+    each count once, in the third of the ``core_clk`` period (from its
+    rising edge) in which the rising edge of ``cfg_clk`` that meets the
+    event falls. That is the edge that first samples a request or a reset
+    change, and the edge that raised an acknowledge.
+
+At the end of each section below, the bench prints its events by third,
+and a section with no event in one of the thirds fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Section
+     - Extent
+   * - ``stall sweep, phase N`` (``test=backpressure``)
+     - one phase step of the sweep, over all its offsets
+   * - ``cfg_reset, reads interrupted in traffic``, ``cfg_reset, point writes
+       interrupted in idle`` and ``cfg_reset, configuration writes
+       interrupted in idle``
+     - each loop of ``test=cfg_reset`` over the reset's delay
+   * - ``ack_reset, core reset in each cycle of a pending access``
+     - the loop of ``test=ack_reset`` over the reset's delay
+   * - ``register traffic of test NAME``
+     - the whole run of every test
+
 Floorplan
 ---------
 
