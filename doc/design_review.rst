@@ -569,9 +569,12 @@ expected value, cycle count or data-path stimulus.
      - medium
      - None in the project, because the bench is locked and the change
        keeps to the clocks. A ``real'`` cast on both arguments gives the
-       intended moves on that simulator. The adopted change's runs do not
-       pick such a point, and pass.
-     - no test yet; ``test=slots`` fails on a draw that picks such a point
+       intended moves on that simulator, and waits for the lock as
+       ``tests/phase/point_write_cast.patch``. The adopted change's runs do
+       not pick such a point, and pass.
+     - no test yet; ``test=slots`` fails on a draw that picks such a point.
+       With the cast on the change, every run passes at both periods, with
+       run 16's coverage and mutant scores (runs, Run 17)
 
 Mutants that no port can see
 ----------------------------
