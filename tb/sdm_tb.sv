@@ -108,11 +108,20 @@ module sdm_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // Between handshakes the bench lengthens one high phase of cfg_clk, to move its phase
+  // against core_clk (cfg_high_end, below). No phase is ever shortened.
   initial begin
     real offset = 3.3;
+    longint stretch_ps;
     void'($value$plusargs("cfg_offset=%f", offset));
     #(offset);
-    forever #10 cfg_clk = ~cfg_clk;
+    forever begin
+      #10 cfg_clk = 1;
+      #10;
+      stretch_ps = cfg_high_end();
+      if (stretch_ps > 0) #(stretch_ps / 1000.0);
+      cfg_clk = 0;
+    end
   end
 
   // assert both resets before the first clock edge, so that they act on any start state
@@ -367,6 +376,137 @@ module sdm_tb;
       if (!reg_req) fail("reg_ack with no request");
     end
     ack_before = (reg_ack === 1'b1);
+  end
+
+  // cfg_clk phase against core_clk
+  // The bench moves the phase of cfg_clk against core_clk between handshakes, so that the
+  // crossings of a test meet every phase relation of two free-running clocks, as at 150 MHz
+  // against 50 MHz, where 20 ns is three core_clk periods less 2 ps. A move lengthens the high
+  // phase after a rising edge of cfg_clk at which reg_req was low, once per handshake, while
+  // reg_ack is low, both resets are high, and neither has changed for three rising edges. The
+  // k-th move makes the lag of cfg_clk behind a plain 20 ns clock k times 0.118 of a core_clk
+  // period, modulo the period, so that each move costs 0.118 of a period. The step,
+  // (sqrt(5) - 2) / 2, spreads the lags evenly over the period. A move that would put a rising
+  // edge within 2% of a period of a core_clk edge lengthens the phase by 4% of a period more.
+  // The stall sweep places a falling edge a quarter of the way into one third of the period.
+  localparam real PHASE_STEP = 0.1180339887;
+  bit      move_armed = 0;
+  int      place_third = -1;
+  int      phase_moves = 0;
+  longint  moved_ps = 0;
+  bit      req_at_edge = 0;
+  bit      ack_seen = 0;
+  int      edge_third = 0;
+  int      reset_events = 0;
+  int      reset_quiet_edges = 0;
+  logic    core_rst_last = 1;
+  logic    cfg_rst_last = 1;
+
+  // Crossing events (a request, an acknowledge, the assertion or release of either reset) by
+  // the third of the core_clk period in which the rising edge of cfg_clk that meets them falls:
+  // for the whole test, and for the open section
+  int      test_thirds[3] = '{0, 0, 0};
+  int      section_thirds[3] = '{0, 0, 0};
+  string   section_name = "";
+
+  function automatic longint core_period_ps();
+    return 2 * longint'(period_ns * 500.0);
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // Place of a time in the core_clk period, in ps after a rising edge of core_clk
+  function automatic longint core_position_ps(longint t_ps);
+    longint period = core_period_ps();
+    longint place = (t_ps - period / 2) % period;
+    return (place < 0) ? place + period : place;
+  endfunction
+
+  function automatic int third_at(longint t_ps);
+    return int'(core_position_ps(t_ps) * 3 / core_period_ps());
+  endfunction
+
+  // Called at the end of each high phase of cfg_clk: the time in ps by which to lengthen it
+  function automatic longint cfg_high_end();
+    longint t = now_ps();
+    longint period = core_period_ps();
+    longint stretch, place;
+    real fraction;
+    if (reg_req !== 1'b0 || req_at_edge || reg_ack !== 1'b0 || cfg_rst_n !== 1'b1 || core_rst_n !== 1'b1 ||
+        reset_quiet_edges < 3) return 0;
+    if (place_third >= 0) begin
+      // the falling edge a quarter of the way into the third
+      stretch = period * (4 * place_third + 1) / 12 - core_position_ps(t);
+      place_third = -1;
+    end else if (move_armed) begin
+      phase_moves++;
+      fraction = phase_moves * PHASE_STEP;
+      fraction -= $floor(fraction);
+      stretch = longint'(fraction * period) - moved_ps % period;
+      stretch = ((stretch % period) + period) % period;
+      place = core_position_ps(t + 10000 + stretch) % (period / 2);
+      if (place < period / 50 || place > period / 2 - period / 50) stretch += period / 25;
+    end else return 0;
+    move_armed = 0;
+    stretch = ((stretch % period) + period) % period;
+    stretch -= stretch % 2;
+    moved_ps += stretch;
+    return stretch;
+  endfunction
+
+  function automatic void crossing(int third);
+    test_thirds[third]++;
+    if (section_name != "") section_thirds[third]++;
+  endfunction
+
+  function automatic void report_thirds(string name, int counts[3]);
+    $display("[%0.1f ns] phase section %s: %0d, %0d and %0d crossing events in thirds 0, 1 and 2 of core_clk",
+             $realtime, name, counts[0], counts[1], counts[2]);
+    for (int third = 0; third < 3; third++)
+      if (counts[third] == 0)
+        fail($sformatf("phase section %s: no crossing event in third %0d of the core_clk period", name, third));
+  endfunction
+
+  function automatic void open_section(string name);
+    section_name = name;
+    section_thirds = '{0, 0, 0};
+  endfunction
+
+  function automatic void close_section();
+    report_thirds(section_name, section_thirds);
+    section_name = "";
+  endfunction
+
+  always @(core_rst_n)
+    if (core_rst_n !== core_rst_last) begin
+      reset_events++;
+      core_rst_last = core_rst_n;
+    end
+
+  always @(cfg_rst_n)
+    if (cfg_rst_n !== cfg_rst_last) begin
+      reset_events++;
+      cfg_rst_last = cfg_rst_n;
+    end
+
+  // requests and reset changes meet the rising edge that samples them
+  always @(posedge cfg_clk) begin
+    edge_third = third_at(now_ps());
+    if (reg_req === 1'b1 && !req_at_edge) crossing(edge_third);
+    if (reg_req !== 1'b1 && req_at_edge) move_armed = 1;
+    if (reg_req === 1'b1) move_armed = 0;
+    req_at_edge = (reg_req === 1'b1);
+    if (reset_events > 0) reset_quiet_edges = 0;
+    else if (reset_quiet_edges < 3) reset_quiet_edges++;
+    for (; reset_events > 0; reset_events--) crossing(edge_third);
+  end
+
+  // an acknowledge meets the rising edge that raised it
+  always @(negedge cfg_clk) begin
+    if (reg_ack === 1'b1 && !ack_seen) crossing(edge_third);
+    ack_seen = (reg_ack === 1'b1);
   end
 
   // The read was served at one of the core_clk edges from the request to reg_ack
@@ -691,8 +831,8 @@ module sdm_tb;
     logic [31:0] word;
     for (int s = 0; s < r; s++) k -= shape.count[s];
     word = shape.point_word(n);
-    word[7:0] = 8'(clip8($signed(word[7:0]) + move_i - 2));
-    word[15:8] = 8'(clip8($signed(word[15:8]) + move_q - 2));
+    word[7:0] = 8'(clip8(real'($signed(word[7:0]) + move_i - 2)));
+    word[15:8] = 8'(clip8(real'($signed(word[15:8]) + move_q - 2)));
     write(ADDR_POINT + shape.index(r, k), word);
   endtask
 
@@ -753,6 +893,9 @@ module sdm_tb;
     $display("[%0.1f ns] LLRs %0d inside the clip, %0d at +31, %0d at -31", $realtime, llr_inside, llr_high, llr_low);
     $display("[%0.1f ns] %0d STATUS reads checked for llr_stalled, %0d of them predicted before the read", $realtime,
              flag_reads, flag_exact);
+    $display("[%0.1f ns] %0d moves of the cfg_clk phase, %0.3f ns of lengthened high phases", $realtime,
+             phase_moves, moved_ps / 1000.0);
+    report_thirds($sformatf("register traffic of test %s", test_name), test_thirds);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
       $error("BENCH FAIL");
@@ -1004,6 +1147,7 @@ module sdm_tb;
     for (int phase = 0; phase < 3; phase++) begin
       int last_before = -1;
       int first_after = -1;
+      open_section($sformatf("stall sweep, phase %0d", phase));
       for (int offset = 0; offset < span; offset++) begin
         int unsigned start = received_total;
         int waited = 0;
@@ -1011,11 +1155,13 @@ module sdm_tb;
         // start a stream that outlasts the stall, and let it settle to a word per cycle
         send(offset + 32);
         wait (received_total > start + 8);
+        place_third = phase;
         @(negedge cfg_clk);
         while (clock_phase() != phase && waited < 6) begin
           @(negedge cfg_clk);
           waited++;
         end
+        place_third = -1;
         if (clock_phase() != phase) fail($sformatf("clear and stall at one edge: phase %0d never reached", phase));
 
         // Stall offset edges into the request, then read again with no stall. While core_clk
@@ -1044,6 +1190,7 @@ module sdm_tb;
         fail($sformatf("clear and stall at one edge: the stall never crossed the serving edge at phase %0d", phase));
       $display("[%0.1f ns] phase %0d: stall before the serving edge at offsets 0 to %0d, from it on at %0d to %0d",
                $realtime, phase, last_before, first_after, span - 1);
+      close_section();
     end
     stall_edge = 0;
     flag_case = "STATUS read";
@@ -1556,6 +1703,7 @@ module sdm_tb;
     length = last_handshake;
     $display("[%0.1f ns] reads interrupted in traffic, handshake of %0d cycles", $realtime, length);
     gap_percent = 20;
+    open_section("cfg_reset, reads interrupted in traffic");
     for (int delay = 0; delay <= length + 1; delay++) begin
       int unsigned low = received_total;
       bit slot = delay % 2 == 0;
@@ -1573,6 +1721,7 @@ module sdm_tb;
       check(ADDR_MODE);
       drain();
     end
+    close_section();
 
     $display("[%0.1f ns] point writes interrupted in idle", $realtime);
     gap_percent = 0;
@@ -1581,6 +1730,7 @@ module sdm_tb;
     new_word = {9'd0, 7'h55, 8'h3c, 8'h5a};
     carried = 0;
     dropped = 0;
+    open_section("cfg_reset, point writes interrupted in idle");
     for (int delay = 0; delay <= length + 1; delay++) begin
       write(ADDR_POINT + spare, old_word);
       cfg_reset_in_access(1, ADDR_POINT + spare, new_word, delay, completed, rdata);
@@ -1594,11 +1744,13 @@ module sdm_tb;
       check(ADDR_POINT + spare);
       check(ADDR_POINT_HITS + spare);
     end
+    close_section();
     $display("[%0.1f ns] %0d interrupted point writes carried out, %0d dropped", $realtime, carried, dropped);
 
     $display("[%0.1f ns] configuration writes interrupted in idle", $realtime);
     old_word = 32'ha5a5_5a5a;
     new_word = ~old_word;
+    open_section("cfg_reset, configuration writes interrupted in idle");
     for (int delay = 0; delay <= length + 1; delay++) begin
       write(ADDR_RADIUS + 7, old_word);
       cfg_reset_in_access(1, ADDR_RADIUS + 7, new_word, delay, completed, rdata);
@@ -1608,6 +1760,7 @@ module sdm_tb;
         fail($sformatf("configuration write after cfg reset in cycle %0d landed as %08h", delay, probe));
       check(ADDR_RADIUS + 7);
     end
+    close_section();
     send(200);
     drain();
     check_all_state();
@@ -1623,6 +1776,7 @@ module sdm_tb;
     write(ADDR_MODE, mode_value);
     length = last_handshake;
     $display("[%0.1f ns] handshake of %0d cycles", $realtime, length);
+    open_section("ack_reset, core reset in each cycle of a pending access");
     for (int delay = 0; delay <= length + 2; delay++) begin
       int kind = delay % 3;
       int waited = 0;
@@ -1674,6 +1828,7 @@ module sdm_tb;
       check(ADDR_PLACE);
       check(ADDR_POINT_PUB + 5);
     end
+    close_section();
   endtask
 
   task automatic both_resets_pulse();
