@@ -255,29 +255,35 @@ include scripts/checks.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/bench.mk
-include tools/bench_change.mk
+include tools/phase_fault.mk
 
 # Settings of the grade, after the defaults that they replace
 include flow/grade_$(GRADE).mk
 
 # Continuous integration
-# The function checks first, with the bench change at 6.666 ns and its fault, then the flow
-# through placement with its checks, the equivalence of the placed netlist, the early
-# sign-off run and the reset check.
+# The function checks of both grades first (the bench sets the cfg_clk phase against core_clk
+# and so behaves differently at each period), the crossing sections of their bench runs and
+# the fixed-phase fault, then the flow through placement with its checks, the equivalence of
+# the placed netlist, the early sign-off run and the reset check.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-grade-150
-ci: ci-function ci-grade-150 ci-bench-change bench-change-fault bench-lanes bench-lanes-fault ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
+.PHONY: ci ci-function ci-grade-150 ci-phase-sections
+ci: ci-function ci-grade-150 ci-phase-sections bench-phase-fault bench-lanes bench-lanes-fault \
+	ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
 	@echo "ci: every step passed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci$(GRADE_SUFFIX)
 
-# The 150 MHz grade's design description and bench at 6.666 ns. Its coverage and mutants
-# need every bench run to pass, and one cannot at that period (tb/pending), so they run on
-# the 133 MHz grade above, with the same RTL and bench.
+# The 150 MHz grade's function checks at 6.666 ns
 ci-grade-150:
-	signoff run signoff/sdm_150.toml --only lock,design,bench --out $(BUILD)/signoff-ci_150
+	signoff run signoff/sdm_150.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci_150
+
+# The sections of both grades' bench runs in CI
+ci-phase-sections: ci-function ci-grade-150
+	$(MAKE) --no-print-directory phase-sections phase-sections-fault GRADE=133 \
+	  PHASE_SECTIONS_RUNS="sdm=$(BUILD)/signoff-ci:design.json sdm_150=$(BUILD)/signoff-ci_150:design_150.json" \
+	  PHASE_SECTIONS_OUT=$(BUILD)/phase_sections_ci.txt
 
 # Sign-off from a clean build
 # Every stage is rebuilt, the sign-off command runs in full, and then the project's own
@@ -303,62 +309,76 @@ signoff:
 # compares it with.
 layout: synth gds handoff
 
-# Bench change that waits for the lock
-# tb/changes/cfg_clk_phase.patch changes the locked bench, so that the bench sets the phase of
-# cfg_clk against core_clk and every run holds at 6.666 ns as at 7.5 ns. The bench is locked,
-# so the change stays a patch until the lock holds it. For each grade, this applies it to a copy
-# of the committed project in the build folder, links the grade's built layout into the copy,
-# drops from the copy's tb/pending the 150 MHz grade's rows that the change closes, and runs
-# the function and power checks there with their own output folder. Each run must end SIGNOFF
-# PARTIAL, with none of these checks failing. The layout must be built first (make layout,
-# with GRADE=150 for the faster grade).
-# Then the power check runs again over the workload's stream at one symbol per cycle: from the
-# 2,000th to the 10,000th LLR word that the workload run checks, a window of 8,000 cycles, in a
-# configuration that adds that window to the grade's. Its figure is an estimate of the power
-# at one symbol per cycle (doc/integration.rst), not a sign-off figure.
-BENCH_CHANGE_PATCH = tb/changes/cfg_clk_phase.patch
-BENCH_CHANGE_DIR ?= $(BUILD)/bench-change
-BENCH_CHANGE_CHECKS = design,bench,coverage,mutants,gatesim,power
-BENCH_CHANGE_GRADES = 133 150
-WORKLOAD_LOG = bench/run.test=workload,seed=1.log
-
-# Copy the committed project into folder $(1), apply the change and drop the open items it closes
-define bench_change_copy
-rm -rf $(1) && mkdir -p $(1)/build && git archive HEAD | tar -x -C $(1) && \
-{ patch -s -d $(1) -p1 < $(BENCH_CHANGE_PATCH) || { echo "bench-change: $(BENCH_CHANGE_PATCH) does not apply"; exit 1; }; } && \
-sed -i '/^# The 150 MHz grade/,$$d' $(1)/tb/pending && \
-{ ! grep -q '^sdm_150:' $(1)/tb/pending || { echo "bench-change: sdm_150 rows left in $(1)/tb/pending"; exit 1; }; }
-endef
-
-.PHONY: bench-change bench-change-133 bench-change-150 ci-bench-change
-bench-change: $(foreach grade,$(BENCH_CHANGE_GRADES),bench-change-$(grade))
-
-bench-change-133 bench-change-150: bench-change-%:
-	@config=sdm$(if $(filter 150,$*),_150,); copy=$(BENCH_CHANGE_DIR)/copy_$*; out=$(abspath $(BENCH_CHANGE_DIR)); \
-	rm -rf $$out/signoff_$* $$out/window_$* && $(call bench_change_copy,$$copy) && \
-	ln -s $(abspath $(BUILD))/$$config $$copy/build/$$config && \
-	for file in synth.v final.def final.gds; do \
-	  test -s $$copy/build/$$config/$$file || { echo "bench-change: no $(BUILD)/$$config/$$file; build the layout first"; exit 1; }; done && \
-	echo "bench-change: $$config: signoff run --only $(BENCH_CHANGE_CHECKS) in $$copy" && \
-	(cd $$copy && signoff run signoff/$$config.toml --only $(BENCH_CHANGE_CHECKS) --out $$out/signoff_$*) && \
-	log=$$out/signoff_$*/$(WORKLOAD_LOG); \
-	from=$$(sed -n 's/^\[\([0-9.]*\) ns\] 2000 LLR words checked.*/\1/p' $$log); \
-	to=$$(sed -n 's/^\[\([0-9.]*\) ns\] 10000 LLR words checked.*/\1/p' $$log); \
-	{ [ -n "$$from" ] && [ -n "$$to" ] || { echo "bench-change: no stream window in $$log"; exit 1; }; } && \
-	{ cat $$copy/signoff/$$config.toml; printf '\n# Power over the stream at one symbol per cycle (make bench-change)\n[power]\nfrom_ns = %s\nto_ns = %s\n' $$from $$to; } \
-	  > $$copy/signoff/$${config}_stream.toml && \
-	echo "bench-change: $$config: power from $$from to $$to ns" && \
-	(cd $$copy && signoff run signoff/$${config}_stream.toml --only power --out $$out/window_$*)
-
-# The change's design and bench checks at 6.666 ns, for the test command
-ci-bench-change:
-	@copy=$(BENCH_CHANGE_DIR)/copy_ci; $(call bench_change_copy,$$copy) && \
-	cd $$copy && signoff run signoff/sdm_150.toml --only design,bench --out $(abspath $(BENCH_CHANGE_DIR))/signoff-ci_150
-
 # Release bars on the build that make signoff left
 .PHONY: release
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release$(GRADE_SUFFIX)
+
+# Power over windows of the workload run
+# Estimates beside the sign-off figure, not sign-off figures. scripts/power_windows.py reads the
+# log of the workload run that the whole-run power check made (POWER_WHOLE, by default the
+# sign-off run of make signoff) and writes configurations that add a [power] window to the
+# grade's: the set-up, the stream and what follows, which cover the run, and the full-rate
+# window from the 2,000th to the 10,000th LLR word (8,000 cycles at one symbol per cycle).
+# make power-stream runs the full-rate window; make power-windows runs the three that cover
+# the run and compares them, and each SRAM's energy, with the whole run (scripts/sram_power.py).
+POWER_WHOLE ?= $(SIGNOFF_OUT)
+POWER_DIR := $(BUILD)/power$(GRADE_SUFFIX)
+POWER_WINDOWS := setup stream after
+POWER_OUT = $(BUILD)/signoff/power-$(1)$(GRADE_SUFFIX)
+
+.PHONY: power-windows-config power-stream power-windows $(foreach w,$(POWER_WINDOWS) full_rate,power-window-$(w))
+power-windows-config:
+	@test -s $(POWER_WHOLE)/activity/run.log || \
+	  { echo "power-windows: no workload log in $(POWER_WHOLE)/activity; run the power check first (make signoff)"; exit 1; }
+	python3 scripts/power_windows.py --log $(POWER_WHOLE)/activity/run.log --design $(DESIGN_DESCRIPTION) \
+	  --config $(SIGNOFF_CONFIG) --name $(CONFIG_NAME) --outdir $(POWER_DIR)
+
+$(foreach w,$(POWER_WINDOWS) full_rate,power-window-$(w)): power-window-%: power-windows-config
+	signoff run $(POWER_DIR)/$(CONFIG_NAME)_$*.toml --only power --out $(call POWER_OUT,$*) > $(POWER_DIR)/$*.log 2>&1 || \
+	  { tail -n 20 $(POWER_DIR)/$*.log; echo "power-windows: the power check over $* failed"; exit 1; }
+	@grep -E "power_mw|SIGNOFF" $(POWER_DIR)/$*.log | tail -n 3 | sed 's/^/power-window $*: /'
+
+# The full-rate estimate that doc/integration.rst quotes
+power-stream: power-window-full_rate
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); f = r["figures"]; v = lambda k: f[k]["value"] if isinstance(f[k], dict) else f[k]; \
+	  print("power-stream: %.2f mW over %.0f ns at one symbol per cycle (estimate)" % (v("power_mw"), v("workload_ns")))' \
+	  $(call POWER_OUT,full_rate)/report.json
+
+# The windows that cover the run, against the whole run
+power-windows: power-windows-config
+	$(MAKE) --no-print-directory -j 4 $(foreach w,$(POWER_WINDOWS) full_rate,power-window-$(w))
+	python3 scripts/sram_power.py --run whole=$(POWER_WHOLE) \
+	  $(foreach w,$(POWER_WINDOWS) full_rate,--run $(w)=$(call POWER_OUT,$(w))) --sum $(POWER_WINDOWS) \
+	  --period $$(python3 -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["clocks"][0]["period_ns"])') \
+	  --title "$(CONFIG_NAME): SRAM energy over windows of the workload run" \
+	  --out $(POWER_DIR)/sram_power.txt --json $(POWER_DIR)/sram_power.json
+
+# Crossing events by third of the core_clk period, from the bench logs of both grades' sign-off runs
+PHASE_SECTIONS_RUNS ?= sdm=$(BUILD)/signoff/sdm:design.json sdm_150=$(BUILD)/signoff/sdm_150:design_150.json
+PHASE_SECTIONS_OUT ?= $(BUILD)/phase_sections.txt
+PHASE_SECTIONS_FAULT_DIR = $(BUILD)/phase-sections-fault
+
+.PHONY: phase-sections phase-sections-fault
+phase-sections:
+	python3 scripts/phase_sections.py $(foreach run,$(PHASE_SECTIONS_RUNS),--run $(run)) --out $(PHASE_SECTIONS_OUT)
+
+# The table must fail on a log with an unread section line, and on one with none
+phase-sections-fault:
+	@first=$(firstword $(PHASE_SECTIONS_RUNS)); label=$${first%%=*}; rest=$${first#*=}; folder=$${rest%:*}; design=$${rest##*:}; \
+	status=0; \
+	for fault in unread none; do \
+	  copy=$(PHASE_SECTIONS_FAULT_DIR)/$$fault; rm -rf $$copy && mkdir -p $$copy/bench && cp $$folder/bench/run.*.log $$copy/bench/ || exit 1; \
+	  log=$$copy/bench/run.test=cfg_reset,seed=8.log; \
+	  case $$fault in \
+	    unread) sed -i '0,/ phase section .* crossing events in thirds/s//& (counted)/' $$log;; \
+	    none) sed -i '/ phase section /d' $$log;; \
+	  esac; \
+	  if cmp -s $$log $$folder/bench/run.test=cfg_reset,seed=8.log; then echo "phase-sections-fault: the $$fault fault changed nothing"; exit 1; fi; \
+	  if python3 scripts/phase_sections.py --run $$label=$$copy:$$design --out $$copy/table.txt > $$copy/check.log 2>&1; then \
+	    echo "phase-sections-fault: the $$fault fault passed"; status=1; \
+	  else echo "phase-sections-fault: the $$fault fault was caught: $$(grep -m 1 'cfg_reset' $$copy/check.log)"; fi; \
+	done; exit $$status
 
 own-checks: $(OWN_CHECKS)
 	@echo "own-checks: every check passed"

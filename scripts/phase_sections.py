@@ -1,165 +1,152 @@
 #!/usr/bin/env python3
-"""Tables of the bench's crossing records (make bench-change-phases, bench-change-fault).
+"""Crossing events by third of the core_clk period, from the bench logs of sign-off runs.
 
-The changed bench prints, for each test section, how many crossing events (a request, an
+The bench prints, for each test section, how many crossing events (a request, an
 acknowledge, the assertion or release of either reset) fell in each third of the core_clk
-period:
+period, and fails a section that misses a third:
 
     [t ns] phase section NAME: A, B and C crossing events in thirds 0, 1 and 2 of core_clk
 
-The run folders hold PERIOD/runN.log and PERIOD/runN.result (first line PASS or FAIL (...),
-second line: variant, period and run name), written by tools/bench_change.mk.
-
---locked and --changed: one table of every section of every run at each period, for the
-locked bench's clocks and for the change. Fails unless every changed run passed and every
-changed section met all three thirds, and unless each run printed its sections.
---fault: the first failure of every run with cfg_clk held at one phase. Fails unless every run
-failed and, at each period, the section check failed in some run.
+Each --run LABEL=FOLDER:DESIGN names the output folder of one sign-off run and the design
+description whose bench runs it ran. Every run of that description must have its log in
+FOLDER/bench/, name the description's core_clk period on its first line, end BENCH PASS and
+print at least one section; every line that starts a section must be read; and every section
+must meet all three thirds. A run that fails any of this fails the table (exit 1), and the
+table says why. The table has one row for each section of each run and one column for each
+sign-off run.
 """
 
 import argparse
+import json
 import os
 import re
 import sys
 
-SECTION = re.compile(r"^\[[0-9.]+ ns\] phase section (.+): (\d+), (\d+) and (\d+) crossing events in thirds 0, 1 and 2 of core_clk$")
+SECTION_START = re.compile(r"^\[[0-9.]+ ns\] phase section ")
+SECTION = re.compile(r"^\[[0-9.]+ ns\] phase section (.+): (\d+), (\d+) and (\d+) crossing events "
+                     r"in thirds 0, 1 and 2 of core_clk$")
+HEADER = re.compile(r"^\[0\.0 ns\] test \S+, seed \d+, core_clk ([0-9.]+) ns$")
 
 
-def read_run(folder, period, run):
-    """The run's name, verdict and sections, or an error text"""
-    base = os.path.join(folder, period, f"run{run}")
+def run_name(plusargs):
+    """The log name that the sign-off command gives a run of the bench"""
+    return ",".join(arg.lstrip("+") for arg in plusargs.split())
+
+
+def read_log(path, period):
+    """Sections of one log (name, counts) and its problems"""
+    problems = []
     try:
-        result = open(base + ".result").read().splitlines()
-        log = open(base + ".log", errors="replace").read().splitlines()
+        lines = open(path, errors="replace").read().splitlines()
     except OSError as error:
-        return None, f"{base}: {error}"
-    if len(result) < 2 or not (result[0] == "PASS" or result[0].startswith("FAIL")):
-        return None, f"{base}.result: unread"
-    name = result[1].split(" ", 2)[2]
+        return [], [f"{path}: {error}"]
+    header = HEADER.match(lines[0]) if lines else None
+    if not header:
+        problems.append(f"{path}: first line names no core_clk period")
+    elif abs(float(header.group(1)) - period) > 0.0005:
+        problems.append(f"{path}: core_clk {header.group(1)} ns, the design description's is {period} ns")
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    if not verdicts or verdicts[-1] != "BENCH PASS":
+        problems.append(f"{path}: does not end BENCH PASS")
     sections = []
-    for line in log:
-        if re.match(r"^\[[0-9.]+ ns\] phase section ", line):
-            match = SECTION.match(line)
-            if not match:
-                return None, f"{base}.log: unparsed line: {line}"
-            sections.append((match.group(1), tuple(int(match.group(k)) for k in (2, 3, 4))))
-    return {"name": name, "verdict": result[0], "sections": sections}, None
-
-
-def cell(counts):
-    text = f"{counts[0]} / {counts[1]} / {counts[2]}"
-    return text + " (miss)" if 0 in counts else text
+    for line in lines:
+        if not SECTION_START.match(line):
+            continue
+        match = SECTION.match(line)
+        if not match:
+            problems.append(f"{path}: unread section line: {line}")
+            continue
+        counts = tuple(int(match.group(k)) for k in (2, 3, 4))
+        if 0 in counts:
+            problems.append(f"{path}: section {match.group(1)} misses third {counts.index(0)}")
+        sections.append((match.group(1), counts))
+    if not sections:
+        problems.append(f"{path}: no section printed")
+    return sections, problems
 
 
 def table(header, rows):
     widths = [max(len(str(row[c])) for row in [header] + rows) for c in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(str(h).ljust(w) for h, w in zip(header, widths)), rule]
-    lines += ["  ".join(str(v).ljust(w) for v, w in zip(row, widths)) for row in rows]
+    lines = [rule, "  ".join(str(h).ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows]
     lines.append(rule)
     return lines
 
 
-def phases(args):
-    problems = []
-    out = ["Crossing events by third of the core_clk period (0 / 1 / 2), for each test section:",
-           "the locked bench's clocks (tests/phase/locked_clocks.patch on the change) and the",
-           "changed bench (tb/changes/cfg_clk_phase.patch), at each period. Generated by",
-           "scripts/phase_sections.py from make bench-change-phases.", ""]
-    header = ["run", "section"]
-    for period in args.periods:
-        header += [f"locked {period} ns", f"changed {period} ns"]
-    rows, verdicts = [], []
-    for run in range(1, args.runs + 1):
-        found = {}
-        names = []
-        run_name = f"run {run}"
-        for period in args.periods:
-            for variant, folder in (("locked", args.locked), ("changed", args.changed)):
-                data, error = read_run(folder, period, run)
-                if error:
-                    problems.append(error)
-                    continue
-                if not data["sections"]:
-                    problems.append(f"{variant} {period} ns run {run}: no section printed")
-                if variant == "changed" and data["verdict"] != "PASS":
-                    problems.append(f"changed {period} ns {data['name']}: {data['verdict']}")
-                for section, counts in data["sections"]:
-                    if variant == "changed" and 0 in counts:
-                        problems.append(f"changed {period} ns {data['name']}: {section} misses a third")
-                    if section not in names:
-                        names.append(section)
-                    found[(section, period, variant)] = counts
-                verdicts.append((data["name"], period, variant, data["verdict"]))
-                run_name = data["name"]
-        for section in names:
-            row = [run_name, section]
-            for period in args.periods:
-                for variant in ("locked", "changed"):
-                    counts = found.get((section, period, variant))
-                    row.append(cell(counts) if counts else "not reached")
-            rows.append(row)
-            run_name = ""
-    out += table(header, rows)
-    out += ["", "Verdicts of the runs:", ""]
-    vrows = {}
-    for name, period, variant, verdict in verdicts:
-        vrows.setdefault(name, {})[(period, variant)] = verdict
-    vheader = ["run"] + [f"{variant} {period} ns" for period in args.periods for variant in ("locked", "changed")]
-    out += table(vheader, [[name] + [vrows[name].get((p, v), "missing") for p in args.periods
-                                     for v in ("locked", "changed")] for name in vrows])
-    return out, problems
-
-
-def fault(args):
-    problems = []
-    out = ["First failure of each run with cfg_clk held at one phase against core_clk",
-           "(tests/faults/bench_fixed_phase.patch on the change). Generated by",
-           "scripts/phase_sections.py from make bench-change-fault.", ""]
-    rows = []
-    for period in args.periods:
-        section_failures = 0
-        for run in range(1, args.runs + 1):
-            data, error = read_run(args.fault, period, run)
-            if error:
-                problems.append(error)
-                continue
-            if data["verdict"] == "PASS":
-                problems.append(f"fault {period} ns {data['name']}: passed")
-            if "phase section" in data["verdict"]:
-                section_failures += 1
-            rows.append([period, data["name"], data["verdict"]])
-        if section_failures == 0:
-            problems.append(f"fault {period} ns: no run failed on the section check")
-        print(f"phase-sections: fault at {period} ns: {section_failures} of {args.runs} runs failed first on the section check")
-    out += table(["period", "run", "verdict"], rows)
-    return out, problems
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--runs", type=int, required=True)
-    parser.add_argument("--periods", nargs="+", required=True)
-    parser.add_argument("--locked")
-    parser.add_argument("--changed")
-    parser.add_argument("--fault")
+    parser.add_argument("--run", action="append", required=True, metavar="LABEL=FOLDER:DESIGN")
+    parser.add_argument("--title", default="")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    if args.runs < 1:
-        sys.exit("phase-sections: FAIL, no runs")
-    if args.fault:
-        lines, problems = fault(args)
-    elif args.locked and args.changed:
-        lines, problems = phases(args)
-    else:
-        sys.exit("phase-sections: FAIL, give --locked and --changed, or --fault")
-    with open(args.out, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+
+    problems = []
+    columns = []
+    found = {}
+    order = []
+    for spec in args.run:
+        label, _, rest = spec.partition("=")
+        folder, _, design = rest.rpartition(":")
+        if not (label and folder and design):
+            sys.exit(f"phase-sections: FAIL, --run {spec} is not LABEL=FOLDER:DESIGN")
+        try:
+            description = json.load(open(design))
+            period = float(description["clocks"][0]["period_ns"])
+            runs = [run_name(p) for p in description["bench"]["plusargs"]]
+        except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+            sys.exit(f"phase-sections: FAIL, {design}: {error}")
+        if not runs:
+            problems.append(f"{design}: no bench runs")
+        column = f"{label} ({period:g} ns)"
+        columns.append(column)
+        for name in runs:
+            sections, run_problems = read_log(os.path.join(folder, "bench", f"run.{name}.log"), period)
+            problems += run_problems
+            for section, counts in sections:
+                key = (name, section)
+                if key not in order:
+                    order.append(key)
+                found[(name, section, column)] = counts
+
+    rows = []
+    previous = None
+    for name, section in order:
+        row = [name if name != previous else "", section]
+        for column in columns:
+            counts = found.get((name, section, column))
+            if counts is None:
+                problems.append(f"{column}: {name}: section {section} not printed")
+                row.append("not printed")
+            else:
+                row.append(f"{counts[0]} / {counts[1]} / {counts[2]}" + (" (miss)" if 0 in counts else ""))
+        rows.append(row)
+        previous = name
+
+    out = []
+    if args.title:
+        out += [args.title, ""]
+    out += ["Crossing events (requests, acknowledges, reset changes) in thirds 0 / 1 / 2 of the",
+            "core_clk period, for each section of each bench run, read from the bench logs of",
+            "these sign-off runs: " + ", ".join(f"{spec.partition('=')[0]} ({spec.partition('=')[2].rpartition(':')[0]})"
+                                                for spec in args.run) + ".",
+            "Generated by scripts/phase_sections.py (make phase-sections).", ""]
+    out += table(["run", "section"] + columns, rows)
+    out.append("")
     if problems:
-        for problem in problems:
-            print(f"phase-sections: {problem}")
-        sys.exit(f"phase-sections: FAIL, {len(problems)} problems; table in {args.out}")
-    print(f"phase-sections: PASS; table in {args.out}")
+        out += ["FAIL:"] + [f"- {p}" for p in problems]
+    else:
+        out.append(f"PASS: {len(order)} sections in {len({n for n, _ in order})} runs, each read in every "
+                   f"sign-off run and meeting all three thirds")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    if problems:
+        for p in problems[:20]:
+            print(f"phase-sections: {p}")
+        print(f"phase-sections: FAIL, {len(problems)} problems, see {args.out}")
+        sys.exit(1)
+    print(f"phase-sections: PASS, {len(order)} sections of {len({n for n, _ in order})} runs in "
+          f"{len(columns)} sign-off runs, every third met; table in {args.out}")
 
 
 if __name__ == "__main__":

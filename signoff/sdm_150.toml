@@ -139,6 +139,14 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the cfg_clk segment and the core_clk flops of scan chain 0"
 
+# Faults of the bench
+# The bench with cfg_clk held at one phase against core_clk must fail. The cfg_reset run
+# fails on the section check of a reset loop; the backpressure run would fail on its stall
+# sweep whatever the section check did, so it does not show this check.
+[[fault]]
+patch = "tests/faults/bench_fixed_phase.patch"
+fails = "bench:run/test=cfg_reset,seed=8"
+
 # Rule decks
 # The block has over 10,000 cells, so the deck's extra rules are left out as at a release;
 # they run on one core and take over half an hour on this die.
