@@ -22,7 +22,7 @@ sdm_150,exceptions,16
 sdm_150,hold_slack_ns,0.085487
 sdm_150,max_delays_ns,14.166
 sdm_150,period_ns,6.666
-sdm_150,power_mw,47.748
+sdm_150,power_mw,50.9418
 sdm_150,setup_slack_ns,0.249353
 sdm_150,synth_cells,34045
 sdm_150,timed_endpoints,40665
