@@ -507,10 +507,13 @@ constraints (runs, Run 16). No RTL changed.
        moves 2 ps a cycle, so ``test=backpressure`` stops with "phase 0
        never reached" whatever the RTL.
      - high
-     - None in the project: the bench is locked. The run and the checks that
-       need it (coverage, mutants, gate-level runs) stand in ``tb/pending``
-       for the 150 MHz grade, which is therefore not signed off.
-     - the sign-off command's ``bench`` check, which fails on it
+     - None in the project while the bench was locked so. Run 16 listed the
+       run and the checks that need it (coverage, mutants, gate-level runs)
+       in ``tb/pending`` for the 150 MHz grade. The locked bench of release
+       1.4 sets the ``cfg_clk`` phase itself (row 43), and the grade is
+       signed off.
+     - the sign-off command's ``bench`` check, which passes on it at
+       6.666 ns from release 1.4 (runs, Run 18)
    * - 42
      - ``scripts/record_compare.py`` read every row of ``runs/signoff.csv``
        whatever its configuration, so with both grades recorded it would
@@ -520,10 +523,10 @@ constraints (runs, Run 16). No RTL changed.
        fails where the report has no name or the table no row of it.
      - ``make record-compare-fault``
 
-The next two rows come from the bench change for the 150 MHz grade (runs,
-Run 17). The change waits for the bench's lock as
-``tb/changes/cfg_clk_phase.patch``. It changes no check, tolerance,
-expected value, cycle count or data-path stimulus.
+The next two rows come from the bench's ``cfg_clk`` phase moves for the
+150 MHz grade (runs, Run 17), which the locked bench holds from release 1.4
+(runs, Run 18). They change no check, tolerance, expected value, cycle count
+or data-path stimulus.
 
 .. list-table::
    :header-rows: 1
@@ -552,11 +555,13 @@ expected value, cycle count or data-path stimulus.
        third of the period in which it meets ``cfg_clk``, and fails a
        section that misses a third, so that the spread is checked and not
        assumed. ``finish`` prints the moves and the run's counts.
-     - ``make bench-change`` (bench, gate-level runs, coverage, mutants and
-       power of both grades), ``make bench-change-phases`` (every section
-       with the locked clocks and with the change, at both periods) and
-       ``make bench-change-fault`` (``cfg_clk`` held at one phase fails the
-       section check at both periods)
+     - the sign-off bench runs of both grades, at 7.5 and 6.666 ns, whose
+       sections ``make phase-sections`` tabulates (runs, Run 18), and the
+       ``[[fault]]`` ``tests/faults/bench_fixed_phase.patch`` of both
+       sign-off configurations: with ``cfg_clk`` held at one phase,
+       ``test=cfg_reset`` must fail, and fails on the section check of its
+       first reset loop (also ``make bench-phase-fault`` in CI). Run 17
+       compared the sections with the earlier clocks at both periods.
    * - 44
      - The bench's random point write passes an integer sum to ``clip8``,
        whose argument is real, and the sign-off command's simulator converts
@@ -567,14 +572,50 @@ expected value, cycle count or data-path stimulus.
        change was developed, once at 6.666 ns and once at 7.5 ns with two
        earlier move rules, with every LLR word equal to the model's.
      - medium
-     - None in the project, because the bench is locked and the change
-       keeps to the clocks. A ``real'`` cast on both arguments gives the
-       intended moves on that simulator, and waits for the lock as
-       ``tests/phase/point_write_cast.patch``. The adopted change's runs do
-       not pick such a point, and pass.
-     - no test yet; ``test=slots`` fails on a draw that picks such a point.
-       With the cast on the change, every run passes at both periods, with
-       run 16's coverage and mutant scores (runs, Run 17)
+     - A ``real'`` cast on both arguments, which gives the intended moves
+       on that simulator. The locked bench holds it from release 1.4. No
+       run of record before it picked an overwritten point, so no figure of
+       an earlier release rests on one.
+     - the sign-off bench runs of both grades with the locked bench (runs,
+       Run 18); before the lock took it, run 17's development runs of the
+       design, bench, coverage and mutant checks with the cast passed every
+       run at both periods, with run 16's coverage and mutant scores
+
+The next row comes from the power windows of release 1.4 (runs, Run 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - The power check gave the SRAMs 33.28 mW over 8,000 cycles of the
+       stream and 12.10 mW over the whole workload run, so that the window's
+       SRAM energy exceeded the run's. Over windows that cover the run
+       (set-up, stream, the four cycles after it), the energy adds up to
+       17% more than the whole run's, all of it in the SRAMs. The SRAM
+       Liberty gives a clock edge's energy under conditions on ``MEN``,
+       ``WEN`` and ``REN`` together, and the check multiplies each pin's
+       own fraction of time. A port's ``REN`` or ``WEN`` is high exactly
+       when its ``MEN`` is, and only during the stream, so over the whole
+       run each access counts at the enables' duty (0.52 to 0.59). The
+       whole-run figure is low by 8.7 mW (133 MHz) and 9.8 mW (150 MHz).
+     - medium
+     - None in the design or the goals: ``power_mw`` over the whole run, as
+       the sign-off command gives it, is the figure on which release 1.3's
+       goal and every record were set, and it is judged as before. The
+       README and the integration guide give beside it the sum over the
+       windows and the power at one symbol per cycle, with and without the
+       SRAMs' clock energy counted from their accesses, and say which to
+       budget.
+     - ``make power-windows`` and ``make power-stream`` for each grade:
+       ``scripts/sram_power.py`` compares each SRAM instance's energy with
+       its enabled cycles times the Liberty energy of an access, and with
+       the product rule, which the check follows within 2.7%
 
 Mutants that no port can see
 ----------------------------

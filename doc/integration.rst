@@ -14,10 +14,12 @@ plan).
 The sections below give the 133 MHz grade; the 150 MHz grade has a section
 of its own at the end (The 150 MHz grade), with every figure that differs.
 Both grades have the same outline, pins, straps, layers, resets, test
-access and register port. The 133 MHz grade's figures come from run 15 at
-commit ff19484 (release 1.3), ``make
-signoff`` from a clean checkout, which run 16 rebuilt unchanged: the sign-off report of that build, the
-project's own checks on it and ``make handoff`` on its routed layout. Figures marked as
+access and register port. The 133 MHz grade's figures come from run 18 at
+commit e05c9b2 (release 1.4), ``make signoff`` from an empty build folder:
+the sign-off report of that build, the project's own checks on it and ``make
+handoff`` on its routed layout. Its layout and views equal release 1.3's
+(run 15, commit ff19484) byte for byte, the GDS time stamps aside, so only
+the power and IR drop moved. Figures marked as
 estimates rest on the SRAMs' abstracts or on their Liberty tables at the
 typical corner.
 
@@ -226,7 +228,7 @@ Boundary timing
 ---------------
 
 The table gives the block's own routed timing at its pins, at each corner,
-under ``func.sdc``, from run 15's layout (commit ff19484). Times are
+under ``func.sdc``, from run 18 (commit e05c9b2). Times are
 from the clock edge at the block's clock pin and include the clock
 uncertainty. Setup is the time an input must arrive before the capturing
 edge (negative where the block's clock latency gives room past it), hold the
@@ -255,8 +257,8 @@ Ports                Figure                  Slow (ns)   Fast (ns)
 
 ``make handoff`` times these figures from each Liberty model in a wrapper
 and compares them, port by port, with the routed block under the same
-constraints. It fails if one differs by more than 10 ps. On run 15's
-layout (commit ff19484) the worst differences, model less block, were
+constraints. It fails if one differs by more than 10 ps. In run 18
+(commit e05c9b2) the worst differences, model less block, were
 these.
 
 ==================== ======================= =========== ===========
@@ -296,7 +298,7 @@ The figures below are in ns from the clock pin, each taken midway between
 the early and late arrival.
 
 Balance the flops at your side of each interface to the mean arrival at the
-block's port flops of that interface (run 15, commit ff19484,
+block's port flops of that interface (run 18, commit e05c9b2,
 ``make insertion-delay``).
 
 ============================== ========= ========= =========
@@ -316,8 +318,8 @@ difference. ``make insertion-delay`` traces no BIST port registers, so
 balance your BIST controller to the ``core_clk`` mean over all flops, from
 which its budgets count.
 
-The table gives every group that the checks measure, all from run 15
-(commit ff19484).
+The table gives every group that the checks measure, all from run 18
+(commit e05c9b2).
 
 ========== ============================ ====== ===== ===== ===== ===== ========================
 Clock      Sinks                        Corner Count Min   Mean  Max   Source
@@ -379,7 +381,7 @@ Test
 Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 ``scan_out[n]``. In the ``shift`` mode hold ``scan_en`` and ``scan_mode`` at
 1 and clock both ``core_clk`` and ``cfg_clk`` from one tester clock at
-40 ns. In run 15 (commit ff19484) the shift mode met setup and recovery
+40 ns. In run 18 (commit e05c9b2) the shift mode met setup and recovery
 with at least 2.11 ns to spare at the slow corner, and hold with 0.063 ns at
 the fast corner. The recovery figure is the slack against the
 resets' 7.5 ns bound, which in this mode runs from the reset pins straight
@@ -390,7 +392,7 @@ gates) through a buffer tree of equal depth, five buffers from the pin to
 every one of them. ``sdm_shift.sdc`` gives it 20 ns of input delay, half
 the tester period, for your own enable tree. From that budget it reaches
 every pin with at least 15.316 ns to spare in the 40 ns shift period at the
-slow corner (run 15, ``make scan-enable``). The 63 spare flops have their
+slow corner (run 18, ``make scan-enable``). The 63 spare flops have their
 scan pins tied low, so they are in no chain and off the tree.
 
 ====== ====== ===================================================================
@@ -407,8 +409,8 @@ Chain  Flops  Order
 ``cfg_clk`` is low, which holds the last ``cfg_clk`` flop's bit for the
 first ``core_clk`` flop behind it. Because chain 0 begins with ``cfg_clk``
 flops, ``scan_in[0]`` is timed on ``cfg_clk``. No chain ends on a
-synchronizer's first stage. The chain lengths are from run 15 (release
-1.3), whose final netlist passed the scan shift simulation. Release 1.3 is
+synchronizer's first stage. The chain lengths are from run 18 (release
+1.4), whose final netlist passed the scan shift simulation. Release 1.3 is
 placed and stitched anew, and ``STATUS.llr_stalled`` is an ordinary
 register of ``sdm_regs`` in its chains, so pattern sets of earlier releases
 must be generated again from its netlist.
@@ -434,8 +436,8 @@ Port           Dir Width Use
 Power and IR drop
 -----------------
 
-Power was measured in run 15 (commit ff19484) on the workload run of
-the bench (``test=workload``, 134.6 us of traffic) at the typical corner,
+Power was measured in run 18 (commit e05c9b2) on the workload run of
+the bench (``test=workload``, 136.4 us of traffic) at the typical corner,
 1.2 V and 25 C. It is an estimate, because the activity comes from a run
 without cell delays, which leaves glitches out, and the SRAMs' share rests
 on their Liberty tables.
@@ -443,31 +445,49 @@ on their Liberty tables.
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            9.96 mW
-sequential cells         16.39 mW
-combinational cells      7.18 mW
-SRAMs                    12.24 mW
-total                    45.77 mW
+clock network            9.93 mW
+sequential cells         16.36 mW
+combinational cells      7.13 mW
+SRAMs                    12.10 mW
+total                    45.52 mW
 ======================== =========
 
-Leakage is 0.012 mW of the total. Release 1.2 drew 50.46 mW, of which 14.38
-mW in the clock network.
+Leakage is 0.012 mW of the total. Release 1.3 drew 45.77 mW on the bench
+before its lock set the ``cfg_clk`` phase, and release 1.2 50.46 mW, of
+which 14.38 mW in the clock network.
 
-The workload run is not a stream at full rate. Its register set-up comes
-first, so with the bench change of run 17 (``tb/changes/cfg_clk_phase.patch``)
-58.8% of its cycles carry a symbol (10,700 symbols in 18,190 cycles), against
-59.6% with the locked bench. For a stream of one symbol per cycle, estimate
-82.9 mW. That is the power check of run 17 (``make bench-change``) over
-8,000 cycles of the same run's stream, from the 2,000th to the 10,000th
-LLR word, in which every cycle carries a symbol and STATUS is polled as in
-the rest of the run. It is an estimate like the figure above. It also
-depends on how many of the window's frames the run draws as tracked, since
-tracking accounts for most of the point and hit SRAMs' power.
+The total is the figure on which the power goal is judged, but it counts
+the SRAMs short. Their Liberty gives the energy of a clock edge under
+conditions on ``MEN``, ``WEN`` and ``REN`` together, and the power check
+multiplies each pin's own fraction of time as if the pins were independent.
+A port's ``REN`` or ``WEN`` is high exactly when its ``MEN`` is, and the
+enables are high only while the stream runs, so over the whole run the
+check counts about 0.59 of the SRAMs' reads and writes. Two more figures
+stand beside it, both estimates (run 18, ``make power-windows``):
 
-The static IR drop of run 15 (commit ff19484) was computed at that
-power with an ideal source on each of the 24 ``VDD`` and 23 ``VSS``
-TopMetal1 straps. ``VDD`` drops 0.72 mV (0.0598%) and ``VSS`` 0.80 mV
-(0.0663%), against the specification's 3% for each rail. This is an estimate
+- **Workload, summed over windows: 53.3 mW.** The power check over the
+  set-up, the stream and the four cycles after it, in each of which the
+  FIFO SRAMs' enables are steady. With every SRAM's clock energy counted
+  from its accesses (enabled cycles times the Liberty energy of a read or a
+  write), the whole run gives 54.2 mW.
+- **One symbol per cycle: 82.9 mW**, and 84.4 mW with the SRAMs' clock
+  energy counted from their accesses. The power check over 8,000 cycles of
+  the stream, from the 2,000th to the 10,000th LLR word (``make
+  power-stream``), in which every cycle carries a symbol and STATUS is
+  polled as in the rest of the run. The point and hit SRAMs are enabled
+  only for tracked frames, 85% of this window, so the check counts them
+  short here too.
+
+Budget 84.4 mW for a block that streams one symbol per cycle. The workload
+run is not such a stream: its register set-up comes first, and 58.8% of its
+cycles carry a symbol (10,700 symbols in 18,190 cycles). Every figure also
+depends on how many of the frames the run draws as tracked, since tracking
+accounts for most of the point and hit SRAMs' power.
+
+The static IR drop of run 18 (commit e05c9b2) was computed at the power
+check's figure with an ideal source on each of the 24 ``VDD`` and 23
+``VSS`` TopMetal1 straps. ``VDD`` drops 0.72 mV (0.0598%) and ``VSS``
+0.80 mV (0.0663%), against the specification's 3% for each rail. This is an estimate
 too, because the SRAMs enter as abstracts that draw their current at their
 pins. Your grid above TopMetal1 adds its own drop, so budget the two
 together.
@@ -596,11 +616,11 @@ The 150 MHz grade
 The 150 MHz grade is the same block, with the same RTL, function, outline,
 pins, TopMetal1 straps, SRAM placement and spare groups
 (``make handoff-abstract GRADE=150``: no difference from release 1.0's
-abstract), laid out for ``core_clk`` at 6.666 ns. Its figures come from run
-16 (``runs/r16_speed_grade.rst``), ``make signoff GRADE=150`` from an empty
-build. That grade is not signed off: its sign-off verdict is SIGNOFF OPEN,
-because one run of the locked bench cannot pass at 6.666 ns (Open items in
-the README). Every other check passed, all its goals among them.
+abstract), laid out for ``core_clk`` at 6.666 ns. Its figures come from run 18
+(``runs/r18_release.rst``), ``make signoff GRADE=150`` at commit e05c9b2
+from an empty build folder, whose layout and views equal run 16's
+(``runs/r16_speed_grade.rst``) byte for byte, the GDS time stamps aside. It
+is signed off in release 1.4 with the 133 MHz grade.
 
 Views
     ``make handoff GRADE=150`` writes the grade's views into
@@ -630,7 +650,7 @@ Crossing bounds
     6.666 ns, with the clock latency ignored and no hold check. The bound is
     shorter than either synchronizer's latency.
 
-Boundary timing (run 16, ``build/handoff_150/boundary_timing.txt``; same
+Boundary timing (run 18, ``build/handoff_150/boundary_timing.txt``; same
 terms as the 133 MHz grade's table, worst port of each group):
 
 ==================== ======================= =========== ===========
@@ -659,7 +679,7 @@ Ports                Figure                  Slow (ns)   Fast (ns)
 Every figure of both models lies within 3.7 ps of the routed block (``make
 handoff GRADE=150``, limit 10 ps).
 
-Insertion delay (run 16, ``make insertion-delay``; ns from the clock pin,
+Insertion delay (run 18, ``make insertion-delay``; ns from the clock pin,
 midway between the early and late arrival). Balance the flops at your side of
 each interface to these means:
 
@@ -692,33 +712,35 @@ is 0.170 ns. Every sink lies within the 2.7 ns cap. The register port's
 ``reg_ack`` and ``req_pin`` each have a delay buffer on their clock pin,
 which holds them at the ``cfg_clk`` mean.
 
-Power and IR drop (run 16, workload run at 6.666 ns, typical corner; an
+Power and IR drop (run 18, workload run at 6.666 ns, typical corner; an
 estimate, as for the 133 MHz grade):
 
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            11.12 mW
-sequential cells         17.03 mW
-combinational cells      7.72 mW
-SRAMs                    11.88 mW
-total                    47.75 mW
+clock network            11.23 mW
+sequential cells         18.32 mW
+combinational cells      8.06 mW
+SRAMs                    13.33 mW
+total                    50.94 mW
 ======================== =========
 
-The static IR drop at that power, with an ideal source on every TopMetal1
-strap, is 0.97 mV on ``VDD`` (0.081%) and 1.02 mV on ``VSS`` (0.085%),
-against 3% for each rail.
+The total is 6.7% above run 16's 47.75 mW, because the locked bench now
+draws the workload's untracked frames in another order, and the run tracks
+9,715 symbols where run 16's tracked 7,345. 57.9% of the run's cycles carry
+a symbol (10,700 in 18,491 cycles). As in the 133 MHz grade, the total
+counts the SRAMs short. Summed over the set-up, the stream and what
+follows, the workload draws 59.8 mW (60.8 mW with the SRAMs' clock energy
+from their accesses). For a stream of one symbol per cycle, budget 96.0 mW:
+the power check gives 94.6 mW over 8,000 cycles of the stream, and 96.0 mW
+with the SRAMs' clock energy from their accesses.
 
-With the bench change of run 17, 57.9% of the workload run's cycles carry a
-symbol (10,700 in 18,491 cycles), against 58.4% with the locked bench. The
-power check then gives 50.94 mW over the whole run, 6.7% more than run 16's
-47.75 mW, because that run's draw left 7,345 symbols tracked and the changed
-bench's leaves 9,715 (runs, Run 17). For a stream of one symbol per cycle,
-estimate 94.6 mW, from the power check over 8,000 cycles of the stream, as
-for the 133 MHz grade.
+The static IR drop at the power check's figure, with an ideal source on
+every TopMetal1 strap, is 0.96 mV on ``VDD`` (0.080%) and 1.04 mV on
+``VSS`` (0.086%), against 3% for each rail.
 
 Test
-    The ``shift`` mode is the 133 MHz grade's. In run 16 it met setup with
+    The ``shift`` mode is the 133 MHz grade's. In run 18 it met setup with
     2.346 ns to spare at the slow corner and hold with 0.085 ns at the fast
     corner. The scan chains are stitched anew for this layout (8 chains of
     931 or 932 flops, ``make scan-shift GRADE=150``), so pattern sets must

@@ -122,6 +122,36 @@ write-back and the forward, the update-to-lane count and the register
 access's cycles. Throughput is one symbol per ``core_clk`` cycle in either
 grade, so the 150 MHz grade moves 150 Msymbol/s.
 
+Phase of ``cfg_clk`` in verification
+------------------------------------
+
+``cfg_clk`` and ``core_clk`` are asynchronous, so the register port's
+synchronizers must work at every phase between them. The bench
+(``tb/sdm_tb.sv``, the plan's Testbench section) runs ``cfg_clk`` at 20 ns
+and sets its phase against ``core_clk`` itself, the same way in both
+grades, since a plain 20 ns clock meets one phase only for long stretches at
+6.666 ns:
+
+- **Phase moves.** Between handshakes (``reg_req`` low at the last rising
+  edge, ``reg_ack`` low, both resets high and steady for three rising
+  edges) it lengthens one high phase of ``cfg_clk``. The k-th move sets the
+  lag behind a plain 20 ns clock to k times 0.118 of a ``core_clk`` period,
+  modulo the period. No phase is shortened, so ``cfg_clk`` never runs faster
+  than 50 MHz.
+- **Keep-away.** A move that would put the next rising edge of ``cfg_clk``
+  within 2% of a ``core_clk`` period of a ``core_clk`` edge lengthens the
+  phase by another 4% of the period, so that no rising edge of ``cfg_clk``
+  that a move places lands next to a ``core_clk`` edge.
+- **Stall sweep.** The STATUS-read sweep of ``test=backpressure`` places the
+  falling edge that raises its first read a quarter of the way into the
+  third of the ``core_clk`` period that the step tests, and fails if the
+  phase is not reached.
+- **Sections.** Every request, acknowledge and reset change counts in the
+  third of the ``core_clk`` period in which the ``cfg_clk`` edge that meets
+  it falls. Each sweep step, each reset loop of ``test=cfg_reset`` and
+  ``test=ack_reset``, and each test as a whole must have events in all
+  three thirds, or the run fails.
+
 Handshakes
 ----------
 

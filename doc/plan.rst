@@ -204,8 +204,8 @@ at 20 ns. Two free-running clocks meet in every phase relation, but 20 ns is
 the phase of ``cfg_clk`` against ``core_clk`` therefore steps by two thirds
 of a period each cycle, and at 6.666 ns it stays in one third of the period
 for over 1,100 cycles, so that a short test section meets one phase relation
-only. The bench has to move the phase itself. This change waits for the bench's lock, as
-``tb/changes/cfg_clk_phase.patch``, and ``make bench-change`` runs it.
+only. The bench therefore moves the phase itself, in both grades, and counts
+where the crossings fall:
 
 Phase moves
     A move lengthens one high phase of ``cfg_clk``, once per handshake: the
@@ -233,7 +233,12 @@ Crossing events
     change, and the edge that raised an acknowledge.
 
 At the end of each section below, the bench prints its events by third,
-and a section with no event in one of the thirds fails the run.
+and a section with no event in one of the thirds fails the run. ``make
+phase-sections`` tabulates them from the bench logs of both grades' sign-off
+runs and fails on a log whose sections it cannot read; the fault
+``tests/faults/bench_fixed_phase.patch`` (a ``[[fault]]`` of both sign-off
+configurations, and ``make bench-phase-fault``) holds ``cfg_clk`` at one
+phase and must fail ``test=cfg_reset`` on this check.
 
 .. list-table::
    :header-rows: 1

@@ -31,6 +31,8 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 16  4c93fbe 150 candidate  +0.249   0        +0.085    0 j      0     1,316,279  r16_speed_grade
 16  41b6587 133 rebuild    +0.594   0        +0.063    0        0     1,310,489  r16_speed_grade
 17  197b034 bench change k -        -        -         -        -     -          r17_bench_change
+18  e05c9b2 133 release l   +0.594   0        +0.063    0        0     1,310,489  r18_release
+18  e05c9b2 150 release l   +0.249   0        +0.085    0 j      0     1,316,279  r18_release
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -57,4 +59,7 @@ verdict is SIGNOFF OPEN on the locked bench's one run; the 133 MHz rebuild
 equals run 15. (k) Run 17 changes no layout: it runs the sign-off command's
 function and power checks with a bench change, on run 16's layouts of both
 grades (SIGNOFF PARTIAL with every check passing in each), and the bench's
-section and fault runs at both periods.
+section and fault runs at both periods. (l) Run 18 is release 1.4: both grades
+from one commit, on the locked bench that sets the ``cfg_clk`` phase, with
+layouts equal to run 16's; its figures are the sign-off command's, and it
+passed the release bars in both grades.
