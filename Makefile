@@ -325,7 +325,7 @@ release:
 POWER_WHOLE ?= $(SIGNOFF_OUT)
 POWER_DIR := $(BUILD)/power$(GRADE_SUFFIX)
 POWER_WINDOWS := setup stream after
-POWER_OUT = $(BUILD)/signoff/power-$(1)$(GRADE_SUFFIX)
+POWER_OUT = $(BUILD)/signoff/power-window-$(1)$(GRADE_SUFFIX)
 
 .PHONY: power-windows-config power-stream power-windows $(foreach w,$(POWER_WINDOWS) full_rate,power-window-$(w))
 power-windows-config:

@@ -159,12 +159,12 @@ def port_energy(run, instance, port, groups, period):
     men = pins["MEN"][1]
     wen = pins["WEN"][1]
     ren = pins["REN"][1]
-    if wen == 0 and abs(ren - men) < 1e-6 and pins["REN"][0] == pins["MEN"][0]:
+    if men == 0 and wen == 0 and ren == 0:
+        kind, values = "idle", None
+    elif wen == 0 and abs(ren - men) < 1e-6 and pins["REN"][0] == pins["MEN"][0]:
         kind, values = "read", {"MEN": 1, "WEN": 0, "REN": 1}
     elif ren == 0 and abs(wen - men) < 1e-6 and pins["WEN"][0] == pins["MEN"][0]:
         kind, values = "write", {"MEN": 1, "WEN": 1, "REN": 0}
-    elif men == 0 and wen == 0 and ren == 0:
-        kind, values = "idle", None
     else:
         fail(f"{instance} port {port}: MEN {men:g}, WEN {wen:g}, REN {ren:g}: not one read or one write per enabled cycle")
     accesses = cycles * men
@@ -241,8 +241,9 @@ def main():
     sum_macro = sum(w["macro_nj"] for w in ws)
     whole_r = results[whole]
     problems = []
-    if abs(sum_ns - whole_r["ns"]) > 1e-3 * whole_r["ns"]:
-        problems.append(f"the windows cover {sum_ns:.1f} ns, the whole run {whole_r['ns']:.1f} ns")
+    # the windows' bounds are rounded to the ps, so a gap or an overlap of half a cycle is real
+    if abs(sum_ns - whole_r["ns"]) > args.period / 2:
+        problems.append(f"the windows cover {sum_ns:.3f} ns, the whole run {whole_r['ns']:.3f} ns")
 
     def pct(a, b):
         return 100.0 * (a - b) / b if b else float("nan")
