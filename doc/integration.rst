@@ -15,7 +15,7 @@ The sections below give the 133 MHz grade; the 150 MHz grade has a section
 of its own at the end (The 150 MHz grade), with every figure that differs.
 Both grades have the same outline, pins, straps, layers, resets, test
 access and register port. The 133 MHz grade's figures come from run 18 at
-commit e05c9b2 (release 1.4), ``make signoff`` from an empty build folder:
+commit 40c4c26 (release 1.4), ``make signoff`` from an empty build folder:
 the sign-off report of that build, the project's own checks on it and ``make
 handoff`` on its routed layout. Its layout and views equal release 1.3's
 (run 15, commit ff19484) byte for byte, the GDS time stamps aside, so only
@@ -228,7 +228,7 @@ Boundary timing
 ---------------
 
 The table gives the block's own routed timing at its pins, at each corner,
-under ``func.sdc``, from run 18 (commit e05c9b2). Times are
+under ``func.sdc``, from run 18 (commit 40c4c26). Times are
 from the clock edge at the block's clock pin and include the clock
 uncertainty. Setup is the time an input must arrive before the capturing
 edge (negative where the block's clock latency gives room past it), hold the
@@ -258,7 +258,7 @@ Ports                Figure                  Slow (ns)   Fast (ns)
 ``make handoff`` times these figures from each Liberty model in a wrapper
 and compares them, port by port, with the routed block under the same
 constraints. It fails if one differs by more than 10 ps. In run 18
-(commit e05c9b2) the worst differences, model less block, were
+(commit 40c4c26) the worst differences, model less block, were
 these.
 
 ==================== ======================= =========== ===========
@@ -298,7 +298,7 @@ The figures below are in ns from the clock pin, each taken midway between
 the early and late arrival.
 
 Balance the flops at your side of each interface to the mean arrival at the
-block's port flops of that interface (run 18, commit e05c9b2,
+block's port flops of that interface (run 18, commit 40c4c26,
 ``make insertion-delay``).
 
 ============================== ========= ========= =========
@@ -319,7 +319,7 @@ balance your BIST controller to the ``core_clk`` mean over all flops, from
 which its budgets count.
 
 The table gives every group that the checks measure, all from run 18
-(commit e05c9b2).
+(commit 40c4c26).
 
 ========== ============================ ====== ===== ===== ===== ===== ========================
 Clock      Sinks                        Corner Count Min   Mean  Max   Source
@@ -381,7 +381,7 @@ Test
 Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 ``scan_out[n]``. In the ``shift`` mode hold ``scan_en`` and ``scan_mode`` at
 1 and clock both ``core_clk`` and ``cfg_clk`` from one tester clock at
-40 ns. In run 18 (commit e05c9b2) the shift mode met setup and recovery
+40 ns. In run 18 (commit 40c4c26) the shift mode met setup and recovery
 with at least 2.11 ns to spare at the slow corner, and hold with 0.063 ns at
 the fast corner. The recovery figure is the slack against the
 resets' 7.5 ns bound, which in this mode runs from the reset pins straight
@@ -436,7 +436,7 @@ Port           Dir Width Use
 Power and IR drop
 -----------------
 
-Power was measured in run 18 (commit e05c9b2) on the workload run of
+Power was measured in run 18 (commit 40c4c26) on the workload run of
 the bench (``test=workload``, 136.4 us of traffic) at the typical corner,
 1.2 V and 25 C. It is an estimate, because the activity comes from a run
 without cell delays, which leaves glitches out, and the SRAMs' share rests
@@ -484,7 +484,7 @@ cycles carry a symbol (10,700 symbols in 18,190 cycles). Every figure also
 depends on how many of the frames the run draws as tracked, since tracking
 accounts for most of the point and hit SRAMs' power.
 
-The static IR drop of run 18 (commit e05c9b2) was computed at the power
+The static IR drop of run 18 (commit 40c4c26) was computed at the power
 check's figure with an ideal source on each of the 24 ``VDD`` and 23
 ``VSS`` TopMetal1 straps. ``VDD`` drops 0.72 mV (0.0598%) and ``VSS``
 0.80 mV (0.0663%), against the specification's 3% for each rail. This is an estimate
@@ -617,7 +617,7 @@ The 150 MHz grade is the same block, with the same RTL, function, outline,
 pins, TopMetal1 straps, SRAM placement and spare groups
 (``make handoff-abstract GRADE=150``: no difference from release 1.0's
 abstract), laid out for ``core_clk`` at 6.666 ns. Its figures come from run 18
-(``runs/r18_release.rst``), ``make signoff GRADE=150`` at commit e05c9b2
+(``runs/r18_release.rst``), ``make signoff GRADE=150`` at commit 40c4c26
 from an empty build folder, whose layout and views equal run 16's
 (``runs/r16_speed_grade.rst``) byte for byte, the GDS time stamps aside. It
 is signed off in release 1.4 with the 133 MHz grade.

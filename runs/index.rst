@@ -31,8 +31,8 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 16  4c93fbe 150 candidate  +0.249   0        +0.085    0 j      0     1,316,279  r16_speed_grade
 16  41b6587 133 rebuild    +0.594   0        +0.063    0        0     1,310,489  r16_speed_grade
 17  197b034 bench change k -        -        -         -        -     -          r17_bench_change
-18  e05c9b2 133 release l   +0.594   0        +0.063    0        0     1,310,489  r18_release
-18  e05c9b2 150 release l   +0.249   0        +0.085    0 j      0     1,316,279  r18_release
+18  40c4c26 133 release l   +0.594   0        +0.063    0        0     1,310,489  r18_release
+18  40c4c26 150 release l   +0.249   0        +0.085    0 j      0     1,316,279  r18_release
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the

@@ -1,9 +1,13 @@
 Run 18: release 1.4
 ===================
 
-Release 1.4 signs off both speed grades from one commit, e05c9b2, on the
+Release 1.4 signs off both speed grades from one commit, 40c4c26, on the
 bench whose lock now sets the phase of ``cfg_clk`` against ``core_clk``. No
-RTL, model, constraint or flow changed, so both layouts are run 16's. Every
+RTL, model, constraint or flow changed, so both layouts are run 16's. Both
+grades were first signed off and released at commit e05c9b2, which holds the
+power record. Commit 40c4c26 then changed ``scripts/sram_power.py`` and the
+power windows' output folders, outside the sign-off, and the sign-off and
+release runs were repeated there from empty build folders. Every
 build ran on 8 threads. The figures are the sign-off command's unless a
 source is named.
 
@@ -37,8 +41,9 @@ Reference builds
 ----------------
 
 ``make layout`` and ``make layout GRADE=150`` at commit 1679469 (6 and 7
-minutes), the first builds, and ``make signoff`` of both grades at e05c9b2,
-each from an empty build folder, gave the same files as run 16's builds,
+minutes), the first builds, and ``make signoff`` of both grades at e05c9b2
+and at 40c4c26, each from an empty build folder, gave the same files as run
+16's builds,
 which are the builds of commit 41b6587 (133 MHz, release 1.3's layout) and
 4c93fbe (150 MHz). Those builds were still on the machine, and their
 SHA-256 digests equal the ones in run 16's release reports:
@@ -51,8 +56,8 @@ File          133 MHz (md5)                    150 MHz (md5)
 ``final.v``   5ae596a6a5a209ec17c56e7356150db7 820a751bcb6f3b6fb58b71e392919f52
 ============= ================================ ================================
 
-Each digest is the same in run 16's build, run 18's first build and run
-18's sign-off build, so there is no difference to explain. The hand-off
+Each digest is the same in run 16's build, run 18's first build and both of
+run 18's sign-off builds, so there is no difference to explain. The hand-off
 views of the sign-off builds (LEF, netlists, Liberty, SDC, abstract and
 boundary reports) equal run 16's too. The GDS streams, final and hand-off,
 differ only in the time stamps of their library and structure headers: with
@@ -172,8 +177,10 @@ the accesses
 Sign-off and release
 --------------------
 
-``make signoff`` and ``make signoff GRADE=150`` at e05c9b2, side by side,
-each from an empty build folder (44 and 46 minutes)::
+``make signoff`` and ``make signoff GRADE=150`` ran side by side, each from
+an empty build folder, first at e05c9b2 (44 and 46 minutes) and then at the
+release commit 40c4c26 (41 and 43 minutes). Both times they ended the same
+way, at 40c4c26::
 
     PASS  goals        7 of 7 items passed, 0 s
     PASS  faults       1 of 1 items passed, 92 s
@@ -183,11 +190,14 @@ each from an empty build folder (44 and 46 minutes)::
     own-checks: every check passed
 
     PASS  goals        7 of 7 items passed, 0 s
-    PASS  faults       1 of 1 items passed, 93 s
+    PASS  faults       1 of 1 items passed, 102 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sdm_150: 31 passed; not applicable: frozen, rebuilt, levels
     ...
     own-checks: every check passed
+
+The two sign-off runs of each grade gave the same figures but the
+simulation times.
 
 Every own check passed and every fault target failed as it must, in both
 grades. The new ``[[fault]]`` was caught in both::
@@ -200,20 +210,21 @@ grades. The new ``[[fault]]`` was caught in both::
 at 6.666 ns at 40822.6 ns, since its bench is built apart from the sign-off
 command's and draws its random numbers in another order.
 
-``make release`` and ``make release GRADE=150`` on those builds, with no
-row in ``tb/pending`` (30 and 29 minutes)::
+``make release`` and ``make release GRADE=150`` on the builds of 40c4c26,
+with no row in ``tb/pending`` (33 and 32 minutes; at e05c9b2 30 and 29
+minutes, also SIGNOFF PASS)::
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  rtl          7 of 7 items passed, 1085 s
-    PASS  drc          3 of 3 items passed, 1705 s
-    PASS  faults       1 of 1 items passed, 99 s
+    PASS  rtl          7 of 7 items passed, 1122 s
+    PASS  drc          3 of 3 items passed, 1856 s
+    PASS  faults       1 of 1 items passed, 90 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sdm: 31 passed; not applicable: frozen, rebuilt, levels
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  rtl          7 of 7 items passed, 1147 s
-    PASS  drc          3 of 3 items passed, 1627 s
-    PASS  faults       1 of 1 items passed, 88 s
+    PASS  rtl          7 of 7 items passed, 1219 s
+    PASS  drc          3 of 3 items passed, 1834 s
+    PASS  faults       1 of 1 items passed, 83 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sdm_150: 31 passed; not applicable: frozen, rebuilt, levels
 
@@ -235,7 +246,7 @@ coverage, lines / branches          100% /       100% /
                                     98.33%       98.33%
 mutants, all / control              26 of 30 /   26 of 30 /
                                     20 of 20     20 of 20
-bench time (``rtl_simulation_s``)   35.2 s       30.3 s
+bench time (``rtl_simulation_s``)   27.2 s       29.6 s
 =================================== ============ ============
 
 The survivors are run 16's four (``sdm_update.sv:380``,
@@ -288,13 +299,17 @@ Checks that were tried on bad input
 Weaknesses and open points
 --------------------------
 
-- ``scripts/sram_power.py`` holds the windows' cover to 0.1% of the run, so
-  windows that leave out the four cycles after the stream (30 ns) still
-  pass. It labels a port with no enable at all as a read port with no
-  access, which changes no figure.
+- ``scripts/sram_power.py`` held the windows' cover to 0.1% of the run at
+  e05c9b2, so windows that left out the four cycles after the stream (30 ns)
+  still passed, and it labelled a port with no enable as a read port with
+  no access. Commit 40c4c26 holds the cover to half a cycle and names such a
+  port idle; the same windows without the last four cycles then fail ("the
+  windows cover 136395.000 ns, the whole run 136425.000 ns"). No figure
+  changed.
 - The RTL check left 159 (133 MHz) and 154 (150 MHz) of the 23,892 compare
-  points to 20,000 random cycles in the two sign-off runs, which shared the
-  machine, and 159 and 71 in the release runs, against run 16's 70 and 71,
+  points to 20,000 random cycles in the sign-off and release runs at
+  40c4c26, which shared the machine, and 159 and 71 in the release runs at
+  e05c9b2, against run 16's 70 and 71,
   on the same netlists. Its proof is bounded in time. ``signoff run
   signoff/sdm.toml --only rtl`` alone on the machine, with its own
   ``--out``, left 70, as in run 16. The check passed every time, and ``make
