@@ -321,8 +321,8 @@ Weaknesses and open points
 CI
 --
 
-``.ci/run`` passed on a fresh clone of commit e05c9b2 with an empty home
-folder in 549 s. It ran the lock, design, bench, coverage and mutant checks
+``.ci/run`` passed on a fresh clone of commit a4c2fad with an empty home
+folder in 539 s, and of e05c9b2 in 549 s. It ran the lock, design, bench, coverage and mutant checks
 of both grades, so coverage and mutants stay at both periods::
 
     phase-sections: PASS, 19 sections of 12 runs in 2 sign-off runs, every third met
