@@ -46,6 +46,10 @@ module sdm_llr_out (
   logic [7:0]                    rd_ptr;
   logic [8:0]                    stored;
   logic                          read_go;
+  logic                          bypass;
+  logic                          write;
+  logic [WORD-1:0]               wr_word;
+  logic [WORD-1:0]               land_word;
   logic                          read_sram;
   logic                          read_dout;
   logic [WORD-1:0]               dout_word;
@@ -64,9 +68,15 @@ module sdm_llr_out (
   logic [WORD-1:0]               skid_word;
   logic [8:0]                    reserved;
 
-  // write every word as it arrives
-  assign wr_men      = wr_valid;
-  assign wr_wen      = wr_valid;
+  // pass a word from the pipeline straight into the prefetch buffer while the
+  // SRAMs hold no word, no read of them is under way and the buffer has a
+  // free place after this edge's pop; write every other word as it arrives,
+  // so that words keep their order either way
+  assign bypass = wr_valid & (stored == 9'd0) & ~read_sram & ~read_dout & ~kept[PREFETCH-1];
+  assign write  = wr_valid & ~bypass;
+
+  assign wr_men      = write;
+  assign wr_wen      = write;
   assign wr_addr     = wr_ptr;
   assign wr_din_low  = wr_llr[31:0];
   assign wr_din_high = {13'd0, wr_frame_start, wr_modcod, wr_llr[41:32]};
@@ -94,18 +104,21 @@ module sdm_llr_out (
       read_dout <= 1'b0;
       valid     <= '0;
     end else begin
-      wr_ptr    <= wr_ptr + {7'd0, wr_valid};
+      wr_ptr    <= wr_ptr + {7'd0, write};
       rd_ptr    <= rd_ptr + {7'd0, read_go};
-      stored    <= stored + {8'd0, wr_valid} - {8'd0, read_go};
+      stored    <= stored + {8'd0, write} - {8'd0, read_go};
       read_sram <= read_go;
       read_dout <= read_sram;
       valid     <= valid_next;
     end
   end
 
-  // land the word from the SRAM behind the last valid entry
+  // land the word from the SRAMs or the passed word behind the last valid
+  // entry
   assign dout_word  = {rd_dout_high_q, rd_dout_low_q};
-  assign valid_next = read_dout ? {kept[PREFETCH-2:0], 1'b1} : kept;
+  assign wr_word    = {wr_frame_start, wr_modcod, wr_llr};
+  assign land_word  = bypass ? wr_word : dout_word;
+  assign valid_next = (read_dout | bypass) ? {kept[PREFETCH-2:0], 1'b1} : kept;
 
   for (genvar k = 0; k < PREFETCH; k++) begin : g_entry
     logic            entry_clk;
@@ -120,9 +133,9 @@ module sdm_llr_out (
     end
 
     if (k == 0) begin : g_first
-      assign land = read_dout & ~kept[0];
+      assign land = (read_dout | bypass) & ~kept[0];
     end else begin : g_next
-      assign land = read_dout & ~kept[k] & kept[k-1];
+      assign land = (read_dout | bypass) & ~kept[k] & kept[k-1];
     end
 
     sdm_clock_gate u_gate (
@@ -134,11 +147,11 @@ module sdm_llr_out (
 
     if (k < PREFETCH - 1) begin : g_shift_data
       always_ff @(posedge entry_clk) begin
-        data <= shift ? entry[k+1] : dout_word;
+        data <= shift ? entry[k+1] : land_word;
       end
     end else begin : g_last_data
       always_ff @(posedge entry_clk) begin
-        data <= dout_word;
+        data <= land_word;
       end
     end
 
@@ -206,7 +219,8 @@ module sdm_llr_out (
 
   // check the flow control
   assert property (@(posedge clk) disable iff (!rst_n) !reserve || has_room);
-  assert property (@(posedge clk) disable iff (!rst_n) !wr_valid || stored < 9'd256);
+  assert property (@(posedge clk) disable iff (!rst_n) !write || stored < 9'd256);
   assert property (@(posedge clk) disable iff (!rst_n) !read_dout || !kept[PREFETCH-1]);
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_dout && bypass));
 
 endmodule

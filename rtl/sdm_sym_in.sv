@@ -47,6 +47,8 @@ module sdm_sym_in (
   logic [8:0]                    stored;
   logic [9:0]                    claimed;
   logic                          room;
+  logic                          bypass;
+  logic                          write;
   logic                          read_go;
   logic                          read_sram;
   logic                          read_dout;
@@ -69,9 +71,15 @@ module sdm_sym_in (
     in_word <= {sym_frame_start, sym_modcod, sym_q, sym_i};
   end
 
-  // write every accepted word at the next edge
-  assign wr_men  = in_valid;
-  assign wr_wen  = in_valid;
+  // pass the word in the pin register straight into the prefetch buffer
+  // while the SRAM holds no word, no read of it is under way and the buffer
+  // has a free place after this edge's pop; write every other accepted word
+  // at the next edge, so that words keep their order either way
+  assign bypass = in_valid & (stored == 9'd0) & ~read_sram & ~read_dout & ~kept[PREFETCH-1];
+  assign write  = in_valid & ~bypass;
+
+  assign wr_men  = write;
+  assign wr_wen  = write;
   assign wr_addr = wr_ptr;
   assign wr_din  = {{(32 - WORD){1'b0}}, in_word};
 
@@ -103,19 +111,19 @@ module sdm_sym_in (
     end else begin
       sym_ready <= room;
       in_valid  <= accept;
-      wr_ptr    <= wr_ptr + {7'd0, in_valid};
+      wr_ptr    <= wr_ptr + {7'd0, write};
       rd_ptr    <= rd_ptr + {7'd0, read_go};
-      stored    <= stored + {8'd0, in_valid} - {8'd0, read_go};
+      stored    <= stored + {8'd0, write} - {8'd0, read_go};
       read_sram <= read_go;
       read_dout <= read_sram;
       valid     <= valid_next;
     end
   end
 
-  // shift the prefetch buffer on a pop and land the word from the SRAM
-  // behind the last valid entry
+  // shift the prefetch buffer on a pop and land the word from the SRAM or
+  // the passed word behind the last valid entry
   assign kept       = head_pop ? (valid >> 1) : valid;
-  assign valid_next = read_dout ? {kept[PREFETCH-2:0], 1'b1} : kept;
+  assign valid_next = (read_dout | bypass) ? {kept[PREFETCH-2:0], 1'b1} : kept;
 
   for (genvar k = 0; k < PREFETCH; k++) begin : g_entry
     logic            entry_clk;
@@ -130,9 +138,9 @@ module sdm_sym_in (
     end
 
     if (k == 0) begin : g_first
-      assign land = read_dout & ~kept[0];
+      assign land = (read_dout | bypass) & ~kept[0];
     end else begin : g_next
-      assign land = read_dout & ~kept[k] & kept[k-1];
+      assign land = (read_dout | bypass) & ~kept[k] & kept[k-1];
     end
 
     sdm_clock_gate u_gate (
@@ -144,11 +152,11 @@ module sdm_sym_in (
 
     if (k < PREFETCH - 1) begin : g_shift_data
       always_ff @(posedge entry_clk) begin
-        data <= shift ? entry[k+1] : rd_dout_q;
+        data <= shift ? entry[k+1] : (bypass ? in_word : rd_dout_q);
       end
     end else begin : g_last_data
       always_ff @(posedge entry_clk) begin
-        data <= rd_dout_q;
+        data <= bypass ? in_word : rd_dout_q;
       end
     end
 
@@ -166,7 +174,8 @@ module sdm_sym_in (
 
   // check the flow control
   assert property (@(posedge clk) disable iff (!rst_n) !head_pop || head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || stored < 9'd256);
+  assert property (@(posedge clk) disable iff (!rst_n) !write || stored < 9'd256);
   assert property (@(posedge clk) disable iff (!rst_n) !read_dout || !kept[PREFETCH-1]);
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_dout && bypass));
 
 endmodule
