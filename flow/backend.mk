@@ -52,6 +52,14 @@ ECO_SKEW_TOLERANCE := 0.02
 ECO_DRIVE_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 ECO_CLOCK_SLEW_AIM := 0.18
 ECO_ROUNDS := 2
+# Re-hanging in every round but the last (flow/eco.tcl): flops further from the target than
+# ECO_SKEW_BAND, port registers further than ECO_PORT_BAND, move to a leaf within
+# ECO_REHANG_REACH um whose loads arrive nearer it, or an early one takes a delay buffer.
+# The bands hold the skew goals of 0.19 ns and 0.08 ns with room for the routed wires and
+# the sign-off command's own extraction.
+ECO_SKEW_BAND := 0.07
+ECO_PORT_BAND := 0.05
+ECO_REHANG_REACH := 80
 
 # Hold repair
 # Hold is repaired after the tree, on the global routes and in every ECO round, unless
@@ -66,7 +74,7 @@ ECO_SPEF_FAST ?=
 export ECO_SETUP_MARGIN ECO_SKEW_TOLERANCE ECO_DRIVE_CELLS ECO_CLOCK_SLEW_AIM FAST_LIB_FILES CTS_SETUP_MARGIN CTS_GATE_ROOT_CELL CTS_GATE_DIRECT_FANOUT CTS_GATE_STRONG_CELL CTS_SLEW_AIM CTS_BUFFER_CELLS \
 	CTS_SIZING_CELLS CTS_MAX_SKEW CTS_SPLIT_CELL CTS_TAP_TOLERANCE CTS_DELAY_CELLS CTS_PORT_TOLERANCE CTS_PORT_REACH CTS_PORT_CLOCKS HOLD_MARGIN SRAM_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN \
 	ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES GDS_LAYER_MAP GDS_FILES \
-	ECO_SPEF_SLOW ECO_SPEF_FAST HOLD_REPAIR_CTS HOLD_REPAIR_ROUTE ECO_HOLD_ROUNDS ECO_ROUNDS
+	ECO_SPEF_SLOW ECO_SPEF_FAST HOLD_REPAIR_CTS HOLD_REPAIR_ROUTE ECO_HOLD_ROUNDS ECO_ROUNDS ECO_SKEW_BAND ECO_PORT_BAND ECO_REHANG_REACH
 
 .PHONY: cts route eco finish gds
 
@@ -77,7 +85,7 @@ $(STAMPS)/cts.settings: SETTINGS = $(FAST_LIB_FILES) $(CTS_SETUP_MARGIN) $(HOLD_
 	$(HOLD_REPAIR_CTS) $(CTS_PORT_CLOCKS)
 $(STAMPS)/route.settings: SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) \
 	$(SRAM_HOLD_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(RCX_RULES) $(HOLD_REPAIR_ROUTE)
-$(STAMPS)/eco.settings: SETTINGS = $(ECO_HOLD_ROUNDS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SKEW_TOLERANCE) $(ECO_DRIVE_CELLS) $(ECO_CLOCK_SLEW_AIM) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+$(STAMPS)/eco.settings: SETTINGS = $(ECO_SKEW_BAND) $(ECO_PORT_BAND) $(ECO_REHANG_REACH) $(ECO_HOLD_ROUNDS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SKEW_TOLERANCE) $(ECO_DRIVE_CELLS) $(ECO_CLOCK_SLEW_AIM) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 $(STAMPS)/finish.settings: SETTINGS = $(FILL_CELLS) $(RCX_RULES) $(FINISH_FROM)
 
 # Clock tree
@@ -97,7 +105,7 @@ $(RESULTS_DIR)/5_route.odb: $(call stamp,$(RESULTS_DIR)/4_cts.odb flow/route.tcl
 # Timing ECO on the routed database
 eco: $(RESULTS_DIR)/eco.odb
 
-$(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) \
+$(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl flow/via_resistance.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) \
 		$(STAMPS)/eco.settings
 	cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/eco_0.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -121,7 +129,7 @@ export FINISH_FROM FINISH_FILL
 
 finish: $(RESULTS_DIR)/final.odb
 
-$(RESULTS_DIR)/final.odb: $(call stamp,$(RESULTS_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/finish.settings
+$(RESULTS_DIR)/final.odb: $(call stamp,$(RESULTS_DIR)/$(FINISH_FROM).odb flow/finish.tcl flow/via_resistance.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)) $(STAMPS)/finish.settings
 	$(LAYOUT) flow/finish.tcl > $(RESULTS_DIR)/final.log 2>&1 || (tail -20 $(RESULTS_DIR)/final.log; exit 1)
 	@grep "^finish:" $(RESULTS_DIR)/final.log
 

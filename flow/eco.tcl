@@ -261,12 +261,251 @@ set spread [lmap pin $core_flops { get_property $pin arrival_max_rise }]
 puts [format "eco: %d clock buffers resized, flops now %.3f to %.3f ns, mean %.3f ns" $resized \
     [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [mean_arrival $core_flops]]
 
+# Take out port delays that the routed wires made too long
+# The tree stage gives an early port register a delay buffer of its own on placement
+# estimates, where one size step moves a register by more than the tolerance. Where the
+# extracted wires leave the register further from the target behind its buffer than at the
+# buffer's input, the buffer goes and the register takes the leaf again.
+set removed 0
+if {$::env(ECO_ROUND) < $::env(ECO_ROUNDS)} {
+    set target [target_arrival]
+    foreach inst [$block getInsts] {
+        if {![string match cts_port_delay* [$inst getName]]} {
+            continue
+        }
+        set leaf_net [[$inst findITerm A] getNet]
+        set delay_net [[$inst findITerm X] getNet]
+        set loads [lmap load [$delay_net getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+        if {[llength $loads] != 1 || ![dict exists $core_names [get_full_name [get_pins [[[lindex $loads 0] getInst] getName]/CLK]]]} {
+            continue
+        }
+        set load [lindex $loads 0]
+        set pin [get_pins [[$load getInst] getName]/CLK]
+        set delayed [get_property $pin arrival_max_rise]
+        set undelayed [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+        if {abs($undelayed - $target) < abs($delayed - $target)} {
+            $load disconnect
+            $load connect $leaf_net
+            $inst setDoNotTouch 0
+            $delay_net setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $delay_net
+            incr removed
+            puts [format "eco: %s leaves its port delay, arrival %.3f rather than %.3f (target %.3f)" \
+                [get_full_name $pin] $undelayed $delayed $target]
+        }
+    }
+}
+
+# Re-hang the outermost sinks
+# Resizing cannot bring every group to the target: a group that is late with its buffer at
+# the strongest size, or early at the weakest, stays off, and the tail of such groups sets
+# the skew. In every round but the last, each flop further from the target than
+# ECO_SKEW_BAND (ECO_PORT_BAND for a port register) moves to another leaf net of the same
+# gate, or of no gate, within ECO_REHANG_REACH of it, that has fewer than eight loads and
+# whose loads arrive nearer the target; where the flop's leaf is the gate's only one, the
+# gate's clock pin moves to a leaf of the tap trees instead, and its flops with it. A sink
+# arrives at a new leaf as that leaf's loads do, plus the gate's own delay for a gate. An
+# early sink that finds no leaf takes a delay buffer of one of CTS_DELAY_CELLS, the size
+# that brings it nearest the target on the estimated new wires, or none. The next round
+# extracts the new wires, sizes the buffers again and repairs.
+set rehung 0
+if {$::env(ECO_ROUND) < $::env(ECO_ROUNDS)} {
+    set target [target_arrival]
+    set reach $::env(ECO_REHANG_REACH)
+    proc micron {value} {
+        expr {$value / double([[ord::get_db_block] getDefUnits])}
+    }
+    # the gate above a net, or none
+    proc net_gate {net} {
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return ""
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+                return [$inst getName]
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                return ""
+            }
+            set net [$input getNet]
+        }
+        return ""
+    }
+    # every clock net below core_clk that drives sinks, with its loads' mean arrival
+    set leaves {}
+    set seen {}
+    set stack [list [[$block findBTerm core_clk] getNet]]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set sinks 0
+        set arrivals {}
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr count
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {([string match *dfrbp* $master] && [[$iterm getMTerm] getName] eq "CLK") ||
+                    ($master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK")} {
+                incr sinks
+                lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            }
+            if {[regexp {^sg13g2_(buf|inv)_} $master] || $master eq "sg13g2_slgcp_1"} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend stack [$output getNet]
+                    }
+                }
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$sinks > 0 && $driver ne "NULL" && [string match *buf* [[[$driver getInst] getMaster] getName]]} {
+            lassign [$driver getAvgXY] found x y
+            dict set leaves [$net getName] [list $net $count [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] \
+                [net_gate $net] [micron $x] [micron $y]]
+        }
+    }
+    # the gates whose flops hang on one leaf alone
+    set gate_leaf_count {}
+    dict for {name entry} $leaves {
+        set gate [lindex $entry 3]
+        if {$gate ne ""} {
+            dict incr gate_leaf_count $gate
+        }
+    }
+    # outliers, furthest first
+    set outliers {}
+    foreach pin $core_flops {
+        set name [get_full_name $pin]
+        set arrival [get_property $pin arrival_max_rise]
+        set band [expr {[dict exists $port_names $name] ? $::env(ECO_PORT_BAND) : $::env(ECO_SKEW_BAND)}]
+        if {abs($arrival - $target) > $band} {
+            lappend outliers [list [expr {abs($arrival - $target)}] $name $arrival $band]
+        }
+    }
+    set gates_done {}
+    foreach entry [lsort -real -decreasing -index 0 $outliers] {
+        lassign $entry - name arrival band
+        set iterm [$block findITerm $name]
+        set net [$iterm getNet]
+        if {![dict exists $leaves [$net getName]]} {
+            continue
+        }
+        set gate [lindex [dict get $leaves [$net getName]] 3]
+        set offset 0.0
+        if {$gate ne "" && [dict get $gate_leaf_count $gate] == 1} {
+            # move the gate: its flops follow with the gate's own delay
+            if {[dict exists $gates_done $gate]} {
+                continue
+            }
+            dict set gates_done $gate 1
+            set sink [$block findITerm $gate/CLK]
+            set offset [expr {$arrival - [get_property [get_pins $gate/CLK] arrival_max_rise]}]
+            set want ""
+        } else {
+            set sink $iterm
+            set want $gate
+        }
+        set from [$sink getNet]
+        lassign [$sink getAvgXY] found x y
+        set x [micron $x]
+        set y [micron $y]
+        set best ""
+        set best_arrival $arrival
+        dict for {leaf leaf_entry} $leaves {
+            lassign $leaf_entry leaf_net count mean leaf_gate leaf_x leaf_y
+            if {$leaf_net eq $from || $count >= 8 || $leaf_gate ne $want ||
+                    abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
+                continue
+            }
+            set new_arrival [expr {$mean + $offset}]
+            if {abs($new_arrival - $target) + 0.01 < abs($best_arrival - $target)} {
+                set best $leaf
+                set best_arrival $new_arrival
+            }
+        }
+        if {$best eq "" && $arrival < $target} {
+            # an early sink with no leaf takes a delay buffer of the size that brings it
+            # nearest the target, or none where no size brings it nearer
+            set sink_name [expr {$sink eq $iterm ? $name : "$gate/CLK"}]
+            set sink_pin [get_pins $sink_name]
+            set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_DELAY_CELLS) 0] -load_pins $sink_pin \
+                -buffer_name eco_skew_delay -net_name eco_skew_delay]
+            set buffer_input [get_pins [get_full_name $buffer]/A]
+            set best_cell ""
+            set best_arrival $arrival
+            set buffer_inst [$block findInst [get_full_name $buffer]]
+            foreach cell $::env(CTS_DELAY_CELLS) {
+                replace_cell $buffer $cell
+                if {[buffer_slew $buffer_inst] > $::env(ECO_CLOCK_SLEW_AIM)} {
+                    continue
+                }
+                # the buffer's own delay, from its input to the sink, both on estimated wires
+                set delayed [expr {$arrival + [get_property $sink_pin arrival_max_rise] - [get_property $buffer_input arrival_max_rise]}]
+                if {abs($delayed - $target) + 0.01 < abs($best_arrival - $target)} {
+                    set best_cell $cell
+                    set best_arrival $delayed
+                }
+            }
+            if {$best_cell eq ""} {
+                set inst [$block findInst [get_full_name $buffer]]
+                set delay_net [[$inst findITerm X] getNet]
+                $sink disconnect
+                $sink connect $from
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $delay_net
+                puts [format "eco: %s stays %+.3f ns off the target, no leaf within %.0f um and no delay brings it nearer" \
+                    $sink_name [expr {$arrival - $target}] $reach]
+                continue
+            }
+            replace_cell $buffer $best_cell
+            set_dont_touch $buffer
+            incr rehung
+            puts [format "eco: %s takes a delay %s, arrival %.3f to about %.3f (target %.3f)" \
+                $sink_name $best_cell $arrival $best_arrival $target]
+            continue
+        }
+        if {$best eq ""} {
+            puts [format "eco: %s stays %+.3f ns off the target, no leaf within %.0f um brings it nearer" \
+                [expr {$sink eq $iterm ? $name : "$gate/CLK"}] [expr {$arrival - $target}] $reach]
+            continue
+        }
+        set to_net [lindex [dict get $leaves $best] 0]
+        $sink disconnect
+        $sink connect $to_net
+        # the leaf's edge must stay within the clock slew aim with the new load
+        if {[buffer_slew [[$to_net getFirstOutput] getInst]] > $::env(ECO_CLOCK_SLEW_AIM)} {
+            $sink disconnect
+            $sink connect $from
+            puts [format "eco: %s stays %+.3f ns off the target, %s would pass the clock slew aim" \
+                [expr {$sink eq $iterm ? $name : "$gate/CLK"}] [expr {$arrival - $target}] $best]
+            continue
+        }
+        dict set leaves $best [lreplace [dict get $leaves $best] 1 1 [expr {[lindex [dict get $leaves $best] 1] + 1}]]
+        incr rehung
+        puts [format "eco: %s moves to %s, arrival %.3f to about %.3f (target %.3f)" \
+            [expr {$sink eq $iterm ? $name : "$gate/CLK"}] $best $arrival $best_arrival $target]
+    }
+    puts "eco: $removed port delays taken out, $rehung sinks re-hung"
+}
+
 set counts [count_violations]
 
 # Repair where a margin is short
 # Global routing foretells some long wires poorly, so the extracted slack can fall short of
 # what the route stage repaired to.
-set failing [expr {[dict get $counts slew] + [dict get $counts capacitance] > 0 || $resized > 0}]
+set failing [expr {[dict get $counts slew] + [dict get $counts capacitance] > 0 || $resized + $removed + $rehung > 0}]
 foreach scene {slow fast shift_slow shift_fast} {
     if {[dict get $counts ${scene}_setup] < $::env(ECO_SETUP_MARGIN) ||
             [dict get $counts ${scene}_hold] < $::env(HOLD_MARGIN)} {

@@ -6,6 +6,8 @@ read_db $::env(EXTRACT_DB)
 # The rules are nominal, so the slow and fast corners take 1.12 and 0.88 of it, as sign-off
 # does. This runs in a session of its own because extraction drops the router's patches
 # from the wires it has loaded.
+source flow/via_resistance.tcl
+use_lef_via_resistance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set prefix $::env(EXTRACT_PREFIX)
 write_spef ${prefix}_nominal.spef

@@ -34,7 +34,10 @@ write_sdc $::env(RESULTS_DIR)/final.sdc
 
 # Extract the parasitics
 # The rules give nominal RC. The slow corner takes the capacitance 12% up and the fast
-# corner 12% down, by the SPEF's capacitance unit.
+# corner 12% down, by the SPEF's capacitance unit. The cut layers take the tech LEF's
+# resistance (flow/via_resistance.tcl).
+source flow/via_resistance.tcl
+use_lef_via_resistance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/final.spef
 set handle [open $::env(RESULTS_DIR)/final.spef]
