@@ -17,10 +17,12 @@ ifeq ($(GRADE),133)
 CONFIG_NAME := sdm
 DESIGN_DESCRIPTION := design.json
 GRADE_SUFFIX :=
+GOAL_FULL_RATE_MW := 66.0
 else ifeq ($(GRADE),150)
 CONFIG_NAME := sdm_150
 DESIGN_DESCRIPTION := design_150.json
 GRADE_SUFFIX := _150
+GOAL_FULL_RATE_MW := 75.0
 else
 $(error GRADE must be 133 or 150, not $(GRADE))
 endif
@@ -263,12 +265,13 @@ include flow/grade_$(GRADE).mk
 # Continuous integration
 # The function checks of both grades first (the bench sets the cfg_clk phase against core_clk
 # and so behaves differently at each period), the crossing sections of their bench runs and
-# the fixed-phase fault, then the flow through placement with its checks, the equivalence of
-# the placed netlist, the early sign-off run and the reset check.
+# the fixed-phase fault, the bench change of tb/changes/fifo_latency.patch at 7.5 ns and its
+# bypass faults at 6.666 ns, then the flow through placement with its checks, the equivalence
+# of the placed netlist, the early sign-off run and the reset check.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-grade-150 ci-phase-sections
-ci: ci-function ci-grade-150 ci-phase-sections bench-phase-fault bench-lanes bench-lanes-fault \
+ci: ci-function ci-grade-150 ci-phase-sections bench-phase-fault ci-fifo-latency ci-fifo-latency-faults bench-lanes bench-lanes-fault \
 	ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
 	@echo "ci: every step passed"
 
@@ -353,6 +356,125 @@ power-windows: power-windows-config
 	  --period $$(python3 -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["clocks"][0]["period_ns"])') \
 	  --title "$(CONFIG_NAME): SRAM energy over windows of the workload run" \
 	  --out $(POWER_DIR)/sram_power.txt --json $(POWER_DIR)/sram_power.json
+
+# Power goals at one symbol per cycle
+# scripts/full_rate_goals.py holds two figures over the full-rate window of the workload run
+# (from the 2,000th to the 10,000th LLR word, checked to be 8,000 cycles) to the grade's goal,
+# 66.0 mW at 133 MHz and 75.0 mW at 150 MHz: the power check over the window (make power-stream)
+# and the same with the SRAM clock energy counted from the accesses (scripts/sram_power.py over
+# the window). make goals-check runs them on the build of make signoff. The locked bench's
+# workload queues its stream before it sets run, so the input FIFO never empties; until the
+# lock holds tb/changes/fifo_latency.patch a goal that fails stands open under a row of the
+# project's own in tb/pending (CONFIG.GOAL), and the proof of the patch (make fifo-latency)
+# must meet both.
+GRADE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["clocks"][0]["period_ns"])')
+FULL_RATE_SRAM = $(POWER_DIR)/full_rate_sram
+FULL_RATE_PENDING ?= tb/pending
+FULL_RATE_GOALS = python3 scripts/full_rate_goals.py --config $(CONFIG_NAME) --log $(POWER_WHOLE)/activity/run.log \
+	--window $(call POWER_OUT,full_rate) --sram-json $(FULL_RATE_SRAM).json --period $(GRADE_PERIOD)
+FULL_RATE_FAULT_DIR = $(POWER_DIR)/full_rate_fault
+
+.PHONY: full-rate-goals full-rate-goals-fault full-rate-sram
+full-rate-sram: power-window-full_rate
+	@python3 scripts/sram_power.py --run full_rate=$(call POWER_OUT,full_rate) --sum full_rate --period $(GRADE_PERIOD) \
+	  --title "$(CONFIG_NAME): SRAM energy over the full-rate window of the workload run" \
+	  --out $(FULL_RATE_SRAM).txt --json $(FULL_RATE_SRAM).json > $(FULL_RATE_SRAM).log 2>&1 || \
+	  { cat $(FULL_RATE_SRAM).log; echo "full-rate goals: FAIL, the SRAM energy over the window could not be read"; exit 1; }
+
+full-rate-goals: full-rate-sram
+	$(FULL_RATE_GOALS) --goal $(GOAL_FULL_RATE_MW) --pending $(FULL_RATE_PENDING)
+
+# The goals must fail on a goal that nothing meets with no row, on a window one cycle short,
+# and on a row that stands under a goal that is met
+full-rate-goals-fault: full-rate-sram
+	@rm -rf $(FULL_RATE_FAULT_DIR) && mkdir -p $(FULL_RATE_FAULT_DIR)
+	@head -n 3 tb/pending > $(FULL_RATE_FAULT_DIR)/no_rows
+	@{ head -n 3 tb/pending; for goal in full_rate_power_mw full_rate_access_mw; do \
+	  echo "$(CONFIG_NAME).$$goal    a row that no failure needs"; done; } > $(FULL_RATE_FAULT_DIR)/rows
+	@awk -v p=$(GRADE_PERIOD) '/^\[[0-9.]+ ns\] 10000 LLR words checked/ { t = substr($$1, 2) - p; sub(/^\[[0-9.]+/, "[" t) } { print }' \
+	  $(POWER_WHOLE)/activity/run.log > $(FULL_RATE_FAULT_DIR)/short.log
+	@if cmp -s $(POWER_WHOLE)/activity/run.log $(FULL_RATE_FAULT_DIR)/short.log; then \
+	  echo "full-rate-goals-fault: the short window changed nothing"; exit 1; fi
+	@status=0; \
+	if $(FULL_RATE_GOALS) --goal 1.0 --pending $(FULL_RATE_FAULT_DIR)/no_rows > $(FULL_RATE_FAULT_DIR)/goal.log 2>&1; then \
+	  echo "full-rate-goals-fault: a goal of 1 mW passed"; status=1; \
+	else echo "full-rate-goals-fault: a goal of 1 mW was caught: $$(grep -m 1 'FAIL' $(FULL_RATE_FAULT_DIR)/goal.log)"; fi; \
+	if python3 scripts/full_rate_goals.py --config $(CONFIG_NAME) --log $(FULL_RATE_FAULT_DIR)/short.log \
+	  --window $(call POWER_OUT,full_rate) --sram-json $(FULL_RATE_SRAM).json --period $(GRADE_PERIOD) \
+	  --goal 1000 --pending $(FULL_RATE_FAULT_DIR)/no_rows > $(FULL_RATE_FAULT_DIR)/short_check.log 2>&1; then \
+	  echo "full-rate-goals-fault: a window one cycle short passed"; status=1; \
+	else echo "full-rate-goals-fault: a window one cycle short was caught: $$(grep -m 1 'FAIL' $(FULL_RATE_FAULT_DIR)/short_check.log)"; fi; \
+	if $(FULL_RATE_GOALS) --goal 1000 --pending $(FULL_RATE_FAULT_DIR)/rows > $(FULL_RATE_FAULT_DIR)/rows.log 2>&1; then \
+	  echo "full-rate-goals-fault: rows under met goals passed"; status=1; \
+	else echo "full-rate-goals-fault: rows under met goals were caught: $$(grep -m 1 'FAIL' $(FULL_RATE_FAULT_DIR)/rows.log)"; fi; \
+	exit $$status
+
+# Bench change that waits for the lock
+# tb/changes/fifo_latency.patch adds the latency check to the locked bench and lets the
+# workload's stream enter an empty block. For each grade this applies it to a copy of the
+# committed project in the build folder, links the grade's built layout into the copy, adds
+# both bypass faults to the copy's configuration as [[fault]] entries that the workload run
+# must catch, drops from the copy's tb/pending the rows that name the patch, and runs the
+# function, gate-level, power and fault checks there with their own output folder. Each run
+# must end SIGNOFF PARTIAL with none of them failing. In the same copy the full-rate power
+# goals must then be met. The layout must be built first (make layout, with GRADE=150 for the
+# faster grade).
+FIFO_LATENCY_PATCH = tb/changes/fifo_latency.patch
+FIFO_LATENCY_DIR ?= $(BUILD)/fifo-latency
+FIFO_LATENCY_CHECKS = design,bench,coverage,mutants,gatesim,power,faults
+FIFO_LATENCY_FAULTS = tests/faults/no_sym_bypass.patch tests/faults/no_llr_bypass.patch
+FIFO_LATENCY_FAULT_RUN = test=workload,seed=1
+
+# Copy the committed project into folder $(1), apply the change, add the faults and drop the
+# rows that it closes
+define fifo_latency_copy
+rm -rf $(1) && mkdir -p $(1)/build && git archive HEAD | tar -x -C $(1) && \
+{ patch -s -d $(1) -p1 < $(FIFO_LATENCY_PATCH) || { echo "fifo-latency: $(FIFO_LATENCY_PATCH) does not apply"; exit 1; }; } && \
+for config in sdm sdm_150; do \
+  for fault in $(FIFO_LATENCY_FAULTS); do \
+    printf '\n# Bypass fault of the bench change (make fifo-latency)\n[[fault]]\npatch = "%s"\nfails = "bench:run/%s"\n' \
+      $$fault "$(FIFO_LATENCY_FAULT_RUN)" >> $(1)/signoff/$$config.toml; done; done && \
+sed -i '/fifo_latency\.patch/d' $(1)/tb/pending && \
+{ ! grep -v '^#' $(1)/tb/pending | grep -q . || { echo "fifo-latency: rows left in $(1)/tb/pending:"; grep -v '^#' $(1)/tb/pending; exit 1; }; }
+endef
+
+.PHONY: fifo-latency fifo-latency-133 fifo-latency-150 ci-fifo-latency ci-fifo-latency-faults
+fifo-latency: fifo-latency-133 fifo-latency-150
+
+fifo-latency-133 fifo-latency-150: fifo-latency-%:
+	@config=sdm$(if $(filter 150,$*),_150,); copy=$(FIFO_LATENCY_DIR)/copy_$*; out=$(abspath $(FIFO_LATENCY_DIR))/signoff_$*; \
+	rm -rf $$out && $(call fifo_latency_copy,$$copy) && \
+	ln -s $(abspath $(BUILD))/$$config $$copy/build/$$config && \
+	for file in synth.v final.v final.def final.gds; do \
+	  test -s $$copy/build/$$config/$$file || { echo "fifo-latency: no $(BUILD)/$$config/$$file; build the layout first"; exit 1; }; done && \
+	echo "fifo-latency: $$config: signoff run --only $(FIFO_LATENCY_CHECKS) in $$copy" && \
+	(cd $$copy && signoff run signoff/$$config.toml --only $(FIFO_LATENCY_CHECKS) --out $$out) > $$out.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures' $$out.log; \
+	[ $$status -eq 0 ] && tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL ' $$out.log || \
+	  { echo "fifo-latency: $$config: a check failed in the copy (see $$out.log)"; exit 1; } && \
+	echo "fifo-latency: $$config: full-rate power goals in the copy" && \
+	$(MAKE) --no-print-directory -C $$copy full-rate-goals GRADE=$* POWER_WHOLE=$$out
+	@echo "fifo-latency: the change holds at $(if $(filter 150,$*),6.666,7.5) ns"
+
+# For the test command: the change's design and bench checks at 7.5 ns, and the workload run
+# of each bypass fault at 6.666 ns, which must fail first on the latency check
+ci-fifo-latency:
+	@copy=$(FIFO_LATENCY_DIR)/copy_ci; $(call fifo_latency_copy,$$copy) && \
+	cd $$copy && signoff run signoff/sdm.toml --only design,bench --out $(abspath $(FIFO_LATENCY_DIR))/signoff-ci
+
+ci-fifo-latency-faults:
+	@status=0; for fault in $(FIFO_LATENCY_FAULTS); do \
+	  name=$$(basename $$fault .patch); copy=$(FIFO_LATENCY_DIR)/fault_$$name; out=$(abspath $(FIFO_LATENCY_DIR))/signoff-$$name; \
+	  $(call fifo_latency_copy,$$copy) && \
+	  { patch -s -d $$copy -p1 < $$fault || { echo "ci-fifo-latency-faults: $$fault does not apply"; exit 1; }; } && \
+	  (cd $$copy && signoff run signoff/sdm_150.toml --only design,bench --out $$out) > $$out.log 2>&1; \
+	  log="$$out/bench/run.$(FIFO_LATENCY_FAULT_RUN).log"; \
+	  first=$$(grep -m 1 'BENCH FAIL' "$$log" 2>/dev/null); \
+	  if [ -z "$$first" ]; then echo "ci-fifo-latency-faults: $$name: the workload run did not fail at 6.666 ns (see $$out.log)"; status=1; \
+	  elif echo "$$first" | grep -q 'BENCH FAIL: latency: LLR word'; then \
+	    echo "ci-fifo-latency-faults: $$name: caught at 6.666 ns: $$first"; \
+	  else echo "ci-fifo-latency-faults: $$name: the workload run failed, but not first on the latency check: $$first"; status=1; fi; \
+	done; exit $$status
 
 # Crossing events by third of the core_clk period, from the bench logs of both grades' sign-off runs
 PHASE_SECTIONS_RUNS ?= sdm=$(BUILD)/signoff/sdm:design.json sdm_150=$(BUILD)/signoff/sdm_150:design_150.json

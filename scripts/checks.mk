@@ -254,13 +254,13 @@ $(CHECK_LOG_DIR)/goals_skew.log: $(CHECKED_DIR)/final.odb $(call stamp,scripts/s
 	@$(GOALS_SKEW_RUN) > $@.part 2>&1 || { tail -5 $@.part; echo "goals: FAIL, the skew report ended early"; exit 1; }
 	@mv $@.part $@
 
-goals-check: $(CHECK_LOG_DIR)/goals_skew.log
+goals-check: $(CHECK_LOG_DIR)/goals_skew.log full-rate-goals
 	@$(ROUTE_OVERFLOW) $(CHECKED_DIR)/5_route.log > $(CHECK_LOG_DIR)/goals_overflow.log; cat $(CHECK_LOG_DIR)/goals_overflow.log
 	@$(GOALS_CHECK) $(CHECK_LOG_DIR)/goals_overflow.log --clock-skew $(GOAL_CLOCK_SKEW) --port-skew $(GOAL_PORT_SKEW)
 
 # Show that the goals check fails on a skew bound that no tree meets and on a route log
 # with an edge over capacity
-goals-check-fault: $(CHECK_LOG_DIR)/goals_skew.log
+goals-check-fault: $(CHECK_LOG_DIR)/goals_skew.log full-rate-goals-fault
 	@echo "goals-check-fault: bounding both skews at 1 ps"
 	@$(ROUTE_OVERFLOW) $(CHECKED_DIR)/5_route.log > $(CHECK_LOG_DIR)/goals_overflow.log
 	@if $(GOALS_CHECK) $(CHECK_LOG_DIR)/goals_overflow.log --clock-skew 0.001 --port-skew 0.001 \
