@@ -329,6 +329,8 @@ POWER_WHOLE ?= $(SIGNOFF_OUT)
 POWER_DIR := $(BUILD)/power$(GRADE_SUFFIX)
 POWER_WINDOWS := setup stream after
 POWER_OUT = $(BUILD)/signoff/power-window-$(1)$(GRADE_SUFFIX)
+# The full-rate window also gives the IR drop at that power
+POWER_WINDOW_CHECKS_full_rate := power,ir
 
 .PHONY: power-windows-config power-stream power-windows $(foreach w,$(POWER_WINDOWS) full_rate,power-window-$(w))
 power-windows-config:
@@ -338,9 +340,9 @@ power-windows-config:
 	  --config $(SIGNOFF_CONFIG) --name $(CONFIG_NAME) --outdir $(POWER_DIR)
 
 $(foreach w,$(POWER_WINDOWS) full_rate,power-window-$(w)): power-window-%: power-windows-config
-	signoff run $(POWER_DIR)/$(CONFIG_NAME)_$*.toml --only power --out $(call POWER_OUT,$*) > $(POWER_DIR)/$*.log 2>&1 || \
+	signoff run $(POWER_DIR)/$(CONFIG_NAME)_$*.toml --only $(or $(POWER_WINDOW_CHECKS_$*),power) --out $(call POWER_OUT,$*) > $(POWER_DIR)/$*.log 2>&1 || \
 	  { tail -n 20 $(POWER_DIR)/$*.log; echo "power-windows: the power check over $* failed"; exit 1; }
-	@grep -E "power_mw|SIGNOFF" $(POWER_DIR)/$*.log | tail -n 3 | sed 's/^/power-window $*: /'
+	@grep -E "power_mw|ir_drop|SIGNOFF" $(POWER_DIR)/$*.log | tail -n 3 | sed 's/^/power-window $*: /'
 
 # The full-rate estimate that doc/integration.rst quotes
 power-stream: power-window-full_rate

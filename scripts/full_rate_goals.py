@@ -11,6 +11,8 @@ must have judged the same span. Two goals, each at most --goal mW:
 - full_rate_access_mw: the same with the SRAM clock pins' energy counted from the accesses
   (--sram-json, written by scripts/sram_power.py over the same window).
 
+It also prints the IR drop that the window run gives at that power (ir_drop_pct, ir_drop_mv).
+
 A goal that fails stands open where tb/pending has a row of the project's own whose key is
 CONFIG.GOAL (no colon); such a row under a goal that passes fails the check, since it must
 be removed. Exit 1 on a failed goal, an unread file or line, or a stale row.
@@ -96,6 +98,8 @@ def main():
     if abs(judged - span) > args.period / 2:
         fail(f"the power check judged {judged} ns, the window is {span:.3f} ns")
     values = {"full_rate_power_mw": figure("power_mw")}
+    print(f"full-rate goals: IR drop at this power {figure('ir_drop_pct'):.3f}% ({figure('ir_drop_mv'):.3f} mV), "
+          f"from the same window run")
     sram = read_json(args.sram_json)
     try:
         label = next(iter(sram["results"]))
