@@ -432,10 +432,10 @@ FIFO_LATENCY_FAULT_RUN = test=workload,seed=1
 define fifo_latency_copy
 rm -rf $(1) && mkdir -p $(1)/build && git archive HEAD | tar -x -C $(1) && \
 { patch -s -d $(1) -p1 < $(FIFO_LATENCY_PATCH) || { echo "fifo-latency: $(FIFO_LATENCY_PATCH) does not apply"; exit 1; }; } && \
-for config in sdm sdm_150; do \
+for toml in sdm sdm_150; do \
   for fault in $(FIFO_LATENCY_FAULTS); do \
     printf '\n# Bypass fault of the bench change (make fifo-latency)\n[[fault]]\npatch = "%s"\nfails = "bench:run/%s"\n' \
-      $$fault "$(FIFO_LATENCY_FAULT_RUN)" >> $(1)/signoff/$$config.toml; done; done && \
+      $$fault "$(FIFO_LATENCY_FAULT_RUN)" >> $(1)/signoff/$$toml.toml; done; done && \
 sed -i '/fifo_latency\.patch/d' $(1)/tb/pending && \
 { ! grep -v '^#' $(1)/tb/pending | grep -q . || { echo "fifo-latency: rows left in $(1)/tb/pending:"; grep -v '^#' $(1)/tb/pending; exit 1; }; }
 endef
