@@ -455,7 +455,7 @@ fifo-latency-133 fifo-latency-150: fifo-latency-%:
 	[ $$status -eq 0 ] && tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL ' $$out.log || \
 	  { echo "fifo-latency: $$config: a check failed in the copy (see $$out.log)"; exit 1; } && \
 	echo "fifo-latency: $$config: full-rate power goals in the copy" && \
-	$(MAKE) --no-print-directory -C $$copy full-rate-goals GRADE=$* POWER_WHOLE=$$out
+	$(MAKE) --no-print-directory -C $$copy full-rate-goals GRADE=$* BUILD=build POWER_WHOLE=$$out
 	@echo "fifo-latency: the change holds at $(if $(filter 150,$*),6.666,7.5) ns"
 
 # For the test command: the change's design and bench checks at 7.5 ns, and the workload run
