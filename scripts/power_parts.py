@@ -3,9 +3,9 @@
 
 Each --run LABEL=FOLDER names the output folder of a `signoff run` that ran the power check;
 report.json gives the parts (clock network, sequential and combinational cells, SRAMs,
-leakage) and power/instances.tsv each SRAM instance. An optional --sram LABEL=JSON, written
-by scripts/sram_power.py over the same run, adds the total with the SRAM clock energy counted
-from the accesses. Prints one column per run, in mW. Fails on an unread file or figure.
+leakage) and power/instances.tsv each SRAM instance. An optional --sram LABEL=JSON[#RUN], written
+by scripts/sram_power.py over the same run (RUN names the run in a file that holds several,
+else the first is taken), adds the total with the SRAM clock energy counted from the accesses. Prints one column per run, in mW. Fails on an unread file or figure.
 """
 
 import argparse
@@ -65,9 +65,10 @@ def main():
     corrected = {}
     for spec in args.sram:
         label, _, path = spec.partition("=")
+        path, _, key = path.partition("#")
         try:
             data = json.load(open(path))
-            first = next(iter(data["results"]))
+            first = key or next(iter(data["results"]))
             corrected[label] = data["corrected_nj"][first] / data["results"][first]["ns"] * 1e3
         except (OSError, ValueError, KeyError, StopIteration) as error:
             fail(f"cannot read the corrected energy in {path}: {error}")
