@@ -340,7 +340,8 @@ power-windows-config:
 	  --config $(SIGNOFF_CONFIG) --name $(CONFIG_NAME) --outdir $(POWER_DIR)
 
 $(foreach w,$(POWER_WINDOWS) full_rate,power-window-$(w)): power-window-%: power-windows-config
-	signoff run $(POWER_DIR)/$(CONFIG_NAME)_$*.toml --only $(or $(POWER_WINDOW_CHECKS_$*),power) --out $(call POWER_OUT,$*) > $(POWER_DIR)/$*.log 2>&1 || \
+	signoff run $(POWER_DIR)/$(CONFIG_NAME)_$*.toml --only $(or $(POWER_WINDOW_CHECKS_$*),power) -D build=$(BUILD) \
+	  --out $(call POWER_OUT,$*) > $(POWER_DIR)/$*.log 2>&1 || \
 	  { tail -n 20 $(POWER_DIR)/$*.log; echo "power-windows: the power check over $* failed"; exit 1; }
 	@grep -E "power_mw|ir_drop|SIGNOFF" $(POWER_DIR)/$*.log | tail -n 3 | sed 's/^/power-window $*: /'
 
