@@ -617,6 +617,98 @@ The next row comes from the power windows of release 1.4 (runs, Run 18).
        its enabled cycles times the Liberty energy of an access, and with
        the product rule, which the check follows within 2.7%
 
+Release 1.5 candidate
+---------------------
+
+Both stream FIFOs pass a word by their SRAMs while the SRAMs hold none (the
+plan's RTL freeze, Pipeline and Memories sections). These cases were worked
+through the bypass and the latency rule of the interface document; the bench
+runs are those of ``tb/changes/fifo_latency.patch`` (runs, Run 19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - A word that enters an empty FIFO is written into its SRAM and read
+       back three cycles later, so that at one symbol per cycle each of the
+       three FIFO SRAMs is written and read in every cycle (475.6 nJ each
+       over 60 us in run 18) for words that the prefetch buffer could hold.
+     - medium
+     - The word goes straight into the prefetch buffer while the SRAM holds
+       no word, no read of it is under way and the buffer has a free place
+       after that edge's pop or move.
+     - the full-rate goals (``make full-rate-goals`` in ``make fifo-latency``)
+       and every run's latency check
+   * - 47
+     - A word passed into the buffer while an older word is still being read
+       from the SRAM would land ahead of it.
+     - high
+     - The bypass waits until no read is under way as well as until the
+       SRAM is empty, so every older word is already in the buffer.
+     - every run's word-by-word comparison with the model, and the FIFOs'
+       assertion that a landing read and a bypass never meet
+   * - 48
+     - A word passed into a full buffer, or into a buffer that a read under
+       way will fill, is lost.
+     - high
+     - The bypass counts the buffer after the edge's pop (input) or move to
+       the output (LLR), and the SRAM read that could meet it is excluded
+       by the condition of case 47. The capacities and the ``sym_ready``
+       and issue-reservation counts are unchanged.
+     - ``backpressure`` (long stalls against a full input), ``slots`` and
+       ``mixed``, with the FIFOs' assertion that a landing read finds room
+   * - 49
+     - A stopped bypass changes no word and no handshake, only the cycle in
+       which each word appears, so the locked bench passes with it (row 37,
+       where the mutant bar fell to 25 of 30 for the same reason).
+     - high
+     - The interface document states the latency exactly, and the bench
+       change checks the edge of every LLR word against it.
+     - faults ``no_sym_bypass`` and ``no_llr_bypass`` in ``make
+       fifo-latency`` and CI, and release 1.4's RTL on the changed bench,
+       all failing on the latency check
+   * - 50
+     - Once the input FIFO has stored words, it goes on storing while the
+       stream runs at one symbol per cycle: each cycle writes one word and
+       reads one, so the SRAM never empties. The locked workload queues
+       107 words before it sets ``run`` and keeps its input SRAM busy for
+       the whole stream; a run whose issue pauses for a register access
+       shows words three cycles later than the simpler rule (the later of
+       accept plus 15 and the previous word's take) gives.
+     - medium
+     - The bypass keeps the conditions asked for; the interface document's
+       rule follows the SRAM's words and reads, so the latency check holds
+       exactly. A stream that enters an empty block keeps its SRAMs idle,
+       and the input FIFO returns to bypass after input gaps.
+     - every run's latency check (found in ``freeze``, ``slots`` and
+       ``mixed`` with the simpler rule), and the workload's SRAM energy on
+       the locked and the changed bench (run 19)
+   * - 51
+     - The cycle in which a register access holds issue depends on the
+       ``cfg_clk`` phase through the synchronizers, so one predicted edge
+       per word is not a rule the block can keep.
+     - medium
+     - The rule gives the earliest and the latest edge: with every request
+       captured at the first edge that can take it, and one edge later
+       with the end of each service seen one ``cfg_clk`` edge later.
+     - every run's latency check; the ranges are counted in each log's
+       latency line
+   * - 52
+     - ``STATUS`` and the other units read the FIFOs' empty flags, which a
+       word that bypasses the SRAM could leave set while it is in the
+       buffer.
+     - medium
+     - Both flags still count the pin register, the SRAM, the reads under
+       way and the buffer (and the output registers of the LLR FIFO).
+     - ``core_reset`` (``STATUS`` with symbols waiting and when idle) and
+       ``mixed`` (``STATUS`` before the SRAM test)
+
 Mutants that no port can see
 ----------------------------
 

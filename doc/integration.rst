@@ -11,8 +11,10 @@ registers and their behaviour are in the interface document (Demapper
 interface), and the implementation is in the design plan (Demapper design
 plan).
 
-The sections below give the 133 MHz grade; the 150 MHz grade has a section
-of its own at the end (The 150 MHz grade), with every figure that differs.
+The sections below give the 133 MHz grade of release 1.4; the 150 MHz grade
+has a section of its own (The 150 MHz grade), with every figure that differs,
+and the release 1.5 candidate a last section (The release 1.5 candidate),
+with what changes for the neighbours: the latency and the power.
 Both grades have the same outline, pins, straps, layers, resets, test
 access and register port. The 133 MHz grade's figures come from run 18 at
 commit 40c4c26 (release 1.4), ``make signoff`` from an empty build folder:
@@ -746,3 +748,49 @@ Test
     931 or 932 flops, ``make scan-shift GRADE=150``), so pattern sets must
     come from this grade's netlist.
 
+
+The release 1.5 candidate
+-------------------------
+
+The candidate (run 19) keeps release 1.4's outline, pins, straps, layers,
+SRAM placement, resets, test access and register port, in both grades. Its
+views come from ``make handoff`` on the new layouts like release 1.4's.
+What changes for the neighbours:
+
+Latency
+    Both stream FIFOs pass a word by their SRAMs while the SRAMs hold none,
+    so a symbol accepted into an empty, running block gives its LLR word
+    15 ``core_clk`` cycles later, in both grades and at every lane count
+    (release 1.4: 21). A word never comes earlier than that, or earlier
+    than the cycle after the decoder takes the word before it. It comes
+    later while ``run`` is low or ``hold`` stops the frame, by one cycle for
+    each slot access and by the drain of each configuration write, while
+    the LLR FIFO is full, and by three cycles while a FIFO has stored words
+    (after a backlog of four or more symbols, until input gaps empty it).
+    The interface document (Latency) gives the rule edge by edge. Nothing
+    else at the stream ports changes: ``sym_ready``'s rule, the LLR
+    handshake, the capacities (260 symbols in, 261 words out) and one
+    symbol per cycle.
+
+Power
+    At one symbol per cycle, over 8,000 cycles of the workload's stream
+    entering an empty block (the bench change of
+    ``tb/changes/fifo_latency.patch``), the block draws 62.2 mW at 133 MHz
+    (62.2 mW with the SRAMs' clock energy counted from their accesses) and
+    66.5 mW at 150 MHz (67.7 mW), against 84.4 and 96.0 mW in release 1.4.
+    Budget 66.0 mW and 75.0 mW, the candidate's goals. A stream that keeps
+    a backlog in the input FIFO keeps its SRAM busy, as the locked bench's
+    workload does: 66.9 and 76.6 mW (65.4 and 75.1 mW from the power check
+    alone). Over the whole workload run the power
+    check gives 36.4 and 39.3 mW. The IR drop at the full-rate power is
+    1.18 mV (0.098%) and 1.21 mV (0.101%). All are estimates, on the SRAMs'
+    typical Liberty tables and a run without cell delays (run 19).
+
+Timing
+    Setup slack at the slow corner is +0.482 ns at 7.5 ns and +0.211 ns at
+    6.666 ns, hold +0.058 and +0.094 ns; the clock skew is 0.179 and
+    0.162 ns and the port register skew 0.054 and 0.062 ns, and the mean
+    ``core_clk`` arrival at the flops 2.315 and 2.197 ns (run 19). Take the
+    boundary timing and insertion delays from the candidate's own hand-off
+    views (``make handoff``), not from the tables above, which are release
+    1.4's.

@@ -122,6 +122,125 @@ write-back and the forward, the update-to-lane count and the register
 access's cycles. Throughput is one symbol per ``core_clk`` cycle in either
 grade, so the 150 MHz grade moves 150 Msymbol/s.
 
+Latency
+-------
+
+Cycle counts are in ``core_clk`` edges and hold in both grades and at every
+lane count. A symbol is *accepted* at the edge at which ``sym_valid`` and
+``sym_ready`` are high, and its LLR word *appears* at the edge after which
+``llr_valid`` shows it; the decoder *takes* it at an edge at which
+``llr_ready`` is high too.
+
+The latency L is 15 cycles: into a running block whose FIFOs hold no word,
+a symbol accepted at edge a gives its word at edge a + 15 (release 1.4: 21,
+since both FIFOs wrote every word into their SRAMs and read it back). In
+general a word appears at the later of
+
+- its symbol's accepting edge plus 15, and
+- the edge at which the decoder takes the word before it (one cycle after
+  the cycle in which ``llr_valid`` and ``llr_ready`` were high for it),
+
+whenever nothing below holds it back. The exact rule is the recurrence
+that follows, run edge by edge over the port events: the accepting edges,
+``llr_ready`` at every edge, the register accesses and the resets.
+
+Input FIFO
+    The pin register takes the symbol at its accepting edge a. At edge
+    a + 1 the symbol is *passed* into the four-word prefetch buffer if the
+    FIFO's SRAM holds no word, no read of it is under way and the buffer
+    keeps fewer than four words after that edge's issue. Otherwise it is
+    written into the SRAM. The SRAM is read in order, one word at an edge,
+    while it holds a word and, with v the words in the buffer before the
+    edge: v < 4, v < 3 if one read is under way, and v < 2 if two are. A
+    word read at edge r enters the buffer at edge r + 2, behind the words
+    already there, and words keep their order either way. So a passed
+    symbol can issue from edge a + 2, and a stored one three edges later
+    than it would have from the pin register. The FIFO stores words once
+    its buffer is full (after issue stops, or while a backlog of four or
+    more waits), and passes them again only once input gaps have let it
+    empty its SRAM and finish its reads.
+
+Issue
+    The word at the head of the prefetch buffer issues at edge e, and only
+    one a cycle, when all of these hold:
+
+    - ``CTRL.run`` is 1 (reset value 0);
+    - ``CTRL.hold`` is 0, or the word does not start a frame;
+    - the LLR FIFO has room: with W the issued symbols whose words had not
+      been taken before edge e - 1, W < 261; W < 260 where a symbol issued
+      at edge e - 1 and no word was taken there; and always where a word
+      was taken at edge e - 1 and no symbol issued;
+    - no slot access (a readback or a point write) takes edge e: a slot
+      takes the edge after the one at which the core captures its request;
+    - no configuration write waits: from the edge after its capture up to
+      and including the edge at which it lands, the first edge at least 15
+      edges after the last issued symbol, so that the pipeline has drained.
+      The written ``CTRL`` fields hold from the edge after it lands;
+    - ``bist_en`` is low.
+
+LLR FIFO
+    An issued symbol's word reaches the LLR FIFO 12 edges after its issue
+    edge. It is passed into the three-word prefetch buffer if the FIFO's
+    SRAMs hold no word, no read of them is under way and the buffer keeps
+    fewer than three words after that edge's move to the output; otherwise
+    it is written into the SRAMs. The SRAMs are read in order while they
+    hold a word and, with k the words that the buffer keeps after the
+    edge's move: k < 3, k < 2 if one read is under way, and k < 1 if two
+    are. A word read at edge r enters the buffer at edge r + 2. The head of
+    the buffer moves out while the skid entry is empty: into the output
+    register if ``llr_valid`` is low or ``llr_ready`` is high at that edge,
+    else into the skid entry. The skid entry's word moves into the output
+    register at the first edge with ``llr_ready`` high. A word appears at
+    the edge that loads it into the output register.
+
+Register accesses
+    The core captures a request through synchronizers, so its edge depends
+    on the phase of ``cfg_clk``. The block raises its request to the core
+    at a rising edge of ``cfg_clk``: the third one at which it sees
+    ``reg_req`` high, and not before the fourth after the one that raised
+    the previous access's ``reg_ack``, nor before the third after the first
+    one that follows the end of the previous service. The core captures
+    the request at the second ``core_clk`` edge after the first one at or
+    after that rising edge. A service ends at the second ``core_clk`` edge
+    after the first one at or after the rising edge of ``cfg_clk`` that
+    follows the one that raised ``reg_ack``. A ``cfg_rst_n`` that cuts an
+    access off keeps it where the core had captured the request by the edge
+    after the first one at or after the fall of ``cfg_rst_n``, and drops it
+    otherwise; the service of a kept direct read then ends at the edge
+    after its capture, a slot access's 15 edges after it, and a
+    configuration write's when it lands. Direct reads and writes that are
+    ignored take no issue edge.
+
+    Both crossings pass synchronizers, and where the two clocks' edges lie
+    close together a synchronizer takes one edge more. This is the one
+    place where the rule gives a range: its earliest edge is the
+    recurrence as written, and its latest the recurrence with every
+    capture one ``core_clk`` edge later and every end of a service seen
+    one ``cfg_clk`` edge later. A word appears between the two.
+
+Resets
+    ``core_rst_n`` empties both FIFOs and the pipeline, so the words that
+    had not appeared are lost, and ``run`` is 0 again. A request that the
+    port still holds is captured again after the reset, no earlier than
+    the third edge after the reset ends.
+
+What holds a word back, as cycles that the ports show
+    ``run`` low holds every symbol for as long as it lasts, and ``hold``
+    holds the next frame start. A slot access costs one issue edge and a
+    configuration write the edges from its capture to its landing, at
+    least 15 after the last symbol issued before it; a symbol delayed by
+    either delays the symbols queued behind it, until gaps in the input
+    make the cycles up. A full LLR FIFO delays issue until the decoder
+    takes words. A backlog of four or more symbols makes the input FIFO
+    store words, each three cycles later than from the pin register, until
+    input gaps empty it. Only the register port's crossings depend on the
+    ``cfg_clk`` phase; everything else gives one edge.
+
+The bench checks every LLR word of every run against this rule
+(``tb/changes/fifo_latency.patch`` while the lock does not hold it): the
+word must appear at the predicted edge, or between the earliest and the
+latest prediction.
+
 Phase of ``cfg_clk`` in verification
 ------------------------------------
 
@@ -165,6 +284,15 @@ Symbol and LLR streams
     LLR word for every accepted symbol, in order. With ``llr_ready`` held
     high and the input full, the block sustains one symbol per cycle for
     every constellation and lane count.
+
+Capacity
+    The input FIFO holds 260 words: 256 in its SRAM and 4 in its prefetch
+    buffer. ``sym_ready`` counts the words in the SRAM, the word in the pin
+    register and the word that the edge may take, so the SRAM never
+    overflows. The LLR FIFO holds 261 words: 256 in its SRAMs, 3 in its
+    prefetch buffer, the skid entry and the output register. A symbol issues
+    only while fewer than 261 issued symbols' words have not been taken, so
+    every issued symbol has a place for its word.
 
 Register port
     You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``,

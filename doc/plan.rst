@@ -20,7 +20,10 @@ Units
 Unit                  Module                 Work
 ===================== ====================== ==========================================
 input                 ``sdm_sym_in``         pin registers, 256-word input FIFO in
-                                             SRAM, ``sym_ready`` from its fill level
+                                             SRAM with a four-word prefetch buffer
+                                             that takes a word straight from the
+                                             pin register while the SRAM is empty,
+                                             ``sym_ready`` from its fill level
 issue and registers   ``sdm_regs``           core side of the register port, register
                                              bank, issue of symbols and register slots
 register port         ``sdm_cfg_port``       the ``cfg_clk`` side and its four-phase
@@ -38,7 +41,10 @@ update unit           ``sdm_update``         mean and hit-count read-modify-writ
                                              SRAM, forwarding, commit queue
 ring statistics       ``sdm_ring_stats``     ring variance, weight refresh by a
                                              sequential divider, weight registers
-output                ``sdm_llr_out``        256-word LLR FIFO in two SRAMs, two-entry
+output                ``sdm_llr_out``        256-word LLR FIFO in two SRAMs with a
+                                             three-word prefetch buffer that takes
+                                             a word straight from the pipeline
+                                             while the SRAMs are empty, two-entry
                                              output buffer at the east pins
 BIST access           ``sdm_bist``           registers the BIST port and steers it to
                                              one memory port
@@ -63,6 +69,13 @@ slow corner gives 33,574 cells (five macros included), 7,453 registers and
 covers 90% or more of its lines and branches and catches 26 of 30 drawn
 mutants and 19 of 20 in control logic. A later change of the RTL must name,
 in its commit, the report, review case or failing test that asks for it.
+
+The stream FIFOs' bypass (commit d8f3b2f, the release 1.5 candidate) is such
+a change. Run 18's full-rate SRAM table (``runs/r18_sram_power_133.txt``)
+asked for it: in the stream each FIFO SRAM was written and read in every
+cycle, 475.6 nJ each over 60 us, for words that an empty FIFO could have
+held in its prefetch buffer. The bypass adds no register; its proof is the
+latency check of ``tb/changes/fifo_latency.patch`` (run 19).
 
 Pipeline
 --------
@@ -91,6 +104,16 @@ Cycle   Stage     Work
 ======= ========= ==========================================================
 
 Data registers load only behind a valid bit, through clock gates.
+
+A symbol accepted at edge a into an empty input FIFO is passed from the pin
+register into the prefetch buffer at edge a + 1 and can issue at a + 2. Its
+word leaves D2 at cycle 11, reaches the LLR FIFO at the next edge, passes
+into its prefetch buffer there while the SRAMs are empty, and is loaded into
+the output register at the edge after, 13 edges after issue: the latency is
+15 cycles (21 in release 1.4, which wrote every word into both FIFOs' SRAMs).
+A word that finds its FIFO's SRAM holding words, or a read of it under way,
+or the prefetch buffer full, is written and read as before, three cycles
+later. The interface document's Latency section gives the rule in full.
 
 The update loop
 ---------------
@@ -142,6 +165,16 @@ input FIFO      ``RM_IHPSG13_2P_256x32_c2_bm_bist``          read       write
 LLR FIFO low    ``RM_IHPSG13_2P_256x32_c2_bm_bist``          read       write
 LLR FIFO high   ``RM_IHPSG13_2P_256x32_c2_bm_bist``          read       write
 =============== ============================================ ========== =========
+
+The FIFO memories are accessed only while words wait. A word that enters a
+FIFO whose SRAM holds no word, with no read of it under way and a free place
+in the prefetch buffer after that edge, goes straight into the buffer and is
+neither written nor read, so a stream that the block keeps up with leaves the
+FIFO SRAMs idle. Otherwise it is written, and words keep their order either
+way. Once an SRAM holds words it is read ahead into the buffer as before, and
+it is passed by again only once it is empty and its reads have ended. The
+capacities stay 260 words (input, 256 + 4) and 261 (LLR, 256 + 3 + skid +
+output), and ``sym_ready`` and the issue reservation count as before.
 
 Words 128 to 255 of the point memories are unused, because the kit has no
 128-word two-port macro of these widths. ``A_DLY`` and ``B_DLY`` are tied to
@@ -256,6 +289,18 @@ phase and must fail ``test=cfg_reset`` on this check.
      - the loop of ``test=ack_reset`` over the reset's delay
    * - ``register traffic of test NAME``
      - the whole run of every test
+
+The bench change for the FIFOs' bypass waits for the lock as
+``tb/changes/fifo_latency.patch``. It runs the interface document's latency
+rule over the port events in every run, in two instances (every register
+request captured at the first ``core_clk`` edge that can take it, and one
+edge later), and fails a word that appears outside their predictions; each
+log ends with a line that counts the words checked at one edge and within a
+range. Its workload sets ``run`` before the first symbol, so that the stream
+enters an empty block, and ``test=mixed`` ends with symbols that the input
+FIFO stores after the SRAM test, so that ``bist_dout`` must hold while they
+are read through the port that the test read last. ``make fifo-latency``
+proves it in a copy of the project (runs, Run 19).
 
 Floorplan
 ---------

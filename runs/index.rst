@@ -33,6 +33,8 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 17  197b034 bench change k -        -        -         -        -     -          r17_bench_change
 18  40c4c26 133 release l   +0.594   0        +0.063    0        0     1,310,489  r18_release
 18  40c4c26 150 release l   +0.249   0        +0.085    0 j      0     1,316,279  r18_release
+19  430b9cc 133 cand. m    +0.482   0        +0.058    0        0     1,313,510  r19_bypass
+19  430b9cc 150 cand. m    +0.211   0        +0.094    0 j      0     1,314,486  r19_bypass
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -62,4 +64,10 @@ grades (SIGNOFF PARTIAL with every check passing in each), and the bench's
 section and fault runs at both periods. (l) Run 18 is release 1.4: both grades
 from one commit, on the locked bench that sets the ``cfg_clk`` phase, with
 layouts equal to run 16's; its figures are the sign-off command's, and it
-passed the release bars in both grades.
+passed the release bars in both grades. (m) Run 19 is the release 1.5
+candidate: both stream FIFOs pass words by their SRAMs, both grades laid out
+anew with the ECO's extraction at the tech LEF's via resistance and its
+re-hanging of the tree's outermost sinks; ``make signoff`` ended SIGNOFF OPEN
+in each grade on rows that wait for ``tb/changes/fifo_latency.patch``, whose
+proof (``make fifo-latency``) gave SIGNOFF PARTIAL with every check passing;
+the 150 MHz grade's own clock-slew check fails by 2.5 ps.
