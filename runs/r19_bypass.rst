@@ -694,5 +694,6 @@ machine. It adds the bench change's design and bench checks at 7.5 ns and
 the workload run of each bypass fault at 6.666 ns, which both failed first
 on the latency check: "BENCH FAIL: latency: LLR word 0 since the last core
 reset appeared 18 cycles after its symbol was accepted, the interface's rule
-gives 15 (test workload, at 51568.2 ns)". Later commits change only
-documents.
+gives 15 (test workload, at 51568.2 ns)". On a fresh clone of commit
+a441f6d, which changes only documents, it passed in 695 s (11 minutes 35
+seconds) on an idle machine.
