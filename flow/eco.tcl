@@ -249,7 +249,117 @@ foreach pin $core_flops {
     }
 }
 
-set resized 0
+# Strengthen clock buffers whose loads pass the slew aim
+# The balancing keeps within the aim only the buffers that it resizes, and it leaves the
+# split buffers at the taps alone. A net that the tree left long can pass the aim on the
+# routed wires with no resize at all: in run 19 a split buffer of the 150 MHz grade drove
+# five branch buffers up to 480 um away, at 0.2025 ns on the slow corner against the clock
+# path limit of 0.2 ns. Every buffer of the clock trees, walked from the clock ports down,
+# whose output loads pass ECO_CLOCK_SLEW_AIM takes the smallest of ECO_SLEW_CELLS, no weaker
+# than its own, that brings the loads of its input and output nets within the aim; where
+# none does, the one that leaves the worst of them lowest. Buffers nearer the root go first,
+# so that each sees the edge that its driver now gives it. It runs ahead of the balancing,
+# which then sees the new arrivals and keeps every buffer that it resizes within the aim,
+# and in every round but the last, so that a later round balances again. Run after the
+# balancing, it left the 150 MHz grade's branches below that split buffer early (0.196 ns of
+# clock skew against the goal of 0.19), and run in the last round too, it undid the
+# balancing of early leaves there (0.238 ns).
+proc net_load_slew {net} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $slew
+}
+set strengthened 0
+set order {}
+if {$::env(ECO_ROUND) >= $::env(ECO_ROUNDS)} {
+    set order_roots {}
+} else {
+    set order_roots {core_clk cfg_clk}
+}
+set seen {}
+set level [lmap port $order_roots { [$block findBTerm $port] getNet }]
+while {[llength $level]} {
+    set next {}
+    foreach net $level {
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master]} {
+                lappend order $inst
+            }
+            if {[regexp {^sg13g2_(buf|inv)_} $master] || $master eq "sg13g2_slgcp_1"} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    set level $next
+}
+foreach inst $order {
+    set name [$inst getName]
+    set output [get_nets -of_objects [get_pins $name/X]]
+    set input [get_nets -of_objects [get_pins $name/A]]
+    set before [net_load_slew $output]
+    if {$before <= $::env(ECO_CLOCK_SLEW_AIM)} {
+        continue
+    }
+    set original [[$inst getMaster] getName]
+    set sizes $::env(ECO_SLEW_CELLS)
+    set from [lsearch -exact $sizes $original]
+    if {$from < 0} {
+        puts [format "eco: %s (%s) drives a clock slew of %.3f ns and is no size of ECO_SLEW_CELLS, left as it is" \
+            $name $original $before]
+        continue
+    }
+    set was_dont_touch [$inst isDoNotTouch]
+    unset_dont_touch [get_cells $name]
+    set chosen ""
+    set best $original
+    set best_slew [expr {max($before, [net_load_slew $input])}]
+    foreach cell [lrange $sizes $from end] {
+        replace_cell [get_cells $name] $cell
+        set worst [expr {max([net_load_slew $output], [net_load_slew $input])}]
+        if {$worst <= $::env(ECO_CLOCK_SLEW_AIM)} {
+            set chosen $cell
+            break
+        }
+        if {$worst < $best_slew} {
+            set best $cell
+            set best_slew $worst
+        }
+    }
+    if {$chosen eq ""} {
+        set chosen $best
+    }
+    replace_cell [get_cells $name] $chosen
+    if {$was_dont_touch} {
+        set_dont_touch [get_cells $name]
+    }
+    if {$chosen ne $original} {
+        incr strengthened
+    }
+    puts [format "eco: %s drives a clock slew of %.3f ns as %s, %.3f ns as %s (input net %.3f ns)" \
+        $name $before $original [net_load_slew $output] $chosen [net_load_slew $input]]
+}
+if {[llength $order_roots]} {
+    puts "eco: $strengthened clock buffers strengthened for the slew aim of $::env(ECO_CLOCK_SLEW_AIM) ns"
+} else {
+    puts "eco: clock buffers are not strengthened in the last round"
+}
+
+set resized $strengthened
 incr resized [balance "taps" $taps]
 incr resized [balance "tap branches" $tap_branches]
 incr resized [balance "tap leaves" $tap_leaves]
