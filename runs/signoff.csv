@@ -14,16 +14,16 @@ sdm,synth_cells,33812
 sdm,timed_endpoints,40665
 sdm,wire_length_um,2.83185e+06
 sdm_150,bench_llr_per_kcycle,1000
-sdm_150,cell_area_um2,871899
+sdm_150,cell_area_um2,871210
 sdm_150,core_area_um2,2.23069e+06
 sdm_150,die_area_um2,2.30041e+06
 sdm_150,excepted_endpoints,8560
 sdm_150,exceptions,16
-sdm_150,hold_slack_ns,0.094283
+sdm_150,hold_slack_ns,0.092678
 sdm_150,max_delays_ns,14.166
 sdm_150,period_ns,6.666
 sdm_150,power_mw,50.9418
-sdm_150,setup_slack_ns,0.210733
+sdm_150,setup_slack_ns,0.254126
 sdm_150,synth_cells,34381
 sdm_150,timed_endpoints,40665
-sdm_150,wire_length_um,2.90509e+06
+sdm_150,wire_length_um,2.90581e+06
