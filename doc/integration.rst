@@ -777,20 +777,20 @@ Power
     entering an empty block (the bench change of
     ``tb/changes/fifo_latency.patch``), the block draws 62.2 mW at 133 MHz
     (62.2 mW with the SRAMs' clock energy counted from their accesses) and
-    66.5 mW at 150 MHz (67.7 mW), against 84.4 and 96.0 mW in release 1.4.
+    65.9 mW at 150 MHz (67.1 mW), against 84.4 and 96.0 mW in release 1.4.
     Budget 66.0 mW and 75.0 mW, the candidate's goals. A stream that keeps
     a backlog in the input FIFO keeps its SRAM busy, as the locked bench's
-    workload does: 66.9 and 76.6 mW (65.4 and 75.1 mW from the power check
+    workload does: 66.9 and 76.0 mW (65.4 and 74.5 mW from the power check
     alone). Over the whole workload run the power
-    check gives 36.4 and 39.3 mW. The IR drop at the full-rate power is
-    1.18 mV (0.098%) and 1.21 mV (0.101%). All are estimates, on the SRAMs'
+    check gives 36.4 and 38.8 mW. The IR drop at the full-rate power is
+    1.18 mV (0.098%) and 1.07 mV (0.089%). All are estimates, on the SRAMs'
     typical Liberty tables and a run without cell delays (run 19).
 
 Timing
-    Setup slack at the slow corner is +0.482 ns at 7.5 ns and +0.211 ns at
-    6.666 ns, hold +0.058 and +0.094 ns; the clock skew is 0.179 and
-    0.162 ns and the port register skew 0.054 and 0.062 ns, and the mean
-    ``core_clk`` arrival at the flops 2.315 and 2.197 ns (run 19). Take the
+    Setup slack at the slow corner is +0.482 ns at 7.5 ns and +0.254 ns at
+    6.666 ns, hold +0.058 and +0.093 ns; the clock skew is 0.179 and
+    0.157 ns and the port register skew 0.054 and 0.063 ns, and the mean
+    ``core_clk`` arrival at the flops 2.315 and 2.198 ns (run 19). Take the
     boundary timing and insertion delays from the candidate's own hand-off
     views (``make handoff``), not from the tables above, which are release
     1.4's.

@@ -35,6 +35,8 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 18  40c4c26 150 release l   +0.249   0        +0.085    0 j      0     1,316,279  r18_release
 19  430b9cc 133 cand. m    +0.482   0        +0.058    0        0     1,313,510  r19_bypass
 19  430b9cc 150 cand. m    +0.211   0        +0.094    0 j      0     1,314,486  r19_bypass
+19  bbd568a 133 cand. m    +0.482   0        +0.058    0        0     1,313,510  r19_bypass
+19  bbd568a 150 cand. m    +0.254   0        +0.093    0 j      0     1,313,797  r19_bypass
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -69,5 +71,8 @@ candidate: both stream FIFOs pass words by their SRAMs, both grades laid out
 anew with the ECO's extraction at the tech LEF's via resistance and its
 re-hanging of the tree's outermost sinks; ``make signoff`` ended SIGNOFF OPEN
 in each grade on rows that wait for ``tb/changes/fifo_latency.patch``, whose
-proof (``make fifo-latency``) gave SIGNOFF PARTIAL with every check passing;
-the 150 MHz grade's own clock-slew check fails by 2.5 ps.
+proof (``make fifo-latency``) gave SIGNOFF PARTIAL with every check passing.
+At 430b9cc the 150 MHz grade's own clock-slew check failed by 2.5 ps; at
+bbd568a the ECO strengthens clock buffers over its slew aim and that grade
+runs three ECO rounds, and every own check passed in both grades (the 133 MHz
+layout is 430b9cc's, byte for byte).
