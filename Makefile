@@ -258,6 +258,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/bench.mk
 include tools/phase_fault.mk
+include tools/bypass_fault.mk
 
 # Settings of the grade, after the defaults that they replace
 include flow/grade_$(GRADE).mk
@@ -265,13 +266,13 @@ include flow/grade_$(GRADE).mk
 # Continuous integration
 # The function checks of both grades first (the bench sets the cfg_clk phase against core_clk
 # and so behaves differently at each period), the crossing sections of their bench runs and
-# the fixed-phase fault, the bench change of tb/changes/fifo_latency.patch at 7.5 ns and its
-# bypass faults at 6.666 ns, then the flow through placement with its checks, the equivalence
-# of the placed netlist, the early sign-off run and the reset check.
+# the fixed-phase fault, the stream FIFOs' bypass faults at 6.666 ns, the bench at other lane
+# counts, then the flow through placement with its checks, the equivalence of the placed
+# netlist, the early sign-off run and the reset check.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-grade-150 ci-phase-sections
-ci: ci-function ci-grade-150 ci-phase-sections bench-phase-fault ci-fifo-latency ci-fifo-latency-faults bench-lanes bench-lanes-fault \
+ci: ci-function ci-grade-150 ci-phase-sections bench-phase-fault bypass-faults bypass-faults-fault bench-lanes bench-lanes-fault \
 	ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
 	@echo "ci: every step passed"
 
@@ -365,11 +366,9 @@ power-windows: power-windows-config
 # (from the 2,000th to the 10,000th LLR word, checked to be 8,000 cycles) to the grade's goal,
 # 66.0 mW at 133 MHz and 75.0 mW at 150 MHz: the power check over the window (make power-stream)
 # and the same with the SRAM clock energy counted from the accesses (scripts/sram_power.py over
-# the window). make goals-check runs them on the build of make signoff. The locked bench's
-# workload queues its stream before it sets run, so the input FIFO never empties; until the
-# lock holds tb/changes/fifo_latency.patch a goal that fails stands open under a row of the
-# project's own in tb/pending (CONFIG.GOAL), and the proof of the patch (make fifo-latency)
-# must meet both.
+# the window). make goals-check runs them on the build of make signoff. A goal that fails may
+# stand open only under a row of the project's own in tb/pending (CONFIG.GOAL), and a row under
+# a goal that is met fails the check.
 GRADE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["clocks"][0]["period_ns"])')
 FULL_RATE_SRAM = $(POWER_DIR)/full_rate_sram
 FULL_RATE_PENDING ?= tb/pending
@@ -411,73 +410,6 @@ full-rate-goals-fault: full-rate-sram
 	  echo "full-rate-goals-fault: rows under met goals passed"; status=1; \
 	else echo "full-rate-goals-fault: rows under met goals were caught: $$(grep -m 1 'FAIL' $(FULL_RATE_FAULT_DIR)/rows.log)"; fi; \
 	exit $$status
-
-# Bench change that waits for the lock
-# tb/changes/fifo_latency.patch adds the latency check to the locked bench and lets the
-# workload's stream enter an empty block. For each grade this applies it to a copy of the
-# committed project in the build folder, links the grade's built layout into the copy, adds
-# both bypass faults to the copy's configuration as [[fault]] entries that the workload run
-# must catch, drops from the copy's tb/pending the rows that name the patch, and runs the
-# function, gate-level, power and fault checks there with their own output folder. Each run
-# must end SIGNOFF PARTIAL with none of them failing. In the same copy the full-rate power
-# goals must then be met. The layout must be built first (make layout, with GRADE=150 for the
-# faster grade).
-FIFO_LATENCY_PATCH = tb/changes/fifo_latency.patch
-FIFO_LATENCY_DIR ?= $(BUILD)/fifo-latency
-FIFO_LATENCY_CHECKS = design,bench,coverage,mutants,gatesim,power,faults
-FIFO_LATENCY_FAULTS = tests/faults/no_sym_bypass.patch tests/faults/no_llr_bypass.patch
-FIFO_LATENCY_FAULT_RUN = test=workload,seed=1
-
-# Copy the committed project into folder $(1), apply the change, add the faults and drop the
-# rows that it closes
-define fifo_latency_copy
-rm -rf $(1) && mkdir -p $(1)/build && git archive HEAD | tar -x -C $(1) && \
-{ patch -s -d $(1) -p1 < $(FIFO_LATENCY_PATCH) || { echo "fifo-latency: $(FIFO_LATENCY_PATCH) does not apply"; exit 1; }; } && \
-for toml in sdm sdm_150; do \
-  for fault in $(FIFO_LATENCY_FAULTS); do \
-    printf '\n# Bypass fault of the bench change (make fifo-latency)\n[[fault]]\npatch = "%s"\nfails = "bench:run/%s"\n' \
-      $$fault "$(FIFO_LATENCY_FAULT_RUN)" >> $(1)/signoff/$$toml.toml; done; done && \
-sed -i '/fifo_latency\.patch/d' $(1)/tb/pending && \
-{ ! grep -v '^#' $(1)/tb/pending | grep -q . || { echo "fifo-latency: rows left in $(1)/tb/pending:"; grep -v '^#' $(1)/tb/pending; exit 1; }; }
-endef
-
-.PHONY: fifo-latency fifo-latency-133 fifo-latency-150 ci-fifo-latency ci-fifo-latency-faults
-fifo-latency: fifo-latency-133 fifo-latency-150
-
-fifo-latency-133 fifo-latency-150: fifo-latency-%:
-	@config=sdm$(if $(filter 150,$*),_150,); copy=$(FIFO_LATENCY_DIR)/copy_$*; out=$(abspath $(FIFO_LATENCY_DIR))/signoff_$*; \
-	rm -rf $$out && $(call fifo_latency_copy,$$copy) && \
-	ln -s $(abspath $(BUILD))/$$config $$copy/build/$$config && \
-	for file in synth.v final.v final.def final.gds; do \
-	  test -s $$copy/build/$$config/$$file || { echo "fifo-latency: no $(BUILD)/$$config/$$file; build the layout first"; exit 1; }; done && \
-	echo "fifo-latency: $$config: signoff run --only $(FIFO_LATENCY_CHECKS) in $$copy" && \
-	(cd $$copy && signoff run signoff/$$config.toml --only $(FIFO_LATENCY_CHECKS) --out $$out) > $$out.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures' $$out.log; \
-	[ $$status -eq 0 ] && tail -n 1 $$out.log | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL ' $$out.log || \
-	  { echo "fifo-latency: $$config: a check failed in the copy (see $$out.log)"; exit 1; } && \
-	echo "fifo-latency: $$config: full-rate power goals in the copy" && \
-	$(MAKE) --no-print-directory -C $$copy full-rate-goals GRADE=$* BUILD=build POWER_WHOLE=$$out
-	@echo "fifo-latency: the change holds at $(if $(filter 150,$*),6.666,7.5) ns"
-
-# For the test command: the change's design and bench checks at 7.5 ns, and the workload run
-# of each bypass fault at 6.666 ns, which must fail first on the latency check
-ci-fifo-latency:
-	@copy=$(FIFO_LATENCY_DIR)/copy_ci; $(call fifo_latency_copy,$$copy) && \
-	cd $$copy && signoff run signoff/sdm.toml --only design,bench --out $(abspath $(FIFO_LATENCY_DIR))/signoff-ci
-
-ci-fifo-latency-faults:
-	@status=0; for fault in $(FIFO_LATENCY_FAULTS); do \
-	  name=$$(basename $$fault .patch); copy=$(FIFO_LATENCY_DIR)/fault_$$name; out=$(abspath $(FIFO_LATENCY_DIR))/signoff-$$name; \
-	  $(call fifo_latency_copy,$$copy) && \
-	  { patch -s -d $$copy -p1 < $$fault || { echo "ci-fifo-latency-faults: $$fault does not apply"; exit 1; }; } && \
-	  (cd $$copy && signoff run signoff/sdm_150.toml --only design,bench --out $$out) > $$out.log 2>&1; \
-	  log="$$out/bench/run.$(FIFO_LATENCY_FAULT_RUN).log"; \
-	  first=$$(grep -m 1 'BENCH FAIL' "$$log" 2>/dev/null); \
-	  if [ -z "$$first" ]; then echo "ci-fifo-latency-faults: $$name: the workload run did not fail at 6.666 ns (see $$out.log)"; status=1; \
-	  elif echo "$$first" | grep -q 'BENCH FAIL: latency: LLR word'; then \
-	    echo "ci-fifo-latency-faults: $$name: caught at 6.666 ns: $$first"; \
-	  else echo "ci-fifo-latency-faults: $$name: the workload run failed, but not first on the latency check: $$first"; status=1; fi; \
-	done; exit $$status
 
 # Crossing events by third of the core_clk period, from the bench logs of both grades' sign-off runs
 PHASE_SECTIONS_RUNS ?= sdm=$(BUILD)/signoff/sdm:design.json sdm_150=$(BUILD)/signoff/sdm_150:design_150.json

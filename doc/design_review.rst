@@ -623,7 +623,8 @@ Release 1.5 candidate
 Both stream FIFOs pass a word by their SRAMs while the SRAMs hold none (the
 plan's RTL freeze, Pipeline and Memories sections). These cases were worked
 through the bypass and the latency rule of the interface document; the bench
-runs are those of ``tb/changes/fifo_latency.patch`` (runs, Run 19).
+runs are those of the locked bench, which checks the latency (runs, Runs 19
+and 20).
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +644,9 @@ runs are those of ``tb/changes/fifo_latency.patch`` (runs, Run 19).
      - The word goes straight into the prefetch buffer while the SRAM holds
        no word, no read of it is under way and the buffer has a free place
        after that edge's pop or move.
-     - the full-rate goals (``make full-rate-goals`` in ``make fifo-latency``)
-       and every run's latency check
+     - ``make goals-check`` in ``make signoff``, with both full-rate goals
+       met and no row of ``tb/pending`` under them; the latency lines of
+       the sign-off bench runs
    * - 47
      - A word passed into the buffer while an older word is still being read
        from the SRAM would land ahead of it.
@@ -669,10 +671,11 @@ runs are those of ``tb/changes/fifo_latency.patch`` (runs, Run 19).
        where the mutant bar fell to 25 of 30 for the same reason).
      - high
      - The interface document states the latency exactly, and the bench
-       change checks the edge of every LLR word against it.
-     - faults ``no_sym_bypass`` and ``no_llr_bypass`` in ``make
-       fifo-latency`` and CI, and release 1.4's RTL on the changed bench,
-       all failing on the latency check
+       checks the edge of every LLR word against it.
+     - the ``[[fault]]`` entries ``no_sym_bypass`` and ``no_llr_bypass`` of
+       both sign-off configurations, and ``make bypass-faults`` in the test
+       command, all failing on the latency check; release 1.4's RTL failed
+       the same check (run 19)
    * - 50
      - Once the input FIFO has stored words, it goes on storing while the
        stream runs at one symbol per cycle: each cycle writes one word and
@@ -686,9 +689,10 @@ runs are those of ``tb/changes/fifo_latency.patch`` (runs, Run 19).
        rule follows the SRAM's words and reads, so the latency check holds
        exactly. A stream that enters an empty block keeps its SRAMs idle,
        and the input FIFO returns to bypass after input gaps.
-     - every run's latency check (found in ``freeze``, ``slots`` and
-       ``mixed`` with the simpler rule), and the workload's SRAM energy on
-       the locked and the changed bench (run 19)
+     - the latency lines of the sign-off bench runs (found in ``freeze``,
+       ``slots`` and ``mixed`` with the simpler rule); ``make goals-check``
+       with both full-rate goals met under no row, on a workload that
+       enters an empty block
    * - 51
      - The cycle in which a register access holds issue depends on the
        ``cfg_clk`` phase through the synchronizers, so one predicted edge
@@ -697,8 +701,8 @@ runs are those of ``tb/changes/fifo_latency.patch`` (runs, Run 19).
      - The rule gives the earliest and the latest edge: with every request
        captured at the first edge that can take it, and one edge later
        with the end of each service seen one ``cfg_clk`` edge later.
-     - every run's latency check; the ranges are counted in each log's
-       latency line
+     - the latency lines of the sign-off bench runs, which count the
+       words checked within a range
    * - 52
      - ``STATUS`` and the other units read the FIFOs' empty flags, which a
        word that bypasses the SRAM could leave set while it is in the

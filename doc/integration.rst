@@ -774,14 +774,13 @@ Latency
 
 Power
     At one symbol per cycle, over 8,000 cycles of the workload's stream
-    entering an empty block (the bench change of
-    ``tb/changes/fifo_latency.patch``), the block draws 62.2 mW at 133 MHz
+    entering an empty block (the bench's workload), the block draws 62.2 mW at 133 MHz
     (62.2 mW with the SRAMs' clock energy counted from their accesses) and
     65.9 mW at 150 MHz (67.1 mW), against 84.4 and 96.0 mW in release 1.4.
     Budget 66.0 mW and 75.0 mW, the candidate's goals. A stream that keeps
-    a backlog in the input FIFO keeps its SRAM busy, as the locked bench's
-    workload does: 66.9 and 76.0 mW (65.4 and 74.5 mW from the power check
-    alone). Over the whole workload run the power
+    a backlog in the input FIFO keeps its SRAM busy, as release 1.4's
+    bench workload did: 66.9 and 76.0 mW (65.4 and 74.5 mW from the power
+    check alone). Over the whole workload run the power
     check gives 36.4 and 38.8 mW. The IR drop at the full-rate power is
     1.18 mV (0.098%) and 1.07 mV (0.089%). All are estimates, on the SRAMs'
     typical Liberty tables and a run without cell delays (run 19).

@@ -236,10 +236,15 @@ What holds a word back, as cycles that the ports show
     input gaps empty it. Only the register port's crossings depend on the
     ``cfg_clk`` phase; everything else gives one edge.
 
-The bench checks every LLR word of every run against this rule
-(``tb/changes/fifo_latency.patch`` while the lock does not hold it): the
-word must appear at the predicted edge, or between the earliest and the
-latest prediction.
+The bench (``tb/sdm_tb.sv``, the plan's Testbench section) checks every LLR
+word of every run against this rule, in two instances: one with every
+register request captured at the first ``core_clk`` edge that can take it,
+and one with every capture one edge later and every end of a service seen
+one ``cfg_clk`` edge later. The word must appear at the predicted edge where
+the two agree, and between the earliest and the latest prediction where a
+crossing gives a range. Each log ends with a line that counts the words
+checked, at one edge and within a range, with the widest range and the mean
+latency.
 
 Phase of ``cfg_clk`` in verification
 ------------------------------------

@@ -75,7 +75,7 @@ a change. Run 18's full-rate SRAM table (``runs/r18_sram_power_133.txt``)
 asked for it: in the stream each FIFO SRAM was written and read in every
 cycle, 475.6 nJ each over 60 us, for words that an empty FIFO could have
 held in its prefetch buffer. The bypass adds no register; its proof is the
-latency check of ``tb/changes/fifo_latency.patch`` (run 19).
+locked bench's latency check (Testbench, below; runs 19 and 20).
 
 Pipeline
 --------
@@ -290,17 +290,32 @@ phase and must fail ``test=cfg_reset`` on this check.
    * - ``register traffic of test NAME``
      - the whole run of every test
 
-The bench change for the FIFOs' bypass waits for the lock as
-``tb/changes/fifo_latency.patch``. It runs the interface document's latency
-rule over the port events in every run, in two instances (every register
-request captured at the first ``core_clk`` edge that can take it, and one
-edge later), and fails a word that appears outside their predictions; each
-log ends with a line that counts the words checked at one edge and within a
-range. Its workload sets ``run`` before the first symbol, so that the stream
+The bench checks the latency of every LLR word in every run
+(``doc/interface.rst``, Latency). It runs the interface's latency rule over
+the port events (the edges that accept symbols, ``llr_ready`` at every edge,
+the edges of both clocks and the register accesses that the port carries)
+in two instances: instance 0 takes every register request into the core at
+the first ``core_clk`` edge that can take it, and instance 1 one edge later,
+with the end of each service seen one ``cfg_clk`` edge later, as the
+synchronizers may. Each instance predicts the edge at which every word
+appears. Where no register access is near, both give the same edge and the
+word must appear at it; where a crossing lies between, they give a range,
+and the word must appear within it (a word outside fails the run with
+"latency: LLR word N since the last core reset appeared C cycles after its
+symbol was accepted, the interface's rule gives ..."). Each log ends with a
+line that counts the words checked, those at one edge and those within a
+range, with the widest range, the mean latency and the first word's::
+
+    latency: 10700 LLR words checked, 10700 at one edge and 0 within a range (widest 0 cycles), mean 15.00 cycles from accept to appear, first word 15
+
+The workload sets ``run`` before its first symbol, so that the stream
 enters an empty block, and ``test=mixed`` ends with symbols that the input
 FIFO stores after the SRAM test, so that ``bist_dout`` must hold while they
-are read through the port that the test read last. ``make fifo-latency``
-proves it in a copy of the project (runs, Run 19).
+are read through the port that the test read last. Both bypass faults
+(``tests/faults/no_sym_bypass.patch`` and ``no_llr_bypass.patch``, each a
+``[[fault]]`` of both sign-off configurations, and ``make bypass-faults`` in
+the test command) delay every word by three cycles and must fail the
+workload run on this check.
 
 Floorplan
 ---------

@@ -70,8 +70,9 @@ passed the release bars in both grades. (m) Run 19 is the release 1.5
 candidate: both stream FIFOs pass words by their SRAMs, both grades laid out
 anew with the ECO's extraction at the tech LEF's via resistance and its
 re-hanging of the tree's outermost sinks; ``make signoff`` ended SIGNOFF OPEN
-in each grade on rows that wait for ``tb/changes/fifo_latency.patch``, whose
-proof (``make fifo-latency``) gave SIGNOFF PARTIAL with every check passing.
+in each grade on rows that waited for the bench's latency check, which the
+lock now holds; its proof in a copy of the project gave SIGNOFF PARTIAL with
+every check passing.
 At 430b9cc the 150 MHz grade's own clock-slew check failed by 2.5 ps; at
 bbd568a the ECO strengthens clock buffers over its slew aim and that grade
 runs three ECO rounds, and every own check passed in both grades (the 133 MHz

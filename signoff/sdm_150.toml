@@ -147,6 +147,16 @@ reason = "lockup latch between the cfg_clk segment and the core_clk flops of sca
 patch = "tests/faults/bench_fixed_phase.patch"
 fails = "bench:run/test=cfg_reset,seed=8"
 
+# Without either stream FIFO's bypass every word passes through its SRAM and reaches the
+# output three cycles late, and the workload run's latency check must fail.
+[[fault]]
+patch = "tests/faults/no_sym_bypass.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "tests/faults/no_llr_bypass.patch"
+fails = "bench:run/test=workload,seed=1"
+
 # Rule decks
 # The block has over 10,000 cells, so the deck's extra rules are left out as at a release;
 # they run on one core and take over half an hour on this die.

@@ -353,6 +353,7 @@ module sdm_tb;
       accepted_total++;
     end
 
+    latency_negedge();
     pump();
   end
 
@@ -896,6 +897,7 @@ module sdm_tb;
     $display("[%0.1f ns] %0d moves of the cfg_clk phase, %0.3f ns of lengthened high phases", $realtime,
              phase_moves, moved_ps / 1000.0);
     report_thirds($sformatf("register traffic of test %s", test_name), test_thirds);
+    latency_report();
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
       $error("BENCH FAIL");
@@ -1046,10 +1048,9 @@ module sdm_tb;
     source.untracked_percent = 10;
     source.frame_min = 300;
     source.frame_max = 900;
-    send(10700);
-    repeat (100) @(negedge core_clk);
-    arm_measure(10000);
     set_ctrl(1, 0, 0);
+    arm_measure(10000);
+    send(10700);
 
     // poll STATUS with llr_ready held high
     flag_case = "long run without a stall";
@@ -2221,7 +2222,457 @@ module sdm_tb;
     drain();
     check_all_state();
     stall_percent = 0;
+
+    // Symbols that the input FIFO stores after the SRAM test: queued while run is 0, they fill
+    // its prefetch buffer and go into its SRAM, so that each is read through the port that
+    // the test read last, and bist_dout must keep the test's word through all of them
+    $display("[%0.1f ns] symbols stored in the input FIFO after the SRAM test", $realtime);
+    set_ctrl(0, 0, 0);
+    send(40);
+    wait (stimulus_q.size() == 0 && !offer_active);
+    repeat (10) @(negedge core_clk);
+    set_ctrl(1, 0, 0);
+    drain();
   endtask
+
+  // Latency of every LLR word (doc/interface.rst, Latency)
+  // The check runs the interface's latency rule over the port events and predicts the core_clk
+  // edge at which every LLR word appears: from the edges that accept the symbols, llr_ready
+  // at every edge, the edges of both clocks and the register accesses that the port carries.
+  // The rule is a recurrence over the issue edges and the words in both stream FIFOs, given
+  // in the interface document. Two instances run it: instance 0 takes every request of the
+  // register port into the core at the first core_clk edge that can take it, and instance 1
+  // one edge later, with the end of each service seen one cfg_clk edge later, as the
+  // synchronizers may. A word must appear between the two predictions, which give one edge
+  // wherever no register access is near.
+  localparam int LAT_PIPE = 12;
+  localparam int LAT_CAPACITY = 261;
+  localparam int LAT_SLOT_SERVICE = 15;
+  localparam int LAT_DRAIN = 15;
+
+  // one slot access or configuration write in the core, for one instance
+  typedef struct {
+    access_kind_t kind;
+    bit           is_ctrl;
+    bit           run;
+    bit           hold;
+    longint       capture;
+    bit           cancelled;
+    bit           dropped;
+  } lat_core_access_t;
+
+  // stream of the present core reset epoch
+  longint      lat_accept[$];
+  bit          lat_frame[$];
+  longint      lat_appear[$];
+  bit          lat_ready_q[$];
+  int unsigned lat_accepts_done = 0;
+  longint      lat_predict[2][$];
+  longint      lat_done = 0;
+  int unsigned lat_checked = 0;
+  bit          lat_epoch = 0;
+  bit          lat_epoch_unchecked = 0;
+  bit          lat_wait = 0;
+
+  // state of each instance
+  bit          lat_run[2] = '{0, 0};
+  bit          lat_hold[2] = '{0, 0};
+  longint      lat_last_issue[2];
+  lat_core_access_t lat_acc_q[2][$];
+  bit          lat_serving[2] = '{0, 0};
+  lat_core_access_t lat_serving_acc[2];
+  int unsigned lat_reserved[2] = '{0, 0};
+  bit          lat_room[2] = '{1, 1};
+  int unsigned lat_pf_in[2][$];
+  int unsigned lat_in_stored[2][$];
+  bit          lat_in_valid[2] = '{0, 0};
+  int unsigned lat_in_idx[2];
+  bit          lat_in_rs[2] = '{0, 0};
+  bit          lat_in_rd[2] = '{0, 0};
+  int unsigned lat_in_rs_idx[2];
+  int unsigned lat_in_rd_idx[2];
+  int unsigned lat_arrive[2][$];
+  longint      lat_arrive_edge[2][$];
+  int unsigned lat_pf_out[2][$];
+  int unsigned lat_out_stored[2][$];
+  bit          lat_out_rs[2] = '{0, 0};
+  bit          lat_out_rd[2] = '{0, 0};
+  int unsigned lat_out_rs_idx[2];
+  int unsigned lat_out_rd_idx[2];
+  bit          lat_skid_valid[2] = '{0, 0};
+  bit          lat_llr_valid[2] = '{0, 0};
+
+  // totals over the run
+  int unsigned lat_words = 0;
+  int unsigned lat_exact = 0;
+  int unsigned lat_ranged = 0;
+  int unsigned lat_widest = 0;
+  int unsigned lat_skipped = 0;
+  int unsigned lat_lost = 0;
+  longint      lat_sum = 0;
+  longint      lat_first_latency = -1;
+
+  bit lat_debug = 0;
+  initial lat_debug = $test$plusargs("lat_debug");
+
+  // first core_clk edge at or after this instant, and the last one before it
+  function automatic longint lat_edge_at_or_after();
+    return (core_posedge_time == $realtime) ? longint'(core_edges) : longint'(core_edges) + 1;
+  endfunction
+
+  function automatic longint lat_edge_before();
+    return (core_posedge_time == $realtime) ? longint'(core_edges) - 1 : longint'(core_edges);
+  endfunction
+
+  // Register port, as its pins and both clocks show it. The block takes reg_req at each rising
+  // edge of cfg_clk and raises its request to the core at the second edge after the first one
+  // that sees reg_req, and not before the fourth edge after the one that raised reg_ack, nor
+  // before the second edge after the end of the last service has crossed back: the core ends
+  // a service at the second core_clk edge after the request falls (the edge after the one that
+  // raised reg_ack), or at the end of a slot or configuration write that a cfg reset cut off,
+  // and cfg_clk takes that at its second rising edge after it. The core captures the request
+  // at the second core_clk edge after the one at or after the rising edge that raises it.
+  int          lat_posedges = 0;
+  bit          lat_open = 0;
+  bit          lat_raised[2] = '{0, 0};
+  int          lat_first_posedge = 0;
+  int          lat_ack_posedge = -100;
+  bit          lat_fall_pending = 0;
+  longint      lat_busy_fall = -1;
+  int          lat_busy_seen = 0;
+  int          lat_busy_cleared = -100;
+  bit          lat_busy_known = 1;
+  access_kind_t lat_kind;
+  bit          lat_is_ctrl, lat_ctrl_run, lat_ctrl_hold;
+  longint      lat_capture[2];
+  bit          lat_ack_before = 0;
+  longint      lat_release_edge = -100;
+
+  function automatic void lat_push_access(int x, longint capture);
+    lat_core_access_t acc;
+    acc.kind = lat_kind;
+    acc.is_ctrl = lat_is_ctrl;
+    acc.run = lat_ctrl_run;
+    acc.hold = lat_ctrl_hold;
+    acc.capture = capture;
+    acc.cancelled = 0;
+    acc.dropped = 0;
+    if (acc.capture + 1 <= lat_done) fail($sformatf("latency: request captured at edge %0d, behind the check at edge %0d", acc.capture, lat_done));
+    if (lat_debug) $display("LATDBG instance %0d access kind %0d ctrl %0d run %0d hold %0d captured at %0d", x, acc.kind, acc.is_ctrl, acc.run, acc.hold, capture);
+    if (lat_epoch && (lat_kind == ACCESS_SLOT || lat_kind == ACCESS_CONFIG)) lat_acc_q[x].push_back(acc);
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    lat_posedges++;
+    // the end of the last service crosses back at the second rising edge after it
+    if (lat_fall_pending) begin
+      lat_busy_fall = lat_edge_at_or_after() + 2;
+      lat_fall_pending = 0;
+      lat_busy_known = 1;
+      lat_busy_seen = 0;
+    end else if (lat_busy_known && lat_busy_fall >= 0 && lat_busy_seen < 2 && lat_edge_before() >= lat_busy_fall) begin
+      lat_busy_seen++;
+      if (lat_busy_seen == 2) lat_busy_cleared = lat_posedges;
+    end
+    if (cfg_rst_n === 1'b1) begin
+      if (!lat_open && reg_req === 1'b1 && lat_posedges >= lat_ack_posedge + 2) begin
+        lat_open = 1;
+        lat_first_posedge = lat_posedges;
+        lat_raised = '{0, 0};
+      end
+      for (int x = 0; x < 2; x++)
+        if (lat_open && !lat_raised[x] && lat_busy_known && lat_posedges >= lat_first_posedge + 2
+            && lat_posedges >= lat_ack_posedge + 4 && lat_posedges >= lat_busy_cleared + 2 + x) begin
+          if (x == 0) begin
+            lat_kind = sdm_model::kind(reg_we === 1'b1, int'(reg_addr));
+            lat_is_ctrl = (reg_we === 1'b1) && (reg_addr == 16'(ADDR_CTRL));
+            lat_ctrl_run = reg_wdata[0];
+            lat_ctrl_hold = reg_wdata[1];
+          end
+          lat_capture[x] = lat_edge_at_or_after() + 2 + x;
+          if (lat_capture[x] < lat_release_edge + 3 + x) lat_capture[x] = lat_release_edge + 3 + x;
+          lat_raised[x] = 1;
+          lat_push_access(x, lat_capture[x]);
+        end
+    end
+  end
+
+  // reg_ack ends the access, and the request falls at the next rising edge
+  always @(negedge cfg_clk) begin
+    if (reg_ack === 1'b1 && !lat_ack_before && cfg_rst_n === 1'b1 && lat_open) begin
+      lat_ack_posedge = lat_posedges;
+      lat_open = 0;
+      lat_fall_pending = 1;
+      lat_busy_known = 0;
+    end
+    lat_ack_before = (reg_ack === 1'b1);
+  end
+
+  // A register port reset ends the access without reg_ack. The core took it if it captured
+  // it by the second edge after the request fell; a slot access then ends its service 15
+  // edges after the capture, and a configuration write when it lands.
+  always @(negedge cfg_rst_n) begin
+    longint fall = lat_edge_at_or_after();
+    if (lat_open && lat_raised[0]) begin
+      for (int x = 0; x < 2; x++)
+        if (lat_raised[x] && lat_capture[x] > fall + 1 + x)
+          foreach (lat_acc_q[x][k]) if (lat_acc_q[x][k].capture == lat_capture[x]) lat_acc_q[x][k].cancelled = 1;
+      for (int x = 0; x < 2; x++)
+        foreach (lat_acc_q[x][k]) if (lat_acc_q[x][k].capture == lat_capture[x]) lat_acc_q[x][k].dropped = 1;
+      if (lat_serving[0] && lat_serving_acc[0].capture == lat_capture[0]) lat_serving_acc[0].dropped = 1;
+      if (lat_capture[0] > fall + 1) begin
+        lat_busy_known = 1;
+        lat_busy_fall = -1;
+      end else if (lat_kind == ACCESS_CONFIG) begin
+        lat_busy_known = 0;
+      end else begin
+        lat_busy_known = 1;
+        lat_busy_fall = lat_capture[0] + ((lat_kind == ACCESS_SLOT) ? LAT_SLOT_SERVICE : 1);
+        lat_busy_seen = 0;
+      end
+    end
+    lat_open = 0;
+    lat_fall_pending = 0;
+    lat_ack_posedge = -100;
+  end
+
+
+  // One edge of both instances. Each runs the issue rule and both stream FIFOs as the
+  // interface describes them, and predicts the edge at which every word appears.
+  function automatic void lat_step(longint e);
+    bit accept = lat_accepts_done < lat_accept.size() && lat_accept[lat_accepts_done] == e;
+    bit ready = lat_ready_q.size() > 0 ? lat_ready_q.pop_front() : 1'b0;
+    for (int x = 0; x < 2; x++) begin
+      bit issue, blocked, land, pass_in, write_in, read_in, pop, pass_out, write_out, read_out, arrive, take;
+      bit out_load, skid_load;
+      int unsigned v_in = lat_pf_in[x].size();
+      int unsigned kept_in, kept_out, arrive_idx;
+
+      // register accesses: a slot access takes the edge after its capture, and a
+      // configuration write every edge from then until it lands, once no symbol has issued
+      // for LAT_DRAIN - 1 edges; its CTRL fields hold from the edge after
+      blocked = 0;
+      land = 0;
+      while (lat_acc_q[x].size() > 0 && lat_acc_q[x][0].capture + 1 <= e) begin
+        lat_core_access_t acc = lat_acc_q[x].pop_front();
+        if (acc.cancelled) continue;
+        if (acc.capture + 1 < e) fail($sformatf("latency: access captured at edge %0d reached the check at edge %0d", acc.capture, e));
+        if (acc.kind == ACCESS_SLOT) blocked = 1;
+        else begin
+          lat_serving[x] = 1;
+          lat_serving_acc[x] = acc;
+        end
+      end
+      if (lat_serving[x]) begin
+        blocked = 1;
+        if (e >= lat_last_issue[x] + LAT_DRAIN) land = 1;
+      end
+
+      // issue the head of the prefetch buffer
+      issue = v_in > 0 && lat_run[x] && !(lat_hold[x] && lat_frame[lat_pf_in[x][0]]) && lat_room[x] && !blocked;
+      if (issue) begin
+        lat_arrive[x].push_back(lat_pf_in[x].pop_front());
+        lat_arrive_edge[x].push_back(e + LAT_PIPE);
+        lat_last_issue[x] = e;
+      end
+      if (land) begin
+        lat_serving[x] = 0;
+        if (lat_serving_acc[x].is_ctrl) begin
+          lat_run[x] = lat_serving_acc[x].run;
+          lat_hold[x] = lat_serving_acc[x].hold;
+        end
+        if (x == 0 && lat_serving_acc[x].dropped && !lat_busy_known) begin
+          lat_busy_known = 1;
+          lat_busy_fall = e;
+          lat_busy_seen = 0;
+        end
+      end
+      kept_in = lat_pf_in[x].size();
+
+      // input FIFO: pass the word in the pin register while the SRAM holds none, no read is
+      // under way and the prefetch buffer has room after this edge, else store it; read
+      // ahead while the buffer, counting the reads under way, has room
+      pass_in = lat_in_valid[x] && lat_in_stored[x].size() == 0 && !lat_in_rs[x] && !lat_in_rd[x] && kept_in < 4;
+      write_in = lat_in_valid[x] && !pass_in;
+      read_in = lat_in_stored[x].size() > 0 && !(v_in > 3) && !(v_in > 2 && (lat_in_rs[x] || lat_in_rd[x]))
+                && !(v_in > 1 && lat_in_rs[x] && lat_in_rd[x]);
+      if (lat_in_rd[x]) lat_pf_in[x].push_back(lat_in_rd_idx[x]);
+      else if (pass_in) lat_pf_in[x].push_back(lat_in_idx[x]);
+      lat_in_rd[x] = lat_in_rs[x];
+      lat_in_rd_idx[x] = lat_in_rs_idx[x];
+      lat_in_rs[x] = read_in;
+      if (read_in) lat_in_rs_idx[x] = lat_in_stored[x].pop_front();
+      if (write_in) lat_in_stored[x].push_back(lat_in_idx[x]);
+      lat_in_valid[x] = accept;
+      if (accept) lat_in_idx[x] = lat_accepts_done;
+
+      // LLR FIFO, its output register and skid entry
+      arrive = lat_arrive_edge[x].size() > 0 && lat_arrive_edge[x][0] == e;
+      if (arrive) begin
+        arrive_idx = lat_arrive[x].pop_front();
+        void'(lat_arrive_edge[x].pop_front());
+      end
+      pop = lat_pf_out[x].size() > 0 && !lat_skid_valid[x];
+      kept_out = lat_pf_out[x].size() - int'(pop);
+      read_out = lat_out_stored[x].size() > 0 && !(kept_out > 2) && !(kept_out > 1 && (lat_out_rs[x] || lat_out_rd[x]))
+                 && !(kept_out > 0 && lat_out_rs[x] && lat_out_rd[x]);
+      pass_out = arrive && lat_out_stored[x].size() == 0 && !lat_out_rs[x] && !lat_out_rd[x] && kept_out < 3;
+      write_out = arrive && !pass_out;
+      take = lat_llr_valid[x] && ready;
+      out_load = (lat_skid_valid[x] || pop) && (!lat_llr_valid[x] || ready);
+      skid_load = pop && lat_llr_valid[x] && !ready;
+      if (out_load) lat_predict[x].push_back(e);
+      lat_llr_valid[x] = lat_skid_valid[x] || pop || (lat_llr_valid[x] && !ready);
+      lat_skid_valid[x] = lat_skid_valid[x] ? !ready : skid_load;
+      if (pop) void'(lat_pf_out[x].pop_front());
+      if (lat_out_rd[x]) lat_pf_out[x].push_back(lat_out_rd_idx[x]);
+      else if (pass_out) lat_pf_out[x].push_back(arrive_idx);
+      lat_out_rd[x] = lat_out_rs[x];
+      lat_out_rd_idx[x] = lat_out_rs_idx[x];
+      lat_out_rs[x] = read_out;
+      if (read_out) lat_out_rs_idx[x] = lat_out_stored[x].pop_front();
+      if (write_out) lat_out_stored[x].push_back(arrive_idx);
+
+      // the LLR FIFO counts every issued symbol until its word leaves
+      case ({issue, take})
+        2'b10:   lat_room[x] = lat_reserved[x] < LAT_CAPACITY - 1;
+        2'b01:   lat_room[x] = 1;
+        default: lat_room[x] = lat_reserved[x] < LAT_CAPACITY;
+      endcase
+      lat_reserved[x] = lat_reserved[x] + int'(issue) - int'(take);
+    end
+    if (accept) lat_accepts_done++;
+    lat_done = e;
+  endfunction
+
+  function automatic void lat_check();
+    while (lat_checked < lat_appear.size() && lat_checked < lat_predict[0].size() && lat_checked < lat_predict[1].size()) begin
+      int unsigned n = lat_checked;
+      longint seen = lat_appear[n];
+      longint low = lat_predict[0][n], high = lat_predict[1][n];
+      if (low > high) begin
+        longint swap = low;
+        low = high;
+        high = swap;
+      end
+      if (lat_debug) $display("LATDBG word %0d accept %0d appear %0d predicted %0d..%0d", n, lat_accept[n], seen,
+                              lat_predict[0][n], lat_predict[1][n]);
+      if (!lat_epoch_unchecked) begin
+        lat_words++;
+        lat_sum += seen - lat_accept[n];
+        if (lat_first_latency < 0) lat_first_latency = seen - lat_accept[n];
+        if (low == high) lat_exact++;
+        else begin
+          lat_ranged++;
+          if (high - low > lat_widest) lat_widest = high - low;
+        end
+        if (seen < low || seen > high) begin
+          if (low == high)
+            fail($sformatf("latency: LLR word %0d since the last core reset appeared %0d cycles after its symbol was accepted, the interface's rule gives %0d",
+                           n, seen - lat_accept[n], low - lat_accept[n]));
+          else
+            fail($sformatf("latency: LLR word %0d since the last core reset appeared %0d cycles after its symbol was accepted, the interface's rule gives %0d to %0d",
+                           n, seen - lat_accept[n], low - lat_accept[n], high - lat_accept[n]));
+        end
+      end else lat_skipped++;
+      lat_checked++;
+    end
+  endfunction
+
+  function automatic void lat_clear();
+    lat_accept.delete();
+    lat_frame.delete();
+    lat_appear.delete();
+    lat_ready_q.delete();
+    lat_accepts_done = 0;
+    for (int x = 0; x < 2; x++) begin
+      lat_predict[x].delete();
+      lat_run[x] = 0;
+      lat_hold[x] = 0;
+      lat_last_issue[x] = -100;
+      lat_serving[x] = 0;
+      lat_reserved[x] = 0;
+      lat_room[x] = 1;
+      lat_pf_in[x].delete();
+      lat_in_stored[x].delete();
+      lat_in_valid[x] = 0;
+      lat_in_rs[x] = 0;
+      lat_in_rd[x] = 0;
+      lat_arrive[x].delete();
+      lat_arrive_edge[x].delete();
+      lat_pf_out[x].delete();
+      lat_out_stored[x].delete();
+      lat_out_rs[x] = 0;
+      lat_out_rd[x] = 0;
+      lat_skid_valid[x] = 0;
+      lat_llr_valid[x] = 0;
+    end
+    lat_checked = 0;
+    lat_epoch_unchecked = 0;
+    lat_wait = 0;
+  endfunction
+
+  // A core reset ends the epoch: the words still in the block are lost, the core drops the
+  // service it was giving, and the port keeps its request, which the core captures again
+  // after the reset
+  function automatic void lat_close(longint reset_edge);
+    if (!lat_epoch) return;
+    while (lat_done < reset_edge) lat_step(lat_done + 1);
+    lat_check();
+    if (!lat_epoch_unchecked) lat_lost += lat_appear.size() - lat_checked;
+    lat_clear();
+    for (int x = 0; x < 2; x++) lat_acc_q[x].delete();
+    lat_epoch = 0;
+  endfunction
+
+  // Called at every falling edge of core_clk, once the bench has picked llr_ready and the
+  // symbol that the next edge takes
+  function automatic void latency_negedge();
+    longint edge_now = core_edges;
+    if (!core_rst_n) begin
+      if (lat_epoch) lat_close(edge_now);
+      lat_busy_known = 1;
+      lat_busy_fall = -1;
+      lat_busy_cleared = -100;
+      return;
+    end
+    if (!lat_epoch) begin
+      lat_clear();
+      lat_epoch = 1;
+      lat_done = edge_now;
+      lat_release_edge = edge_now;
+      for (int x = 0; x < 2; x++) lat_acc_q[x].delete();
+      if (lat_open) begin
+        for (int x = 0; x < 2; x++) if (lat_raised[x]) begin
+          longint capture = lat_capture[x];
+          if (capture < edge_now + 3 + x) capture = edge_now + 3 + x;
+          lat_push_access(x, capture);
+        end
+      end
+    end
+    if (stream_unchecked) lat_epoch_unchecked = 1;
+    if (llr_valid === 1'b1 && !lat_wait) lat_appear.push_back(edge_now);
+    lat_wait = llr_valid === 1'b1 && !llr_ready;
+    lat_ready_q.push_back(llr_ready);
+    if (sym_taken) begin
+      lat_accept.push_back(edge_now + 1);
+      lat_frame.push_back(offer.frame_start);
+    end
+    while (lat_done < edge_now) lat_step(lat_done + 1);
+    lat_check();
+  endfunction
+
+  function automatic void latency_report();
+    if (lat_epoch) begin
+      while (lat_done < core_edges) lat_step(lat_done + 1);
+      lat_check();
+    end
+    if (lat_epoch && lat_appear.size() > lat_checked && !lat_epoch_unchecked)
+      fail($sformatf("latency: %0d LLR words left unchecked", lat_appear.size() - lat_checked));
+    $display("[%0.1f ns] latency: %0d LLR words checked, %0d at one edge and %0d within a range (widest %0d cycles), mean %0.2f cycles from accept to appear, first word %0d",
+             $realtime, lat_words, lat_exact, lat_ranged, lat_widest,
+             lat_words > 0 ? real'(lat_sum) / lat_words : 0.0, lat_first_latency);
+  endfunction
 
   // watchdog
   initial begin
