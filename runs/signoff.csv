@@ -8,7 +8,7 @@ sdm,exceptions,16
 sdm,hold_slack_ns,0.057879
 sdm,max_delays_ns,7.5
 sdm,period_ns,7.5
-sdm,power_mw,45.7714
+sdm,power_mw,36.3799
 sdm,setup_slack_ns,0.481906
 sdm,synth_cells,33812
 sdm,timed_endpoints,40665
@@ -22,7 +22,7 @@ sdm_150,exceptions,16
 sdm_150,hold_slack_ns,0.092678
 sdm_150,max_delays_ns,14.166
 sdm_150,period_ns,6.666
-sdm_150,power_mw,50.9418
+sdm_150,power_mw,38.839
 sdm_150,setup_slack_ns,0.254126
 sdm_150,synth_cells,34381
 sdm_150,timed_endpoints,40665
