@@ -254,6 +254,7 @@ include flow/metal_eco.mk
 include flow/handoff.mk
 include scripts/mask.mk
 include scripts/checks.mk
+include scripts/hold_buffers.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/bench.mk
