@@ -152,8 +152,10 @@ def port_energy(run, instance, port, groups, period):
         if key not in act:
             fail(f"no activity for {key}")
         pins[pin] = act[key]
+    # Allow one clock edge either way, since the window's bounds are logged to 0.1 ns
     clock_rate = pins["CLK"][0]
-    if abs(clock_rate * period * 1e-9 - 2.0) > 0.01:
+    edges = clock_rate * ns * 1e-9
+    if abs(edges - 2.0 * ns / period) > 1.0 + 1e-5 * edges:
         fail(f"{instance}.{port}_CLK: {clock_rate:g} transitions per second, not core_clk's")
     cycles = ns / period
     men = pins["MEN"][1]
