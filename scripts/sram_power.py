@@ -284,6 +284,20 @@ def main():
                      f"{sum(results[l]['srams'][inst]['product_nj'] for l in args.sum):.1f}", ""])
     out += table(["run", "instance", "check_nj", "access_nj", "product_nj", "MEN of port A and B"], rows)
 
+    # Each port's enabled cycles
+    out += ["", "Each SRAM port: its access, the cycles of the window with MEN high, and its clock pin's",
+            "energy from the accesses and from the product of the pins' own probabilities.", ""]
+    rows = []
+    for label in order:
+        for inst, data in results[label]["srams"].items():
+            for port in PORTS:
+                entry = data["ports"][port]
+                rows.append([label, inst, port, entry["kind"], f"{entry['men']:.4f}", f"{entry['accesses']:.0f}",
+                             f"{entry['cycles']:.0f}", f"{entry['access_nj']:.1f}", f"{entry['product_nj']:.1f}",
+                             f"{entry['access_nj'] - entry['product_nj']:+.1f}"])
+    out += table(["run", "instance", "port", "access", "MEN high", "enabled cycles", "cycles", "access_nj",
+                  "product_nj", "difference_nj"], rows)
+
     # which rule the check follows
     out.append("")
     summary = {}
