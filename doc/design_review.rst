@@ -603,7 +603,8 @@ The next row comes from the power windows of release 1.4 (runs, Run 18).
        own fraction of time. A port's ``REN`` or ``WEN`` is high exactly
        when its ``MEN`` is, and only during the stream, so over the whole
        run each access counts at the enables' duty (0.52 to 0.59). The
-       whole-run figure is low by 8.7 mW (133 MHz) and 9.8 mW (150 MHz).
+       whole-run figure is low by 8.7 mW (133 MHz) and 9.8 mW (150 MHz)
+       in release 1.4, and by 3.0 and 3.4 mW in release 1.5 (run 20).
      - medium
      - None in the design or the goals: ``power_mw`` over the whole run, as
        the sign-off command gives it, is the figure on which release 1.3's
@@ -617,8 +618,8 @@ The next row comes from the power windows of release 1.4 (runs, Run 18).
        its enabled cycles times the Liberty energy of an access, and with
        the product rule, which the check follows within 2.7%
 
-Release 1.5 candidate
----------------------
+Release 1.5
+-----------
 
 Both stream FIFOs pass a word by their SRAMs while the SRAMs hold none (the
 plan's RTL freeze, Pipeline and Memories sections). These cases were worked
@@ -716,9 +717,13 @@ and 20).
 Mutants that no port can see
 ----------------------------
 
-Four of the 30 mutants that the sign-off command draws survive every bench
-run. Each was analysed, and none changes what the block's ports show. The
-rows give the argument and the test that was tried.
+Three of the 30 mutants that the sign-off command draws survive every bench
+run of release 1.5 at both periods (runs, Run 20), and a fourth survived in
+release 1.4. Each was analysed, and none changes what the block's ports
+show. The rows give the argument and the test that was tried. The second
+row, the forwarding-match flag that is never reset, is now set aside by the
+sign-off command's rule for registers that are never reset, so it no longer
+counts as a survivor.
 
 .. list-table::
    :header-rows: 1

@@ -11,19 +11,17 @@ registers and their behaviour are in the interface document (Demapper
 interface), and the implementation is in the design plan (Demapper design
 plan).
 
-The sections below give the 133 MHz grade of release 1.4; the 150 MHz grade
-has a section of its own (The 150 MHz grade), with every figure that differs,
-and the release 1.5 candidate a last section (The release 1.5 candidate),
-with what changes for the neighbours: the latency and the power.
-Both grades have the same outline, pins, straps, layers, resets, test
-access and register port. The 133 MHz grade's figures come from run 18 at
-commit 40c4c26 (release 1.4), ``make signoff`` from an empty build folder:
-the sign-off report of that build, the project's own checks on it and ``make
-handoff`` on its routed layout. Its layout and views equal release 1.3's
-(run 15, commit ff19484) byte for byte, the GDS time stamps aside, so only
-the power and IR drop moved. Figures marked as
-estimates rest on the SRAMs' abstracts or on their Liberty tables at the
-typical corner.
+This is the guide of release 1.5. Both grades have the same outline, pins,
+straps, layers, resets, test access and register port, and the sections
+below give the figures of the 133 MHz grade. The 150 MHz grade's own
+figures are in The 150 MHz grade, and what a top level built for release
+1.4 must change is in Changes since release 1.4. Unless a figure names
+another run, it comes from run 20 at commit 23eb5f1: ``make signoff`` and
+``make signoff GRADE=150``, each from an empty build folder, with the
+sign-off report of each build, the project's own checks on it and ``make
+handoff`` on its routed layout. The layouts of run 20 equal those of run 19
+(``runs/r19_bypass.rst``) byte for byte. Figures marked as estimates rest on
+the SRAMs' abstracts or on their Liberty tables at the typical corner.
 
 Views
 -----
@@ -62,7 +60,7 @@ Both netlists leave out the fill cells, which hold no devices. The kit has
 no tap cells. Tie cells stay in, and so do the 819 spare cells (see
 Changes since release 1.0). In ``sdm_lvs.v`` the SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins are on ``VDD`` and ``VSS``. The netlists
-hold 46,706 cells, the five SRAMs included.
+hold 46,009 cells, the five SRAMs included.
 
 The two SDC files are written from the routed database. They name the
 register that each port budget counts from, so they need no helper script.
@@ -92,25 +90,25 @@ south  Metal2 185   x 714.72 to 973.92           clocks, resets, register port, 
 
 The spans run from the first pin's centre to the last one's. ``core_clk`` is
 at x 844.32 and ``cfg_clk`` at x 912.48 on the south edge. The LEF gives
-every pin's position. These figures are from ``sdm.lef`` of run 11's
-layout (commit 8fa1849).
+every pin's position. These figures are from ``sdm.lef`` of run 20, and
+they are the same in both grades and in every release since 1.0.
 
 Each input pin carries ``ANTENNAGATEAREA``, the sum of the gate areas of the
 cell inputs on its net, and each output pin carries ``ANTENNADIFFAREA``,
 that of its driver. A pin whose net holds an antenna diode would also carry
 the diode's diffusion area as ``ANTENNADIFFAREA``, but no port net of this
-build has one. Most inputs have one cell at the pin, so 83 of the 139 give
-0.1807 um2 (an ``sg13g2_buf_1``) and 44 give 0.1092 um2 (a delay cell).
+build has one. Most inputs have one cell at the pin, so 74 of the 139 give
+0.1807 um2 (an ``sg13g2_buf_1``) and 53 give 0.1092 um2 (a delay cell).
 Every output gives 0.7086 um2. The largest are ``core_clk`` (1.4508 um2, the
-root buffer of its tree) and ``cfg_clk`` (1.1232 um2, the root buffer of its
-tree and one clock gate). The pins also carry the block's own metal on their
-nets (``ANTENNAPARTIALMETALAREA`` and ``ANTENNAMAXAREACAR``). Let your
-router's antenna repair read these figures, and put any diode it needs on
-your side of the pin.
+root buffer of its tree) and ``cfg_clk`` (1.4066 um2, the root buffer of its
+tree and the register port's three clock gates). The pins also carry the
+block's own metal on their nets (``ANTENNAPARTIALMETALAREA`` and
+``ANTENNAMAXAREACAR``). Let your router's antenna repair read these figures,
+and put any diode it needs on your side of the pin.
 
 ``make handoff`` writes these figures from the cells' LEFs in place of those
-of the layout tool's own abstract, which gave ``cfg_clk`` only 0.7254 um2,
-the root buffer's input. Take them from ``sdm.lef`` and not from an abstract
+of the layout tool's own abstract, which gave ``cfg_clk`` only 0.3978 um2,
+one clock gate's input. Take them from ``sdm.lef`` and not from an abstract
 written afresh from the database.
 
 Supplies and layers
@@ -145,8 +143,8 @@ TopMetal2    nothing                                      free
 ============ ============================================ =======================
 
 Each pin is opened by 0.21 um, its layer's minimum spacing. Route your
-signals over the block on TopMetal2 only. The sign-off run of run 11
-(commit 8fa1849) found no signal wire of the block above Metal5.
+signals over the block on TopMetal2 only. The sign-off runs of run 20 found
+no signal wire of the block above Metal5 in either grade.
 
 Clocks and constraints
 ----------------------
@@ -168,8 +166,8 @@ hold arcs already hold the block's derate, and their clock-to-output arcs
 take it from your constraints. Without it, the models' clock-to-output
 times read optimistic on both sides, too early for setup and too late for
 hold. The error grows with the delay, so it is largest at ``bist_dout``,
-whose latest clock to output is 3.260 ns at the slow corner
-(``bist_dout[26]`` on run 11's layout, commit 8fa1849).
+whose latest clock to output is 3.594 ns at the slow corner
+(``bist_dout[1]``).
 
 The port budgets below count from the mean clock arrival over all the
 block's flops of their clock (see Insertion delay), and every minimum delay
@@ -192,9 +190,12 @@ Ports                               Clock       Input     Output    Mode
 ``scan_en``                         core_clk    20 ns     none      shift
 =================================== =========== ========= ========= =======
 
+At 7.5 ns, carrier recovery keeps 4.1 ns of the cycle for its own side of
+the symbol port, and the decoder 3.75 ns of the LLR port.
+
 Both modes limit the transition on every data net to 0.64 ns and on every
 pin of both clock trees, the clock pins included, to 0.2 ns. The models give
-every input a ``max_transition`` of 0.61 to 0.64 ns, lowest at ``scan_en``,
+every input a ``max_transition`` of 0.59 to 0.64 ns, lowest at ``scan_en``,
 and every output 0.64 ns. They carry no clock-path limit, so keep the
 transition at ``core_clk`` and ``cfg_clk`` within 0.2 ns yourself.
 
@@ -226,54 +227,87 @@ from ``core_rst_n`` and ``cfg_rst_n``             7.5 ns  asynchronous assertion
 The bound is shorter than either synchronizer's latency, so the held values
 are stable whenever they are taken.
 
+Latency
+-------
+
+Into a running block whose FIFOs hold no word, a symbol accepted at
+``core_clk`` edge a gives its LLR word at edge a + 15, in both grades and at
+every lane count. This is L, the latency from the accepting edge to the
+edge after which ``llr_valid`` shows the word (release 1.4: 21). A word
+never comes earlier than L after its symbol, nor before the edge at which
+the decoder takes the word ahead of it, and every symbol gives one word in
+order.
+
+A word comes later than L while ``CTRL.run`` is low or ``CTRL.hold`` holds
+a frame start, by one cycle for each slot access and by the drain of each
+configuration write, while the LLR FIFO is full, and by three cycles while
+a FIFO has stored words. The input FIFO stores words after a backlog of
+four or more symbols and goes on doing so until gaps in the input empty it.
+Only the register port's crossings make the edge depend on the phase of
+``cfg_clk``. The interface document (Demapper interface, Latency) gives the
+rule edge by edge, and the bench checks every LLR word of every run
+against it. In run 20 all 10,700 words of the workload run came exactly
+15 cycles after their symbols in both grades.
+
+If your top level carries side information beside the stream (frame or
+ring flags, for example) in a delay line, set that line to 15 cycles. A
+fixed delay is exact only while nothing above holds a word back. To align
+the side information in every case, queue it at the accepting edge and
+take it with the word at the decoder's handshake. A frame timer or watchdog that expects a word a fixed number
+of cycles after its symbol must count from L = 15 and allow for the delays
+above.
+
 Boundary timing
 ---------------
 
 The table gives the block's own routed timing at its pins, at each corner,
-under ``func.sdc``, from run 18 (commit 40c4c26). Times are
-from the clock edge at the block's clock pin and include the clock
-uncertainty. Setup is the time an input must arrive before the capturing
-edge (negative where the block's clock latency gives room past it), hold the
-time it must stay stable after the edge, and the clock-to-output times are
-the latest and earliest arrival at the output pin. Each entry is the worst
-port of its group.
+under ``func.sdc`` (``build/handoff/boundary_timing.txt``). Times are from
+the clock edge at the block's clock pin and include the clock uncertainty.
+Setup is the time an input must arrive before the capturing edge (negative
+where the block's clock latency gives room past it), hold the time it must
+stay stable after the edge, and the clock-to-output times are the latest
+and earliest arrival at the output pin. Each entry is the worst port of its
+group.
 
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ns)   Fast (ns)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup                   -0.292      -0.002
-``sym_*`` inputs     hold                    1.675       0.736
-``llr_ready``        setup                   0.589       0.350
-``llr_ready``        hold                    1.607       0.713
-``reg_*`` inputs     setup                   0.894       0.711
-``reg_*`` inputs     hold                    0.477       0.224
-``sym_ready``        clock to output, late   3.536       1.394
-``sym_ready``        clock to output, early  3.172       1.252
-``llr_*`` outputs    clock to output, late   3.521       1.421
-``llr_*`` outputs    clock to output, early  2.689       1.121
-``reg_ack``,         clock to output, late   1.589       0.617
+``sym_*`` inputs     setup                   -0.886      -0.271
+``sym_*`` inputs     hold                    1.843       0.811
+``llr_ready``        setup                   0.565       0.339
+``llr_ready``        hold                    1.683       0.747
+``reg_*`` inputs     setup                   0.878       0.707
+``reg_*`` inputs     hold                    0.481       0.227
+``bist_*`` inputs    setup                   -0.715      -0.228
+``bist_*`` inputs    hold                    1.799       0.811
+``sym_ready``        clock to output, late   3.331       1.376
+``sym_ready``        clock to output, early  2.996       1.237
+``llr_*`` outputs    clock to output, late   3.376       1.412
+``llr_*`` outputs    clock to output, early  2.822       1.201
+``reg_ack``,         clock to output, late   1.538       0.606
 ``reg_rdata``
-``reg_ack``,         clock to output, early  1.176       0.474
+``reg_ack``,         clock to output, early  1.249       0.503
 ``reg_rdata``
+``bist_dout``        clock to output, late   3.594       1.474
+``bist_dout``        clock to output, early  2.916       1.240
 ==================== ======================= =========== ===========
 
 ``make handoff`` times these figures from each Liberty model in a wrapper
 and compares them, port by port, with the routed block under the same
-constraints. It fails if one differs by more than 10 ps. In run 18
-(commit 40c4c26) the worst differences, model less block, were
-these.
+constraints. It fails if one differs by more than 10 ps. The worst
+differences, model less block, were these.
 
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ps)   Fast (ps)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup, hold             -1.4, +1.5  -0.6, +0.7
-``llr_ready``        setup, hold             -1.1, +1.2  -0.5, +0.6
-``reg_*`` inputs     setup, hold             -1.3, +1.7  -0.5, +0.7
-``bist_*`` inputs    setup, hold             -1.4, +1.5  -0.6, +0.7
-``sym_ready``        late, early             +2.8, +1.4  +1.4, +0.6
-``llr_*`` outputs    late, early             +3.3, +1.4  +1.2, +0.6
-``reg_*`` outputs    late, early             +2.5, +1.6  +1.0, +0.7
-``bist_dout``        late, early             +3.2, +1.4  +1.4, +0.6
+``sym_*`` inputs     setup, hold             -2.5, +2.8  -1.5, +1.7
+``llr_ready``        setup, hold             -2.4, +2.7  -1.5, +1.7
+``reg_*`` inputs     setup, hold             -2.9, +4.4  -2.0, +2.8
+``bist_*`` inputs    setup, hold             -2.5, +2.8  -1.5, +1.7
+``sym_ready``        late, early             +4.5, +1.2  +2.3, +1.4
+``llr_*`` outputs    late, early             +4.4, +1.2  +2.3, +1.4
+``reg_*`` outputs    late, early             +5.4, +4.0  +3.2, +2.3
+``bist_dout``        late, early             +4.4, +2.4  +2.5, +1.4
 ==================== ======================= =========== ===========
 
 The remaining few picoseconds come from the port drivers, which see a
@@ -294,76 +328,77 @@ Insertion delay
 quadrant taps, and the tree builder completes the branches below them. The
 trees behind the clock gates use small buffers, and the routed tree was
 balanced once more on its extracted wires. ``cfg_clk`` has a small tree of
-its own. The specification caps every
-``core_clk`` sink at 2.7 ns at the slow corner, SRAM clock pins included.
-The figures below are in ns from the clock pin, each taken midway between
-the early and late arrival.
+its own. The specification caps every ``core_clk`` sink at 2.7 ns at the
+slow corner, SRAM clock pins included. The figures below are in ns from
+the clock pin, each taken midway between the early and late arrival.
 
 Balance the flops at your side of each interface to the mean arrival at the
-block's port flops of that interface (run 18, commit 40c4c26,
-``make insertion-delay``).
+block's port flops of that interface (``make insertion-delay``).
 
 ============================== ========= ========= =========
 Neighbour                      Clock     Slow (ns) Fast (ns)
 ============================== ========= ========= =========
-carrier recovery (west)        core_clk  2.231     0.922
-decoder (east)                 core_clk  2.230     0.934
-register port master           cfg_clk   0.723     0.294
+carrier recovery (west)        core_clk  2.327     0.978
+decoder (east)                 core_clk  2.336     1.005
+register port master           cfg_clk   0.711     0.293
 ============================== ========= ========= =========
 
 The port budgets count from the mean over all the block's flops of their
-clock instead, which is 2.229 ns and 0.917 ns for ``core_clk`` and 0.734 ns
-and 0.298 ns for ``cfg_clk``. The ``core_clk`` mean includes the 63 spare
-flops. The interface means lie within 17 ps of it. The models' arcs hold the
+clock instead, which is 2.326 ns and 0.987 ns for ``core_clk`` and 0.728 ns
+and 0.300 ns for ``cfg_clk``. The ``core_clk`` mean includes the 63 spare
+flops. The interface means lie within 18 ps of it. The models' arcs hold the
 block's real arrivals, so timing your top level with them accounts for the
 difference. ``make insertion-delay`` traces no BIST port registers, so
 balance your BIST controller to the ``core_clk`` mean over all flops, from
 which its budgets count.
 
-The table gives every group that the checks measure, all from run 18
-(commit 40c4c26).
+The table gives every group that the checks measure
+(``build/sdm/insertion_delay_slow.log`` and ``insertion_delay_fast.log``,
+and the sign-off report).
 
 ========== ============================ ====== ===== ===== ===== ===== ========================
 Clock      Sinks                        Corner Count Min   Mean  Max   Source
 ========== ============================ ====== ===== ===== ===== ===== ========================
-core_clk   symbol port flops            slow   27    2.228 2.231 2.276 ``make insertion-delay``
-core_clk   symbol port flops            fast   27    0.915 0.922 0.934 ``make insertion-delay``
-core_clk   symbol port clock gate       slow   1     1.564 1.564 1.564 ``make insertion-delay``
-core_clk   symbol port clock gate       fast   1     0.653 0.653 0.653 ``make insertion-delay``
-core_clk   LLR port flops               slow   64    2.214 2.230 2.297 ``make insertion-delay``
-core_clk   LLR port flops               fast   64    0.903 0.934 0.941 ``make insertion-delay``
-core_clk   LLR clock gates              slow   2     1.537 1.537 1.537 ``make insertion-delay``
-core_clk   LLR clock gates              fast   2     0.657 0.657 0.657 ``make insertion-delay``
-core_clk   all port registers           slow   185   \-    2.267 2.343 sign-off report
-core_clk   all port registers           fast   185   \-    0.962 0.985 sign-off report
-core_clk   all flops                    slow   7,373 2.137 2.229 2.300 ``make insertion-delay``
-core_clk   all flops                    fast   7,373 0.859 0.917 0.960 ``make insertion-delay``
-core_clk   SRAM read-port clock pins    slow   10    1.816 1.827 1.843 ``make insertion-delay``
-core_clk   SRAM read-port clock pins    fast   10    0.748 0.765 0.772 ``make insertion-delay``
-core_clk   SRAM write-port clock pins   slow   10    2.185 2.209 2.233 ``make insertion-delay``
-core_clk   SRAM write-port clock pins   fast   10    0.895 0.913 0.930 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    0.701 0.723 0.731 ``make insertion-delay``
-cfg_clk    register port flops          fast   83    0.288 0.294 0.298 ``make insertion-delay``
-cfg_clk    register port clock gate     slow   1     0.033 0.033 0.033 ``make insertion-delay``
-cfg_clk    register port clock gate     fast   1     0.014 0.014 0.014 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    0.695 0.731 \-    sign-off report
-cfg_clk    register port flops          fast   83    0.289 0.301 \-    sign-off report
-cfg_clk    all flops                    slow   144   0.701 0.734 0.762 ``make insertion-delay``
-cfg_clk    all flops                    fast   144   0.288 0.298 0.309 ``make insertion-delay``
+core_clk   symbol port flops            slow   27    2.324 2.327 2.360 ``make insertion-delay``
+core_clk   symbol port flops            fast   27    0.977 0.978 0.982 ``make insertion-delay``
+core_clk   symbol port clock gate       slow   1     1.742 1.742 1.742 ``make insertion-delay``
+core_clk   symbol port clock gate       fast   1     0.737 0.737 0.737 ``make insertion-delay``
+core_clk   LLR port flops               slow   64    2.303 2.336 2.342 ``make insertion-delay``
+core_clk   LLR port flops               fast   64    0.964 1.005 1.014 ``make insertion-delay``
+core_clk   LLR clock gates              slow   2     1.691 1.691 1.691 ``make insertion-delay``
+core_clk   LLR clock gates              fast   2     0.742 0.742 0.742 ``make insertion-delay``
+core_clk   all port registers           slow   186   \-    2.315 2.368 sign-off report
+core_clk   all port registers           fast   186   \-    0.983 1.010 sign-off report
+core_clk   all flops                    slow   7,373 2.234 2.326 2.421 ``make insertion-delay``
+core_clk   all flops                    fast   7,373 0.939 0.987 1.030 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    slow   10    1.830 1.911 1.987 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    fast   10    0.793 0.820 0.860 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   slow   10    2.231 2.286 2.319 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   fast   10    0.949 0.965 0.976 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.689 0.711 0.729 ``make insertion-delay``
+cfg_clk    register port flops          fast   83    0.285 0.293 0.304 ``make insertion-delay``
+cfg_clk    register port clock gate     slow   1     0.041 0.041 0.041 ``make insertion-delay``
+cfg_clk    register port clock gate     fast   1     0.017 0.017 0.017 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.683 0.719 \-    sign-off report
+cfg_clk    register port flops          fast   83    0.283 0.297 \-    sign-off report
+cfg_clk    all flops                    slow   144   0.689 0.728 0.761 ``make insertion-delay``
+cfg_clk    all flops                    fast   144   0.285 0.300 0.312 ``make insertion-delay``
 ========== ============================ ====== ===== ===== ===== ===== ========================
 
 The clock-gate rows are the gates whose enable comes from a port. Their
 clock pins sit above the flops of their branch, so an input that reaches one
-meets an earlier clock than at the port flops. The register port's gate sits
-behind the root buffer of the ``cfg_clk`` tree, ahead of the rest of it.
+meets an earlier clock than at the port flops. The register port's gate
+hangs on the net of the ``cfg_clk`` pin itself, ahead of the root buffer.
 The SRAM rows count the functional and the BIST clock pin of each SRAM port,
 which share one net.
 
 A dash marks a figure that the sign-off report does not give. It gives the
 mean over the registers on the port paths and the one register farthest
-from it, which is the latest for ``core_clk`` and the earliest for
-``cfg_clk``. The sign-off report and the script extract the layout
-separately.
+from it, which in this grade is the latest for ``core_clk`` and the
+earliest for ``cfg_clk``. The sign-off report and the script extract the
+layout separately. The sign-off report's clock skew over all flops is
+0.179 ns and its port register skew 0.054 ns (``core_clk``) and 0.036 ns
+(``cfg_clk``).
 
 Resets
 ------
@@ -383,19 +418,18 @@ Test
 Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 ``scan_out[n]``. In the ``shift`` mode hold ``scan_en`` and ``scan_mode`` at
 1 and clock both ``core_clk`` and ``cfg_clk`` from one tester clock at
-40 ns. In run 18 (commit 40c4c26) the shift mode met setup and recovery
-with at least 2.11 ns to spare at the slow corner, and hold with 0.063 ns at
-the fast corner. The recovery figure is the slack against the
-resets' 7.5 ns bound, which in this mode runs from the reset pins straight
-to the flops.
+40 ns. The shift mode met setup and recovery with at least 1.873 ns to
+spare at the slow corner, and hold with 0.058 ns at the fast corner. The
+recovery figure is the slack against the resets' 7.5 ns bound, which in
+this mode runs from the reset pins straight to the flops.
 
 ``scan_en`` reaches all 7,970 scan-enable pins (7,454 flops and 516 clock
 gates) through a buffer tree of equal depth, five buffers from the pin to
 every one of them. ``sdm_shift.sdc`` gives it 20 ns of input delay, half
 the tester period, for your own enable tree. From that budget it reaches
-every pin with at least 15.316 ns to spare in the 40 ns shift period at the
-slow corner (run 18, ``make scan-enable``). The 63 spare flops have their
-scan pins tied low, so they are in no chain and off the tree.
+every pin with at least 15.256 ns to spare in the 40 ns shift period at the
+slow corner (``make scan-enable``). The 63 spare flops have their scan pins
+tied low, so they are in no chain and off the tree.
 
 ====== ====== ===================================================================
 Chain  Flops  Order
@@ -411,11 +445,11 @@ Chain  Flops  Order
 ``cfg_clk`` is low, which holds the last ``cfg_clk`` flop's bit for the
 first ``core_clk`` flop behind it. Because chain 0 begins with ``cfg_clk``
 flops, ``scan_in[0]`` is timed on ``cfg_clk``. No chain ends on a
-synchronizer's first stage. The chain lengths are from run 18 (release
-1.4), whose final netlist passed the scan shift simulation. Release 1.3 is
-placed and stitched anew, and ``STATUS.llr_stalled`` is an ordinary
-register of ``sdm_regs`` in its chains, so pattern sets of earlier releases
-must be generated again from its netlist.
+synchronizer's first stage. The chains are listed flop by flop in
+``build/sdm/scan_chains.txt``, and ``make scan-shift`` found that every
+chain of the final netlist gives its pattern back after exactly its length.
+Release 1.5 is placed and stitched anew in both grades, so generate your
+pattern sets from its netlists, each grade from its own.
 
 The BIST port runs the five SRAMs at speed on ``core_clk`` with 3.75 ns of
 input and output delay. Hold ``bist_en`` at 0 in function. The memory
@@ -438,61 +472,75 @@ Port           Dir Width Use
 Power and IR drop
 -----------------
 
-Power was measured in run 18 (commit 40c4c26) on the workload run of
-the bench (``test=workload``, 136.4 us of traffic) at the typical corner,
-1.2 V and 25 C. It is an estimate, because the activity comes from a run
-without cell delays, which leaves glitches out, and the SRAMs' share rests
-on their Liberty tables.
+Power was measured on the workload run of the bench (``test=workload``,
+136.0 us of traffic) at the typical corner, 1.2 V and 25 C. It is an
+estimate, because the activity comes from a run without cell delays, which
+leaves glitches out, and the SRAMs' share rests on their typical Liberty
+tables.
 
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            9.93 mW
-sequential cells         16.36 mW
-combinational cells      7.13 mW
-SRAMs                    12.10 mW
-total                    45.52 mW
+clock network            9.24 mW
+sequential cells         16.09 mW
+combinational cells      7.01 mW
+SRAMs                    4.05 mW
+total                    36.38 mW
 ======================== =========
 
-Leakage is 0.012 mW of the total. Release 1.3 drew 45.77 mW on the bench
-before its lock set the ``cfg_clk`` phase, and release 1.2 50.46 mW, of
-which 14.38 mW in the clock network.
+Leakage is 0.012 mW of the total. The workload's stream enters an empty
+block, so both FIFOs pass their words by their SRAMs, which draw 0.17 mW
+together, and the point and hit SRAMs draw the other 3.88 mW. The run is
+not a stream of one symbol per cycle. Its register set-up comes first, and
+59.0% of its cycles carry a symbol (10,700 symbols in 18,134 cycles).
 
-The total is the figure on which the power goal is judged, but it counts
-the SRAMs short. Their Liberty gives the energy of a clock edge under
+The total is the figure on which the power goal is judged, but it can
+count the SRAMs short. Their Liberty gives the energy of a clock edge under
 conditions on ``MEN``, ``WEN`` and ``REN`` together, and the power check
 multiplies each pin's own fraction of time as if the pins were independent.
-A port's ``REN`` or ``WEN`` is high exactly when its ``MEN`` is, and the
-enables are high only while the stream runs, so over the whole run the
-check counts about 0.59 of the SRAMs' reads and writes. Two more figures
-stand beside it, both estimates (run 18, ``make power-windows``):
+A port's ``REN`` or ``WEN`` is high exactly when its ``MEN`` is, so where
+the enables are high for only part of the time the check counts fewer reads
+and writes than took place. The point and hit SRAMs are enabled only for
+tracked frames, and how many frames the run draws as tracked also moves
+their share.
 
-- **Workload, summed over windows: 53.3 mW.** The power check over the
-  set-up, the stream and the four cycles after it, in each of which the
-  FIFO SRAMs' enables are steady. With every SRAM's clock energy counted
-  from its accesses (enabled cycles times the Liberty energy of a read or a
-  write), the whole run gives 54.2 mW.
-- **One symbol per cycle: 82.9 mW**, and 84.4 mW with the SRAMs' clock
-  energy counted from their accesses. The power check over 8,000 cycles of
-  the stream, from the 2,000th to the 10,000th LLR word (``make
-  power-stream``), in which every cycle carries a symbol and STATUS is
-  polled as in the rest of the run. The point and hit SRAMs are enabled
-  only for tracked frames, 85% of this window, so the check counts them
-  short here too.
+For a block that streams one symbol per cycle, take the full-rate figures
+below (``make full-rate-goals``). They cover 8,000 cycles of the workload's
+stream, from the 2,000th to the 10,000th LLR word, in which every cycle
+carries a symbol and STATUS is polled as in the rest of the run. The second
+figure counts each SRAM's clock energy from its accesses (enabled cycles
+times the Liberty energy of a read or a write) in place of the check's
+product (``build/power/full_rate_sram.txt``). Both are estimates.
 
-Budget 84.4 mW for a block that streams one symbol per cycle. The workload
-run is not such a stream: its register set-up comes first, and 58.8% of its
-cycles carry a symbol (10,700 symbols in 18,190 cycles). Every figure also
-depends on how many of the frames the run draws as tracked, since tracking
-accounts for most of the point and hit SRAMs' power.
+=========================================== ==========
+Full rate, 133 MHz                          Power
+=========================================== ==========
+power check                                 62.23 mW
+SRAM clock energy from the accesses         62.23 mW
+goal, each figure                           66.0 mW
+=========================================== ==========
 
-The static IR drop of run 18 (commit 40c4c26) was computed at the power
-check's figure with an ideal source on each of the 24 ``VDD`` and 23
-``VSS`` TopMetal1 straps. ``VDD`` drops 0.72 mV (0.0598%) and ``VSS``
-0.80 mV (0.0663%), against the specification's 3% for each rail. This is an estimate
-too, because the SRAMs enter as abstracts that draw their current at their
-pins. Your grid above TopMetal1 adds its own drop, so budget the two
-together.
+In every cycle of this window the point and hit SRAMs' ports are enabled
+and the FIFOs' SRAMs are idle, so the two figures agree. The clock network
+draws 11.52 mW of the total, the sequential cells 26.01 mW, the
+combinational cells 11.90 mW and the SRAMs 12.79 mW.
+
+Budget 62.2 mW for a block that streams one symbol per cycle into empty
+FIFOs. A stream that keeps four or more symbols queued in the input
+FIFO makes it write and read its SRAM in every cycle, and such a stream
+drew 66.94 mW in run 19 with the SRAMs' clock energy from their accesses
+(65.43 mW by the power check), on release 1.4's bench, whose workload
+queued 107 words before it set ``run``. Budget that figure if your carrier
+recovery can run ahead of a stalled block for long stretches.
+
+The static IR drop was computed with an ideal source on each of the 24
+``VDD`` and 23 ``VSS`` TopMetal1 straps. Over the whole workload run
+``VDD`` drops 0.721 mV (0.060%) and ``VSS`` 0.709 mV (0.059%). At the
+full-rate power ``VDD`` drops 1.06 mV (0.089%) and ``VSS`` 1.18 mV
+(0.098%), against the specification's 3% for each rail.
+This is an estimate too, because the SRAMs enter as abstracts that draw
+their current at their pins. Your grid above TopMetal1 adds its own drop,
+so budget the two together.
 
 Changes since release 1.2
 -------------------------
@@ -560,8 +608,9 @@ Boundary figure (ns)                     1.1 slow 1.2 slow 1.1 fast 1.2 fast
 The block still meets the 3.75 ns budgets of both ports in run 13. Time the
 decoder's interface again with the
 models of this release. Chain 5 is one flop longer (Test). The figures of
-the other sections are from run 11 where they do not name run 13; the change
-moved none of them beyond the sign-off command's 2% record bar.
+the other sections of the release 1.2 guide were from run 11 where they did
+not name run 13, since the change moved none of them beyond the sign-off
+command's 2% record bar.
 
 Changes since release 1.0
 -------------------------
@@ -574,9 +623,11 @@ pins or their 312 shapes, the 47 straps included. A floorplan, pin access
 and grid connection made for release 1.0 still fit.
 
 Every clock gate now drives an ``sg13g2_buf_8`` placed beside it, which
-keeps the gate's output within the clock-path limit. The clock arrivals rose
-with it, and the models changed with them, so balance your flops and time
-your interfaces again with the figures and models of this release.
+keeps the gate's output within the clock-path limit. (In release 1.5 the
+buffer is sized to its load, from ``sg13g2_buf_1`` to ``sg13g2_buf_8``.)
+The clock arrivals rose with it, and the models changed with them, so
+balance your flops and time your interfaces again with the figures and
+models of this release.
 
 ============================ ======== ======== ======== ========
 Mean clock arrival (ns)      1.0 slow 1.1 slow 1.0 fast 1.1 fast
@@ -616,28 +667,29 @@ The 150 MHz grade
 -----------------
 
 The 150 MHz grade is the same block, with the same RTL, function, outline,
-pins, TopMetal1 straps, SRAM placement and spare groups
-(``make handoff-abstract GRADE=150``: no difference from release 1.0's
-abstract), laid out for ``core_clk`` at 6.666 ns. Its figures come from run 18
-(``runs/r18_release.rst``), ``make signoff GRADE=150`` at commit 40c4c26
-from an empty build folder, whose layout and views equal run 16's
-(``runs/r16_speed_grade.rst``) byte for byte, the GDS time stamps aside. It
-is signed off in release 1.4 with the 133 MHz grade.
+pins, TopMetal1 straps, SRAM placement and spare groups, laid out for
+``core_clk`` at 6.666 ns. Its figures come from ``make signoff GRADE=150``
+in run 20, and ``make handoff-abstract GRADE=150`` found no difference from
+release 1.0's abstract.
 
 Views
     ``make handoff GRADE=150`` writes the grade's views into
     ``build/handoff_150/``, with the same names as the 133 MHz grade's
     (``sdm.gds``, ``sdm.lef``, both Liberty models, both netlists, both
     SPEF files, ``sdm_func.sdc``, ``sdm_shift.sdc`` and
-    ``boundary_timing.txt``). Use one grade's set together: the layouts
+    ``boundary_timing.txt``). Use one grade's set together. The layouts
     differ, so the models, netlists and parasitics of one grade do not
-    describe the other. ``sdm.lef`` has the same pins and straps in both.
+    describe the other. ``sdm.lef`` has the same pins and straps in both,
+    but the antenna figures differ: 61 inputs give 0.1807 um2 and 65 give
+    0.1092 um2, and ``cfg_clk`` gives 1.5210 um2 (the root buffer, an
+    ``sg13g2_buf_8``, and two clock gates). The netlists hold 46,473 cells,
+    the five SRAMs included.
 
 Clocks
     ``core_clk`` 6.666 ns with 0.225 ns of setup and 0.05 ns of hold
-    uncertainty; ``cfg_clk`` 20 ns; both clocks 40 ns in the ``shift``
-    mode; derates 0.95 and 1.05 on cells and nets. ``sdm_func.sdc`` carries
-    the period.
+    uncertainty, ``cfg_clk`` 20 ns, both clocks 40 ns in the ``shift``
+    mode, and derates of 0.95 and 1.05 on cells and nets. ``sdm_func.sdc``
+    carries the period.
 
 Port budgets
     Unchanged in nanoseconds, and counted from the mean clock arrival as in
@@ -647,149 +699,231 @@ Port budgets
     At 6.666 ns, carrier recovery keeps 3.27 ns of the cycle for its own
     side, and the decoder 2.92 ns.
 
+Latency
+    L is 15 cycles, as in the 133 MHz grade, and the rule is the same (see
+    Latency).
+
 Crossing bounds
     The paths of the crossing table are bounded to one ``core_clk`` period,
     6.666 ns, with the clock latency ignored and no hold check. The bound is
-    shorter than either synchronizer's latency.
+    shorter than either synchronizer's latency. In the ``shift`` mode the
+    reset bound stays 7.5 ns.
 
-Boundary timing (run 18, ``build/handoff_150/boundary_timing.txt``; same
-terms as the 133 MHz grade's table, worst port of each group):
+Boundary timing (``build/handoff_150/boundary_timing.txt``, same terms as
+the 133 MHz grade's table, worst port of each group):
 
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ns)   Fast (ns)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup                   -0.837      -0.227
-``sym_*`` inputs     hold                    1.823       0.776
-``llr_ready``        setup                   0.097       0.135
-``llr_ready``        hold                    1.588       0.727
-``reg_*`` inputs     setup                   0.884       0.708
-``reg_*`` inputs     hold                    0.423       0.209
-``bist_*`` inputs    setup                   -0.415      -0.104
-``bist_*`` inputs    hold                    1.879       0.802
-``sym_ready``        clock to output, late   3.435       1.375
-``sym_ready``        clock to output, early  3.034       1.215
-``llr_*`` outputs    clock to output, late   3.389       1.364
-``llr_*`` outputs    clock to output, early  2.758       1.153
-``reg_ack``,         clock to output, late   1.661       0.652
+``sym_*`` inputs     setup                   -0.766      -0.214
+``sym_*`` inputs     hold                    1.822       0.796
+``llr_ready``        setup                   0.155       0.171
+``llr_ready``        hold                    1.619       0.737
+``reg_*`` inputs     setup                   0.871       0.704
+``reg_*`` inputs     hold                    0.320       0.170
+``bist_*`` inputs    setup                   -0.469      -0.111
+``bist_*`` inputs    hold                    1.848       0.801
+``sym_ready``        clock to output, late   3.055       1.265
+``sym_ready``        clock to output, early  2.749       1.138
+``llr_*`` outputs    clock to output, late   3.205       1.346
+``llr_*`` outputs    clock to output, early  2.751       1.162
+``reg_ack``,         clock to output, late   1.656       0.656
 ``reg_rdata``
-``reg_ack``,         clock to output, early  1.250       0.508
+``reg_ack``,         clock to output, early  1.230       0.500
 ``reg_rdata``
-``bist_dout``        clock to output, late   3.860       1.514
-``bist_dout``        clock to output, early  2.950       1.204
+``bist_dout``        clock to output, late   3.538       1.416
+``bist_dout``        clock to output, early  2.759       1.150
 ==================== ======================= =========== ===========
 
-Every figure of both models lies within 3.7 ps of the routed block (``make
-handoff GRADE=150``, limit 10 ps).
+The worst differences of the models from the routed block, model less
+block (``make handoff GRADE=150``, limit 10 ps):
 
-Insertion delay (run 18, ``make insertion-delay``; ns from the clock pin,
-midway between the early and late arrival). Balance the flops at your side of
-each interface to these means:
+==================== ======================= =========== ===========
+Ports                Figure                  Slow (ps)   Fast (ps)
+==================== ======================= =========== ===========
+``sym_*`` inputs     setup, hold             -3.3, +3.6  -2.1, +2.3
+``llr_ready``        setup, hold             -2.7, +3.1  -1.9, +2.1
+``reg_*`` inputs     setup, hold             -2.7, +3.8  -1.7, +2.4
+``bist_*`` inputs    setup, hold             -3.3, +3.6  -2.1, +2.3
+``sym_ready``        late, early             +5.1, +3.1  +2.7, +1.9
+``llr_*`` outputs    late, early             +5.2, +1.9  +3.0, +1.9
+``reg_*`` outputs    late, early             +4.8, +3.5  +2.8, +2.0
+``bist_dout``        late, early             +5.3, +3.2  +3.1, +1.9
+==================== ======================= =========== ===========
+
+Insertion delay (``make insertion-delay GRADE=150``, ns from the clock pin,
+midway between the early and late arrival). Balance the flops at your side
+of each interface to these means:
 
 ============================== ========= ========= =========
 Neighbour                      Clock     Slow (ns) Fast (ns)
 ============================== ========= ========= =========
-carrier recovery (west)        core_clk  2.290     0.940
-decoder (east)                 core_clk  2.315     0.967
-register port master           cfg_clk   0.757     0.310
+carrier recovery (west)        core_clk  2.198     0.924
+decoder (east)                 core_clk  2.201     0.947
+register port master           cfg_clk   0.766     0.315
 ============================== ========= ========= =========
 
 ========== ============================ ====== ===== ===== ===== =====
 Clock      Sinks                        Corner Count Min   Mean  Max
 ========== ============================ ====== ===== ===== ===== =====
-core_clk   all flops                    slow   7,373 2.190 2.301 2.363
-core_clk   all flops                    fast   7,373 0.889 0.942 0.973
-core_clk   symbol port flops            slow   27    2.257 2.290 2.302
-core_clk   LLR port flops               slow   64    2.295 2.315 2.346
-core_clk   SRAM read-port clock pins    slow   10    1.816 1.885 1.932
-core_clk   SRAM write-port clock pins   slow   10    2.257 2.286 2.311
-cfg_clk    all flops                    slow   144   0.665 0.752 0.803
-cfg_clk    register port flops          slow   83    0.725 0.757 0.803
-cfg_clk    register port flops          fast   83    0.296 0.310 0.330
+core_clk   all flops                    slow   7,373 2.123 2.207 2.280
+core_clk   all flops                    fast   7,373 0.881 0.936 0.989
+core_clk   symbol port flops            slow   27    2.191 2.198 2.207
+core_clk   symbol port clock gate       slow   1     1.570 1.570 1.570
+core_clk   LLR port flops               slow   64    2.195 2.201 2.213
+core_clk   LLR clock gates              slow   2     1.564 1.585 1.605
+core_clk   SRAM read-port clock pins    slow   10    1.751 1.799 1.827
+core_clk   SRAM write-port clock pins   slow   10    2.048 2.127 2.152
+cfg_clk    all flops                    slow   144   0.702 0.759 0.821
+cfg_clk    all flops                    fast   144   0.290 0.312 0.340
+cfg_clk    register port flops          slow   83    0.712 0.766 0.821
+cfg_clk    register port flops          fast   83    0.294 0.315 0.340
+cfg_clk    register port clock gate     slow   1     0.042 0.042 0.042
 ========== ============================ ====== ===== ===== ===== =====
 
-The sign-off command's means over the port registers are 2.338 ns
-(``core_clk``) and 0.750 ns (``cfg_clk``) at the slow corner, with every
-port register within 0.052 ns of its mean, and its clock skew over all flops
-is 0.170 ns. Every sink lies within the 2.7 ns cap. The register port's
-``reg_ack`` and ``req_pin`` each have a delay buffer on their clock pin,
-which holds them at the ``cfg_clk`` mean.
+The sign-off report's means over the port registers are 2.198 ns
+(``core_clk``) and 0.750 ns (``cfg_clk``) at the slow corner. Every
+``core_clk`` port register lies within 0.028 ns of its mean, and every
+``cfg_clk`` one within 0.063 ns, the latest being ``reg_rdata[22]``. The
+clock skew over all flops is 0.157 ns, and every sink lies within the
+2.7 ns cap.
 
-Power and IR drop (run 18, workload run at 6.666 ns, typical corner; an
-estimate, as for the 133 MHz grade):
+Power and IR drop (workload run at 6.666 ns, typical corner, an estimate as
+for the 133 MHz grade):
 
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            11.23 mW
-sequential cells         18.32 mW
-combinational cells      8.06 mW
-SRAMs                    13.33 mW
-total                    50.94 mW
+clock network            10.48 mW
+sequential cells         17.17 mW
+combinational cells      7.64 mW
+SRAMs                    3.55 mW
+total                    38.84 mW
 ======================== =========
 
-The total is 6.7% above run 16's 47.75 mW, because the locked bench now
-draws the workload's untracked frames in another order, and the run tracks
-9,715 symbols where run 16's tracked 7,345. 57.9% of the run's cycles carry
-a symbol (10,700 in 18,491 cycles). As in the 133 MHz grade, the total
-counts the SRAMs short. Summed over the set-up, the stream and what
-follows, the workload draws 59.8 mW (60.8 mW with the SRAMs' clock energy
-from their accesses). For a stream of one symbol per cycle, budget 96.0 mW:
-the power check gives 94.6 mW over 8,000 cycles of the stream, and 96.0 mW
-with the SRAMs' clock energy from their accesses.
+The FIFOs' SRAMs draw 0.19 mW of the SRAMs' share, and the point and hit
+SRAMs 3.37 mW. 58.0% of the run's cycles carry a symbol (10,700 in 18,437
+cycles). As in the 133 MHz grade, the total can count the SRAMs short.
 
-The static IR drop at the power check's figure, with an ideal source on
-every TopMetal1 strap, is 0.96 mV on ``VDD`` (0.080%) and 1.04 mV on
-``VSS`` (0.086%), against 3% for each rail.
+Full-rate power over the same 8,000-cycle window as in the 133 MHz grade
+(``make full-rate-goals GRADE=150``, ``build/power_150/full_rate_sram.txt``):
+
+=========================================== ==========
+Full rate, 150 MHz                          Power
+=========================================== ==========
+power check                                 65.88 mW
+SRAM clock energy from the accesses         67.14 mW
+goal, each figure                           75.0 mW
+=========================================== ==========
+
+Here the point and hit SRAMs are enabled in 89.6% of the window's cycles,
+only for tracked frames, so the power check counts them short. Budget
+67.1 mW for a block that streams one symbol per cycle into empty FIFOs. The
+clock network draws 12.89 mW of the power check's total, the sequential
+cells 28.09 mW, the combinational cells 13.21 mW and the SRAMs 11.70 mW.
+For a stream that keeps a backlog in the input FIFO, run 19
+gave 75.99 mW (74.53 mW by the power check) on release 1.4's bench.
+
+The static IR drop over the whole run is 0.852 mV on ``VDD`` (0.071%) and
+0.761 mV on ``VSS`` (0.063%). At the full-rate power it is 1.02 mV on
+``VDD`` (0.085%) and 1.07 mV on ``VSS`` (0.089%), against 3% for each
+rail.
 
 Test
-    The ``shift`` mode is the 133 MHz grade's. In run 18 it met setup with
-    2.346 ns to spare at the slow corner and hold with 0.085 ns at the fast
-    corner. The scan chains are stitched anew for this layout (8 chains of
-    931 or 932 flops, ``make scan-shift GRADE=150``), so pattern sets must
-    come from this grade's netlist.
+    The ``shift`` mode is the 133 MHz grade's. It met setup and recovery
+    with at least 2.474 ns to spare at the slow corner and hold with
+    0.093 ns at the fast corner, and ``scan_en`` reaches every pin with at
+    least 15.323 ns to spare (``make scan-enable GRADE=150``). The chains
+    are stitched for this layout (8 chains of 931 or 932 flops, listed in
+    ``build/sdm_150/scan_chains.txt`` and checked by ``make scan-shift
+    GRADE=150``), so pattern sets must come from this grade's netlist.
 
-
-The release 1.5 candidate
+Changes since release 1.4
 -------------------------
 
-The candidate (run 19) keeps release 1.4's outline, pins, straps, layers,
-SRAM placement, resets, test access and register port, in both grades. Its
-views come from ``make handoff`` on the new layouts like release 1.4's.
-What changes for the neighbours:
+Release 1.5 keeps release 1.4's outline, pins, TopMetal1 straps, layers,
+SRAM placement, spare groups, resets, test access, registers and register
+port in both grades. ``make handoff-abstract`` compares each grade's
+``sdm.lef`` with release 1.0's pin table and found no difference (267 pins
+and 312 shapes, the 47 straps included), so a floorplan, pin access and
+grid connection made for release 1.4 still fit. ``ID[7:0]`` still reads
+0x02, so software cannot tell the two releases apart by it. The figures of
+release 1.4 below are those of run 18 (commit 40c4c26).
 
 Latency
-    Both stream FIFOs pass a word by their SRAMs while the SRAMs hold none,
-    so a symbol accepted into an empty, running block gives its LLR word
-    15 ``core_clk`` cycles later, in both grades and at every lane count
-    (release 1.4: 21). A word never comes earlier than that, or earlier
-    than the cycle after the decoder takes the word before it. It comes
-    later while ``run`` is low or ``hold`` stops the frame, by one cycle for
-    each slot access and by the drain of each configuration write, while
-    the LLR FIFO is full, and by three cycles while a FIFO has stored words
-    (after a backlog of four or more symbols, until input gaps empty it).
-    The interface document (Latency) gives the rule edge by edge. Nothing
-    else at the stream ports changes: ``sym_ready``'s rule, the LLR
+    Both stream FIFOs now pass a word by their SRAMs while the SRAMs hold
+    none, so L falls from 21 to 15 ``core_clk`` cycles in both grades (see
+    Latency). Change everything on your top level that assumed 21 cycles
+    from a symbol to its LLR word, for example a delay line that aligns
+    frame or ring flags with the LLR words, a frame timer of the decoder
+    or a watchdog. A word can still come later than L, and the interface
+    document (Demapper interface, Latency) gives the rule edge by edge.
+    Nothing else at the stream ports changes: ``sym_ready``'s rule, the LLR
     handshake, the capacities (260 symbols in, 261 words out) and one
     symbol per cycle.
 
-Power
-    At one symbol per cycle, over 8,000 cycles of the workload's stream
-    entering an empty block (the bench's workload), the block draws 62.2 mW at 133 MHz
-    (62.2 mW with the SRAMs' clock energy counted from their accesses) and
-    65.9 mW at 150 MHz (67.1 mW), against 84.4 and 96.0 mW in release 1.4.
-    Budget 66.0 mW and 75.0 mW, the candidate's goals. A stream that keeps
-    a backlog in the input FIFO keeps its SRAM busy, as release 1.4's
-    bench workload did: 66.9 and 76.0 mW (65.4 and 74.5 mW from the power
-    check alone). Over the whole workload run the power
-    check gives 36.4 and 38.8 mW. The IR drop at the full-rate power is
-    1.18 mV (0.098%) and 1.07 mV (0.089%). All are estimates, on the SRAMs'
-    typical Liberty tables and a run without cell delays (run 19).
+Views and scan patterns
+    Both grades are laid out anew, with a new placement, clock tree and
+    scan stitching. Replace every view of release 1.4 with the views of
+    this release (GDS, LEF, both models, both netlists, both SPEF files and
+    both SDC files), and time your interfaces again with the new models.
+    The chain lengths are unchanged (932 and 931 flops), but the chains
+    are stitched anew on the new placement, so generate your pattern sets
+    again from each grade's new netlist. The antenna figures of the inputs changed, among
+    them ``cfg_clk`` (1.4066 um2 at 133 MHz and 1.5210 um2 at 150 MHz,
+    against 1.1232 um2), so let your router's antenna repair read the new
+    ``sdm.lef``.
 
-Timing
-    Setup slack at the slow corner is +0.482 ns at 7.5 ns and +0.254 ns at
-    6.666 ns, hold +0.058 and +0.093 ns; the clock skew is 0.179 and
-    0.157 ns and the port register skew 0.054 and 0.063 ns, and the mean
-    ``core_clk`` arrival at the flops 2.315 and 2.198 ns (run 19). Take the
-    boundary timing and insertion delays from the candidate's own hand-off
-    views (``make handoff``), not from the tables above, which are release
-    1.4's.
+Insertion delay
+    The mean ``core_clk`` arrival at the port flops rose by about 0.1 ns in
+    the 133 MHz grade and fell by about 0.1 ns in the 150 MHz grade.
+    Balance your interface flops to the new means:
+
+    ============================ ========= ======= ======= ======= =======
+    Interface, slow corner (ns)  Clock     133 1.4 133 1.5 150 1.4 150 1.5
+    ============================ ========= ======= ======= ======= =======
+    carrier recovery (west)      core_clk  2.231   2.327   2.290   2.198
+    decoder (east)               core_clk  2.230   2.336   2.315   2.201
+    register port master         cfg_clk   0.723   0.711   0.757   0.766
+    all flops                    core_clk  2.229   2.326   2.301   2.207
+    ============================ ========= ======= ======= ======= =======
+
+    In the 150 MHz grade the register port flops spread further (0.712 to
+    0.821 ns against 0.725 to 0.803 ns), and ``reg_ack`` and ``req_pin``
+    no longer have a delay buffer on their clock pin.
+
+Boundary timing
+    The boundary figures moved with the new layouts by up to 0.59 ns, most
+    at the setup of the ``sym_*`` inputs at 133 MHz and at the clock to
+    output of ``sym_ready`` at 150 MHz. The port budgets are unchanged. At
+    the slow corner:
+
+    ========================================== ======= ======= ======= =======
+    Boundary figure, slow corner (ns)          133 1.4 133 1.5 150 1.4 150 1.5
+    ========================================== ======= ======= ======= =======
+    ``sym_*`` inputs, setup                    -0.292  -0.886  -0.837  -0.766
+    ``sym_*`` inputs, hold                     1.675   1.843   1.823   1.822
+    ``llr_ready``, setup                       0.589   0.565   0.097   0.155
+    ``llr_ready``, hold                        1.607   1.683   1.588   1.619
+    ``reg_*`` inputs, setup                    0.894   0.878   0.884   0.871
+    ``reg_*`` inputs, hold                     0.477   0.481   0.423   0.320
+    ``sym_ready``, clock to output, late       3.536   3.331   3.435   3.055
+    ``sym_ready``, clock to output, early      3.172   2.996   3.034   2.749
+    ``llr_*`` outputs, clock to output, late   3.521   3.376   3.389   3.205
+    ``llr_*`` outputs, clock to output, early  2.689   2.822   2.758   2.751
+    ``reg_*`` outputs, clock to output, late   1.589   1.538   1.661   1.656
+    ``reg_*`` outputs, clock to output, early  1.176   1.249   1.250   1.230
+    ========================================== ======= ======= ======= =======
+
+Power
+    With the SRAMs' clock energy counted from their accesses, the block
+    draws 62.23 mW at 133 MHz and 67.14 mW at 150 MHz at one symbol per
+    cycle, against 84.39 and 96.02 mW in release 1.4 (by the power check
+    62.23 and 65.88 mW, against 82.88 and 94.56 mW). Over the whole
+    workload run the power check gives 36.38 and 38.84 mW, against 45.52
+    and 50.94 mW. The FIFOs' SRAMs are no longer written and read for every
+    word of a stream that enters an empty block. Lower your power budget to
+    the figures of Power and IR drop and of The 150 MHz grade, and keep the
+    higher figure for a stream that builds a backlog. The IR drop at full
+    rate is at most 0.098% of the supply. All are estimates.
+

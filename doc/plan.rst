@@ -70,7 +70,7 @@ covers 90% or more of its lines and branches and catches 26 of 30 drawn
 mutants and 19 of 20 in control logic. A later change of the RTL must name,
 in its commit, the report, review case or failing test that asks for it.
 
-The stream FIFOs' bypass (commit d8f3b2f, the release 1.5 candidate) is such
+The stream FIFOs' bypass (commit d8f3b2f, release 1.5) is such
 a change. Run 18's full-rate SRAM table (``runs/r18_sram_power_133.txt``)
 asked for it: in the stream each FIFO SRAM was written and read in every
 cycle, 475.6 nJ each over 60 us, for words that an empty FIFO could have

@@ -37,6 +37,8 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 19  430b9cc 150 cand. m    +0.211   0        +0.094    0 j      0     1,314,486  r19_bypass
 19  bbd568a 133 cand. m    +0.482   0        +0.058    0        0     1,313,510  r19_bypass
 19  bbd568a 150 cand. m    +0.254   0        +0.093    0 j      0     1,313,797  r19_bypass
+20  23eb5f1 133 release n  +0.482   0        +0.058    0        0     1,313,510  r20_release
+20  23eb5f1 150 release n  +0.254   0        +0.093    0 j      0     1,313,797  r20_release
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -76,4 +78,7 @@ every check passing.
 At 430b9cc the 150 MHz grade's own clock-slew check failed by 2.5 ps; at
 bbd568a the ECO strengthens clock buffers over its slew aim and that grade
 runs three ECO rounds, and every own check passed in both grades (the 133 MHz
-layout is 430b9cc's, byte for byte).
+layout is 430b9cc's, byte for byte). (n) Run 20 is release 1.5: both grades from
+one commit on the locked bench that checks the latency, with layouts equal
+to run 19's; ``make signoff`` ended SIGNOFF PASS with every own check
+passing, and ``make release`` passed the release bars, in both grades.
