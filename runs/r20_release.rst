@@ -39,7 +39,8 @@ Test command
 
 ``.ci/run`` passed on a fresh clone of commit 23eb5f1 with an empty home
 folder in 408 s (6 minutes 48 seconds) on an idle machine (run 19's: 665
-s). It runs the lock, design, bench, coverage and mutant checks of both
+s), and on a fresh clone of commit 2d81236, which adds only documents, in
+413 s. It runs the lock, design, bench, coverage and mutant checks of both
 grades, the bench sections with their fault, the fixed-phase fault, both
 bypass faults and their own fault, the bench at ``LANES`` 4 and 5, the flow
 through placement with its checks, the placed netlist's equivalence, the
