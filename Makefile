@@ -9,7 +9,7 @@ BUILD ?= build
 
 # Speed grade
 # GRADE selects the grade that make builds and signs off: 133 (the default, core_clk at
-# 7.5 ns) or 150 (6.666 ns). It names the sign-off configuration, the design description,
+# 7.5 ns), 150 (6.666 ns) or compact (the 133 MHz block in the compact derivative's outline). It names the sign-off configuration, the design description,
 # the build folders and the grade's own settings in flow/grade_GRADE.mk, and it reaches the
 # constraints as SDM_GRADE. The 133 MHz grade keeps the folders of earlier releases.
 GRADE ?= 133
@@ -23,10 +23,17 @@ CONFIG_NAME := sdm_150
 DESIGN_DESCRIPTION := design_150.json
 GRADE_SUFFIX := _150
 GOAL_FULL_RATE_MW := 75.0
+else ifeq ($(GRADE),compact)
+# The compact derivative: the 133 MHz block in a smaller outline (doc/plan.rst, Compact
+# derivative), with its own outline, pin table and placement in flow/grade_compact.mk
+CONFIG_NAME := sdm_compact
+DESIGN_DESCRIPTION := design.json
+GRADE_SUFFIX := _compact
+GOAL_FULL_RATE_MW := 66.0
 else
-$(error GRADE must be 133 or 150, not $(GRADE))
+$(error GRADE must be 133, 150 or compact, not $(GRADE))
 endif
-SDM_GRADE := $(GRADE)
+SDM_GRADE := $(if $(filter compact,$(GRADE)),133,$(GRADE))
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG_NAME)
 export SDM_GRADE
@@ -95,6 +102,8 @@ MIN_ROUTING_LAYER := Metal1
 MAX_ROUTING_LAYER := Metal5
 PLACE_DENSITY := 0.55
 PLACE_ROUTABILITY_DRIVEN := 0
+PLACE_ROUTABILITY_TARGET :=
+PLACE_SKIP_IO := 1
 PLACE_PADDING_CELLS := u_regfile.*
 PLACE_PADDING_SITES := 1
 PLACE_SLEW_MARGIN := 10
@@ -115,7 +124,7 @@ export DESIGN_NAME RESULTS_DIR NUM_THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITION
 	PIN_TABLE SCAN_TWINS SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_FIRST_STAGES \
 	SCAN_ENABLE_LEAF_CELL SCAN_ENABLE_BRANCH_CELL \
 	PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_ROUTABILITY_DRIVEN PLACE_PADDING_CELLS PLACE_PADDING_SITES \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_ROUTABILITY_DRIVEN PLACE_ROUTABILITY_TARGET PLACE_SKIP_IO PLACE_PADDING_CELLS PLACE_PADDING_SITES \
 	DONT_USE_CELLS PLACE_SLEW_MARGIN SPARE_PITCH SPARE_GROUP SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT
 
 # Content stamps
@@ -136,13 +145,13 @@ $(STAMPS)/%.settings: FORCE
 $(STAMPS)/synth.settings: SETTINGS = $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(NUM_THREADS)
 $(STAMPS)/floorplan.settings: SETTINGS = $(ADDITIONAL_LEFS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) \
 	$(CORE_MARGIN) $(CORE_SITES) $(CORE_ROWS) $(MACRO_HALO) $(LLR_CHANNEL) $(LLR_EAST_GAP) $(SOUTH_GAP) $(MACRO_INPUT_FIFO) $(MACRO_LLR_HIGH) \
-	$(MACRO_LLR_LOW) $(MACRO_POINT_STATE) $(MACRO_HIT_COUNTS) $(SCAN_TWINS)
+	$(MACRO_LLR_LOW) $(MACRO_POINT_STATE) $(MACRO_HIT_COUNTS) $(SCAN_TWINS) $(PIN_TABLE)
 $(STAMPS)/scan.settings: SETTINGS = $(SCAN_TWINS)
 $(STAMPS)/pdn.settings: SETTINGS = $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) \
 	$(PDN_SRAM_M5_WIDTH) $(PDN_SRAM_M5_PITCH)
 $(STAMPS)/place.settings: SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_FIRST_STAGES) \
 	$(SCAN_ENABLE_LEAF_CELL) $(SCAN_ENABLE_BRANCH_CELL) \
-	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_DRIVEN) $(PLACE_PADDING_CELLS) $(PLACE_PADDING_SITES) \
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_DRIVEN) $(PLACE_ROUTABILITY_TARGET) $(PLACE_SKIP_IO) $(PLACE_PADDING_CELLS) $(PLACE_PADDING_SITES) \
 	$(DONT_USE_CELLS) $(PLACE_SLEW_MARGIN) $(SPARE_PITCH) $(SPARE_GROUP) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_TIE_FANOUT)
 
 .PHONY: FORCE
@@ -171,7 +180,14 @@ $(NETLIST): $(call stamp,$(FILE_LIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl) 
 # Floorplan, scan flops and power grid
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(call stamp,$(NETLIST) flow/floorplan.tcl $(SDC_FILE) $(PIN_TABLE)) $(STAMPS)/floorplan.settings
+# The pin table is stamped by a recipe, which reads PIN_TABLE when it runs, so that the table
+# that a grade's settings name (included below) is the one that the floorplan tracks.
+$(STAMPS)/pin_table.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(PIN_TABLE) | cmp -s - $@ 2>/dev/null || md5sum $(PIN_TABLE) > $@
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call stamp,$(NETLIST) flow/floorplan.tcl $(SDC_FILE)) $(STAMPS)/pin_table.md5 \
+		$(STAMPS)/floorplan.settings
 	$(LAYOUT) -log $(RESULTS_DIR)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
 	@grep "^floorplan:" $(RESULTS_DIR)/2_1_floorplan.log
 
@@ -201,16 +217,24 @@ $(RESULTS_DIR)/3_place.odb: $(call stamp,$(RESULTS_DIR)/2_3_pdn.odb flow/place.t
 # layout from FLOORPLAN_DEF. Sign-off points them at release 1.1's base and the final layout.
 FLOORPLAN_RESULTS ?= $(RESULTS_DIR)
 FLOORPLAN_DEF ?= $(RESULTS_DIR)/place.def
-FLOORPLAN_CHECK = RESULTS_DIR=$(FLOORPLAN_RESULTS) $(LAYOUT) scripts/check_floorplan.tcl
+# CHECK_UTILIZATION is the utilization that the outline was sized for, and CHECK_DIE_MAX the
+# largest die that a grade allows in each dimension (none for the block's grades).
+CHECK_UTILIZATION ?= 53
+CHECK_DIE_MAX ?=
+FLOORPLAN_CHECK = RESULTS_DIR=$(FLOORPLAN_RESULTS) CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_DIE_MAX="$(CHECK_DIE_MAX)" \
+	$(LAYOUT) scripts/check_floorplan.tcl
 
 $(RESULTS_DIR)/place.def: $(RESULTS_DIR)/3_place.odb ;
 
 check-floorplan: $(FLOORPLAN_DEF)
 	CHECK_DEF=$(FLOORPLAN_DEF) $(FLOORPLAN_CHECK)
 
-# Show that the check catches a flipped macro and a moved pin
-# Each faulty copy of the placed DEF must differ from it and must fail the check.
+# Show that the check catches a flipped macro, a moved pin, a macro moved into another's
+# halo and a die 1,700 um wide
+# Each faulty copy of the placed DEF must differ from it and must fail the check. The wide die
+# keeps 1.4:1, so that the outline check alone would pass it.
 FAULT_MACRO := $(subst .*,,$(MACRO_INPUT_FIFO))
+FAULT_SOUTH_MACRO := $(subst .*,,$(MACRO_HIT_COUNTS))
 
 check-floorplan-fault: $(FLOORPLAN_DEF)
 	sed -E 's/^( *- $(FAULT_MACRO)[^ ]* [A-Za-z0-9_]+ \+ FIXED \( [0-9]+ [0-9]+ \) )N /\1FN /' \
@@ -218,7 +242,13 @@ check-floorplan-fault: $(FLOORPLAN_DEF)
 	awk '/^DIEAREA/ { width = $$7 } /^ *- sym_i\[0\] / { pin = 1 } \
 		pin && /PLACED|FIXED/ { sub(/\( [0-9]+ /, "( " width " "); pin = 0 } { print }' \
 		$(FLOORPLAN_DEF) > $(RESULTS_DIR)/fault_pin.def
-	@for fault in flip pin; do \
+	awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
+		$$2 ~ /^$(FAULT_SOUTH_MACRO)/ && /FIXED/ { match($$0, /FIXED \( [0-9]+ /); \
+		x = substr($$0, RSTART + 8, RLENGTH - 9) - 250 * dbu; sub(/FIXED \( [0-9]+ /, sprintf("FIXED ( %d ", x)) } { print }' \
+		$(FLOORPLAN_DEF) > $(RESULTS_DIR)/fault_halo.def
+	awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } /^DIEAREA/ { sub(/\) \( [0-9]+ [0-9]+ \)/, sprintf(") ( %d %d )", 1700 * dbu, 1700 * dbu / 1.4)) } \
+		{ print }' $(FLOORPLAN_DEF) > $(RESULTS_DIR)/fault_die.def
+	@for fault in flip pin halo die; do \
 		if cmp -s $(FLOORPLAN_DEF) $(RESULTS_DIR)/fault_$$fault.def; then \
 			echo "check-floorplan-fault: the $$fault fault changed nothing"; exit 1; fi; \
 		if CHECK_DEF=$(RESULTS_DIR)/fault_$$fault.def $(FLOORPLAN_CHECK) \
@@ -227,6 +257,12 @@ check-floorplan-fault: $(FLOORPLAN_DEF)
 		echo "check-floorplan-fault: the $$fault fault was caught:"; \
 		grep "check: FAIL" $(RESULTS_DIR)/fault_$$fault.log; \
 	done
+
+# Outline, macros, rows, straps and pins of a stage, as the plan gives them
+FIGURES_STAGE ?= 2_3_pdn
+.PHONY: floorplan-figures
+floorplan-figures: $(RESULTS_DIR)/$(FIGURES_STAGE).odb
+	FIGURES_DB=$< $(LAYOUT) scripts/floorplan_figures.tcl 2>&1 | grep "^figures:" | tee $(RESULTS_DIR)/figures_$(FIGURES_STAGE).txt
 
 ci-flow: check-floorplan
 
@@ -269,13 +305,21 @@ include flow/grade_$(GRADE).mk
 # and so behaves differently at each period), the crossing sections of their bench runs and
 # the fixed-phase fault, the stream FIFOs' bypass faults at 6.666 ns, the bench at other lane
 # counts, then the flow through placement with its checks, the equivalence of the placed
-# netlist, the early sign-off run and the reset check.
+# netlist, the early sign-off run and the reset check, and the compact derivative's flow
+# through placement with its own checks.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-grade-150 ci-phase-sections
 ci: ci-function ci-grade-150 ci-phase-sections bench-phase-fault bypass-faults bypass-faults-fault bench-lanes bench-lanes-fault \
-	ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault
+	ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault ci-compact
 	@echo "ci: every step passed"
+
+# The compact derivative's flow through placement, with its floorplan checks held to its own
+# outline, the equivalence of its placed netlist and its early sign-off run
+# Its own folders are named again, because this make exports those of the 133 MHz grade.
+.PHONY: ci-compact
+ci-compact:
+	env -u RESULTS_DIR -u HANDOFF_DIR $(MAKE) --no-print-directory GRADE=compact ci-flow check-floorplan-fault equivalence early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci$(GRADE_SUFFIX)

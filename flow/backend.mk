@@ -167,6 +167,29 @@ $(RESULTS_DIR)/congestion.png: $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/5_route_c
 .PHONY: congestion-map
 congestion-map: $(RESULTS_DIR)/congestion.png
 
+# Maps of a trial
+# The floorplan, the placement density and the global-route congestion of a layout folder
+# (MAPS_DIR, by default the grade's), drawn from the files that the stages left and not
+# rebuilt, so that a copy of a trial's folder can be drawn as it stands. The density map takes
+# the congestion map's colours, from 40% (cyan) to 100% (red), with the macros grey.
+MAPS_DIR ?= $(RESULTS_DIR)
+MAP_PICTURE = $(PYTHON_EXE) flow/congestion_map.py
+
+.PHONY: maps
+maps:
+	@for file in 2_1_floorplan.def place.def 4_cts.def 5_route_congestion.rpt; do \
+		test -s $(MAPS_DIR)/$$file || [ $$file = 5_route_congestion.rpt -a -f $(MAPS_DIR)/$$file ] || \
+		{ echo "maps: no $(MAPS_DIR)/$$file"; exit 1; }; done
+	PICTURE_STAGE=2_1_floorplan RESULTS_DIR=$(MAPS_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+		flow/picture.tcl > $(MAPS_DIR)/picture_2_1_floorplan.log 2>&1
+	MAP_DEF=$(MAPS_DIR)/place.def MAP_TABLE=$(MAPS_DIR)/density.csv QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit flow/density_map.tcl > $(MAPS_DIR)/density.log 2>&1
+	$(MAP_PICTURE) $(MAPS_DIR)/density.csv $(MAPS_DIR)/place.def /dev/null $(MAPS_DIR)/density.png $(ADDITIONAL_LEFS)
+	MAP_DEF=$(MAPS_DIR)/4_cts.def MAP_TABLE=$(MAPS_DIR)/congestion_global.csv QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit flow/congestion_map.tcl > $(MAPS_DIR)/congestion_global.log 2>&1
+	$(MAP_PICTURE) $(MAPS_DIR)/congestion_global.csv $(MAPS_DIR)/4_cts.def $(MAPS_DIR)/5_route_congestion.rpt \
+		$(MAPS_DIR)/congestion_global.png $(ADDITIONAL_LEFS)
+
 # Power estimate of a trial
 # The timer's power at the typical corner, with the workload's activity from a sign-off
 # run's activity file on every pin that this layout shares with that run. It compares

@@ -49,6 +49,7 @@ MOVE_STRAP = awk '/^  PIN VDD$$/ { vdd = 1 } /^  END VDD$$/ { vdd = 0 } \
 
 # Show that the abstract check catches a missing obstruction, a TopMetal2 shape, a pin
 # without its gate area, an obstruction over the pins, a missing pin and a moved strap
+# The obstruction over the pins covers the die that the abstract gives.
 # The true abstract is checked first, so that each fault is seen to fail on its own.
 handoff-lef-fault: $(HANDOFF_DIR)/sdm.lef
 	@LEF_CHECK=$< $(LAYOUT) scripts/lef_antenna.tcl > $(HANDOFF_WORK)/fault_none.log 2>&1 \
@@ -57,7 +58,8 @@ handoff-lef-fault: $(HANDOFF_DIR)/sdm.lef
 	sed '/^  OBS/,/^  END/{/LAYER Metal4 ;/,/LAYER Metal5 ;/{/LAYER Metal5 ;/!d}}' $< > $(HANDOFF_WORK)/fault_metal4.lef
 	sed 's/^  OBS$$/&\n    LAYER TopMetal2 ;\n      RECT 100 100 200 200 ;/' $< > $(HANDOFF_WORK)/fault_topmetal2.lef
 	sed '/^  PIN sym_i\[0\]$$/,/^  END sym_i\[0\]$$/{/ANTENNAGATEAREA/d}' $< > $(HANDOFF_WORK)/fault_gate.lef
-	sed 's/^    LAYER Metal2 ;$$/&\n      RECT 0 0 1795.2 1281.42 ;/' $< > $(HANDOFF_WORK)/fault_pins.lef
+	size=$$(awk '$$1 == "SIZE" { print $$2, $$4; exit }' $<); test -n "$$size" || { echo "handoff-lef-fault: no SIZE in $<"; exit 1; }; \
+		sed "s/^    LAYER Metal2 ;$$/&\n      RECT 0 0 $${size% *} $${size#* } ;/" $< > $(HANDOFF_WORK)/fault_pins.lef
 	$(DROP_PIN) $< > $(HANDOFF_WORK)/fault_missing.lef
 	$(MOVE_STRAP) $< > $(HANDOFF_WORK)/fault_strap.lef
 	@for fault in metal4 topmetal2 gate pins missing strap; do \

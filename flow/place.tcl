@@ -48,11 +48,23 @@ foreach query $queries {
 }
 
 # Place again with the chains and timing
+# With -skip_io the placer leaves out its timing and routability aims, so a layout that
+# needs them sets PLACE_SKIP_IO to 0; the pins are fixed either way. The placer's own
+# repair is then turned off, because it buffers scan_en ahead of the scan enable tree and
+# the repair below follows anyway.
 set placement_options {}
+if {$::env(PLACE_SKIP_IO)} {
+    lappend placement_options -skip_io
+} else {
+    lappend placement_options -keep_resize_below_overflow 0
+}
 if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
     lappend placement_options -routability_driven
+    if {$::env(PLACE_ROUTABILITY_TARGET) ne ""} {
+        lappend placement_options -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
+    }
 }
-global_placement -density $::env(PLACE_DENSITY) -skip_io -incremental -timing_driven {*}$placement_options
+global_placement -density $::env(PLACE_DENSITY) -incremental -timing_driven {*}$placement_options
 
 # Buffer the ports
 buffer_ports -inputs -outputs

@@ -17,7 +17,8 @@ proc near {value target tolerance} {
 }
 
 # Hold the flow's settings to the targets
-judge [near $::env(CORE_UTILIZATION) 53 0] "flow utilization setting $::env(CORE_UTILIZATION)% (53%)"
+judge [near $::env(CORE_UTILIZATION) $::env(CHECK_UTILIZATION) 0] \
+    "flow utilization setting $::env(CORE_UTILIZATION)% ($::env(CHECK_UTILIZATION)%)"
 judge [near $::env(CORE_ASPECT_RATIO) 1.4 0] "flow aspect setting $::env(CORE_ASPECT_RATIO) (1.4)"
 judge [near $::env(MACRO_HALO) 20 0] "flow macro halo $::env(MACRO_HALO) um (20 um)"
 judge [near $::env(SCAN_CHAINS) 8 0] "flow scan chains $::env(SCAN_CHAINS) (8)"
@@ -50,11 +51,12 @@ proc utilization {block} {
 set floorplan_utilization [utilization $block]
 # The 53% belongs to the 133 MHz grade's RTL freeze, where the outline was derived. The
 # 150 MHz grade keeps that outline, and its utilization is a figure that the cell-area goal
-# bounds.
+# bounds. The compact derivative's outline is its own, with its own utilization.
 if {[info exists ::env(SDM_GRADE)] && $::env(SDM_GRADE) eq "150"} {
     puts [format "check: note utilization at the floorplan %.2f%% (150 MHz grade: a figure, not judged)" $floorplan_utilization]
 } else {
-    judge [near $floorplan_utilization 53 1] [format "utilization at the floorplan %.2f%% (53 +- 1%%)" $floorplan_utilization]
+    judge [near $floorplan_utilization $::env(CHECK_UTILIZATION) 1] \
+        [format "utilization at the floorplan %.2f%% (%s +- 1%%)" $floorplan_utilization $::env(CHECK_UTILIZATION)]
 }
 
 # Read the placed design
@@ -69,6 +71,15 @@ set core [$block getCoreArea]
 set aspect [expr {[$die dx] / double([$die dy])}]
 judge [near $aspect 1.4 0.014] [format "outline %.2f x %.2f um, %.3f:1 (1.4:1 wide west to east)" \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect]
+
+# Hold the die within the derivative's limits in each dimension
+if {$::env(CHECK_DIE_MAX) ne ""} {
+    lassign $::env(CHECK_DIE_MAX) max_width max_height
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    judge [expr {$width <= $max_width && $height <= $max_height}] \
+        [format "die %.2f x %.2f um within %s x %s um" $width $height $max_width $max_height]
+}
 
 # Find the macros by master and wrapper
 proc find_macro {master pattern} {
@@ -131,6 +142,23 @@ foreach {role master pattern orient edges} $plan {
         }
     }
     judge [expr {$intruders == 0}] "$role halo of 20 um holds $intruders standard cells"
+}
+
+# Keep each macro out of the others' halos
+set roles [array names box]
+foreach first $roles {
+    foreach second $roles {
+        if {[string compare $first $second] >= 0} {
+            continue
+        }
+        set a $box($first)
+        set b $box($second)
+        set apart_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+        set apart_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+        set apart [expr {max($apart_x, $apart_y) / double($dbu)}]
+        judge [expr {$apart >= $::env(MACRO_HALO)}] [format "%s and %s %.2f um apart (halo %s um)" \
+            $first $second $apart $::env(MACRO_HALO)]
+    }
 }
 
 # Check the channel and the gap

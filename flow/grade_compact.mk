@@ -1,0 +1,27 @@
+# Settings of the compact derivative
+# The 133 MHz block (SDM_GRADE 133, release 1.5's flow) in an outline of at most 1,660 x
+# 1,190 um, 1.4:1 (doc/plan.rst, Compact derivative). Only the outline, the pins that it
+# moves, the placement and the checks' view of that outline are its own.
+
+# Outline: the largest core whose die keeps within 1,660 x 1,190 um
+CORE_SITES := 3410
+CORE_ROWS := 308
+CORE_UTILIZATION := 62
+
+# Pins: the block's, each on its own edge and in its order, with the west and east pins kept
+# at their distance from the north edge and the east pins on the new east edge
+PIN_TABLE := flow/pin_table_compact.txt
+ABSTRACT_REFERENCE := flow/pin_table_compact.txt
+
+# Floorplan check: the outline's own utilization, and the die within 1,660 x 1,190 um
+CHECK_UTILIZATION := 62
+CHECK_DIE_MAX := 1660 1190
+
+# Placement: three sites of padding on either side of the register file's cells, a target
+# density of 0.68, and the second placement driven by timing and by routability, aiming at
+# 90% of the routing capacity (doc/plan.rst, Compact derivative; runs/r21_compact.rst)
+PLACE_DENSITY := 0.68
+PLACE_PADDING_SITES := 3
+PLACE_SKIP_IO := 0
+PLACE_ROUTABILITY_DRIVEN := 1
+PLACE_ROUTABILITY_TARGET := 0.9
