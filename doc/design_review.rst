@@ -714,6 +714,114 @@ and 20).
      - ``core_reset`` (``STATUS`` with symbols waiting and when idle) and
        ``mixed`` (``STATUS`` before the SRAM test)
 
+The compact derivative
+----------------------
+
+The derivative's section of the plan was reviewed before its first
+placement, from the requirements, the derivative's requirements and the plan
+alone, by working concrete cases through it: macro and halo fit, pin counts
+against edge length, the register file's Metal2 demand at the new density,
+strap pitch against IR, the tree's reach and spares against the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 53
+     - The plan's Metal2 estimate over the register file (95% of capacity)
+       scales only the register file's own density. The lanes and the
+       update unit beside it stand at 0.70 against 0.55, the buses that
+       cross it pass over a region 0.76 of the block's, and the routing
+       area is the area outside the macros (81.8% of the block's, not
+       85.6%). Redone, the tightest area stands at 98 to 106%.
+     - high
+     - The plan redoes the estimate (98%) and accepts a trial only with no
+       edge over capacity and its tightest area near 90% at global
+       routing. The trials then find the hot spots in the logic beside the
+       register file and the SRAMs, and the derivative places with timing
+       and routability aims and a target density of 0.68.
+     - global routing of each trial (runs, Run 21), and ``make
+       goals-check`` in ``make signoff GRADE=compact`` (no overflow after
+       the route stage's repair)
+   * - 54
+     - The spare grid's 10 x 7 points leave strips of 136.8 um at the east
+       edge and 114.2 um at the north, so the farthest points are 224 um
+       from a group (the east edge) and 221 um (the east end of the LLR
+       FIFO channel), and 8.4% of the standard-cell area lies over 106 um
+       from one.
+     - medium
+     - The derivative keeps the grid's rule, as its requirements ask, and
+       the plan states the distances and the need for a repeater pair
+       there. The block's own grid leaves a 122.2 um strip at the east.
+       The group area is 9,471 um2, and the group at (1,425, 75) um clears
+       the hit counts' halo by 0.62 um.
+     - the place stage's spare count (58 groups) and the floorplan check's
+       count of spare flops out of the chains
+   * - 55
+     - An outline derived from 62% rounds to 309 rows and a die 1,190.70 um
+       high, over the limit, and the floorplan check held every run but the
+       150 MHz grade's to 53%.
+     - medium
+     - ``CORE_SITES`` 3,410 and ``CORE_ROWS`` 308 in
+       ``flow/grade_compact.mk`` fix the outline. The check reads the
+       utilization (62) and the largest die (1,660 x 1,190 um) from the
+       grade's settings, and measures utilization on the floorplan after
+       the scan swap.
+     - ``make check-floorplan GRADE=compact``, and
+       ``check-floorplan-fault`` with a die 1,700 um wide at 1.4:1 and a
+       macro moved into another's halo
+   * - 56
+     - A pin table with no supply straps would not match the derivative's
+       abstract, and the block's straps run past the new core (k = 43) and
+       off the die (k = 44 to 46).
+     - medium
+     - ``scripts/pin_table_derive.py`` draws the straps from the grid's
+       rule (43 straps, 22 VDD and 21 VSS) from the first floorplan, and
+       takes them from the derivative's abstract where that differs.
+     - ``make handoff-abstract GRADE=compact``
+   * - 57
+     - The grade's settings are read after the floorplan rule, so a pin
+       table named there would never rebuild the floorplan.
+     - medium
+     - The floorplan depends on a stamp of the pin table that make writes
+       when its recipe runs, and the table's name is one of the
+       floorplan's settings.
+     - ``make -n floorplan GRADE=compact`` after a change to the table
+   * - 58
+     - The plan leaves out the lock's limits, run 20's digests of both
+       grades, ``SDM_GRADE`` 133, the derivative's goals and its own checks.
+     - medium
+     - The plan's Build and checks paragraph gives them.
+     - sign-off's lock check, the digests in the run record (runs, Run 21)
+       and ``make signoff GRADE=compact``
+   * - 59
+     - The north-east tap moves below the LLR FIFO low half and reaches the
+       top of the north gap 409 x 434 um away, not 409 x 291 um, and the
+       plan quotes no measured insertion delay.
+     - low
+     - The plan gives the moved tap's reach, its shorter arm and release
+       1.5's latest flop arrival (2.421 ns at the slow corner).
+     - ``make insertion-delay GRADE=compact`` at both corners
+   * - 60
+     - The IR argument scales only the TopMetal1 drop, while the same
+       current comes from 81% of the rows at a higher density, and the
+       limit is 3% of 1.08 V (32.4 mV), not 36 mV.
+     - low
+     - The plan estimates about 1.5 mV at full rate against 32.4 mV.
+     - sign-off's IR check and the full-rate IR figure of ``make
+       goals-check``
+   * - 61
+     - Figure slips: 2,943 flops for 2,944, the east area counted without
+       the south gap, and the north gap treated as a through path.
+     - low
+     - The plan's figures are corrected.
+     - none needed
+
 Mutants that no port can see
 ----------------------------
 
