@@ -300,6 +300,9 @@ include tools/bypass_fault.mk
 # Settings of the grade, after the defaults that they replace
 include flow/grade_$(GRADE).mk
 
+# Hold buffer trim on the routed database, which a grade runs by FINISH_FROM = hold_trim
+include flow/hold_trim.mk
+
 # Continuous integration
 # The function checks of both grades first (the bench sets the cfg_clk phase against core_clk
 # and so behaves differently at each period), the crossing sections of their bench runs and
@@ -343,7 +346,7 @@ OWN_CHECKS := check-floorplan check-floorplan-fault insertion-delay insertion-de
 	scan-shift scan-shift-fault scan-enable scan-enable-fault clock-gates clock-gates-fault \
 	clock-slew clock-slew-fault equivalence-final equivalence-final-fault \
 	handoff-lef-fault handoff-timing-fault handoff-abstract handoff-abstract-fault \
-	xcheck xcheck-fault goals-check goals-check-fault
+	xcheck xcheck-fault goals-check goals-check-fault $(GRADE_OWN_CHECKS)
 
 .PHONY: signoff layout own-checks
 signoff:

@@ -25,3 +25,9 @@ PLACE_PADDING_SITES := 3
 PLACE_SKIP_IO := 0
 PLACE_ROUTABILITY_DRIVEN := 1
 PLACE_ROUTABILITY_TARGET := 0.9
+
+# Hold buffers: the routed database's hold buffers are taken out where the extracted timing
+# keeps each endpoint within the hold margins (flow/hold_trim.mk), and the finish stage
+# reads the trimmed database
+FINISH_FROM := hold_trim
+GRADE_OWN_CHECKS := hold-trim-fault
