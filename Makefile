@@ -218,9 +218,9 @@ $(RESULTS_DIR)/3_place.odb: $(call stamp,$(RESULTS_DIR)/2_3_pdn.odb flow/place.t
 FLOORPLAN_RESULTS ?= $(RESULTS_DIR)
 FLOORPLAN_DEF ?= $(RESULTS_DIR)/place.def
 # CHECK_UTILIZATION is the utilization that the outline was sized for, and CHECK_DIE_MAX the
-# largest die that a grade allows in each dimension (none for the block's grades).
+# largest die that a grade allows in each dimension: the block's die fixed at RTL freeze.
 CHECK_UTILIZATION ?= 53
-CHECK_DIE_MAX ?=
+CHECK_DIE_MAX ?= 1795.2 1281.42
 FLOORPLAN_CHECK = RESULTS_DIR=$(FLOORPLAN_RESULTS) CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_DIE_MAX="$(CHECK_DIE_MAX)" \
 	$(LAYOUT) scripts/check_floorplan.tcl
 
@@ -230,7 +230,7 @@ check-floorplan: $(FLOORPLAN_DEF)
 	CHECK_DEF=$(FLOORPLAN_DEF) $(FLOORPLAN_CHECK)
 
 # Show that the check catches a flipped macro, a moved pin, a macro moved into another's
-# halo and a die 1,700 um wide
+# halo and a die 40 um wider than the largest allowed
 # Each faulty copy of the placed DEF must differ from it and must fail the check. The wide die
 # keeps 1.4:1, so that the outline check alone would pass it.
 FAULT_MACRO := $(subst .*,,$(MACRO_INPUT_FIFO))
@@ -246,7 +246,8 @@ check-floorplan-fault: $(FLOORPLAN_DEF)
 		$$2 ~ /^$(FAULT_SOUTH_MACRO)/ && /FIXED/ { match($$0, /FIXED \( [0-9]+ /); \
 		x = substr($$0, RSTART + 8, RLENGTH - 9) - 250 * dbu; sub(/FIXED \( [0-9]+ /, sprintf("FIXED ( %d ", x)) } { print }' \
 		$(FLOORPLAN_DEF) > $(RESULTS_DIR)/fault_halo.def
-	awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } /^DIEAREA/ { sub(/\) \( [0-9]+ [0-9]+ \)/, sprintf(") ( %d %d )", 1700 * dbu, 1700 * dbu / 1.4)) } \
+	awk -v width=$(firstword $(CHECK_DIE_MAX)) '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
+		/^DIEAREA/ { sub(/\) \( [0-9]+ [0-9]+ \)/, sprintf(") ( %d %d )", (width + 40) * dbu, (width + 40) * dbu / 1.4)) } \
 		{ print }' $(FLOORPLAN_DEF) > $(RESULTS_DIR)/fault_die.def
 	@for fault in flip pin halo die; do \
 		if cmp -s $(FLOORPLAN_DEF) $(RESULTS_DIR)/fault_$$fault.def; then \

@@ -72,14 +72,12 @@ set aspect [expr {[$die dx] / double([$die dy])}]
 judge [near $aspect 1.4 0.014] [format "outline %.2f x %.2f um, %.3f:1 (1.4:1 wide west to east)" \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect]
 
-# Hold the die within the derivative's limits in each dimension
-if {$::env(CHECK_DIE_MAX) ne ""} {
-    lassign $::env(CHECK_DIE_MAX) max_width max_height
-    set width [expr {[$die dx] / double($dbu)}]
-    set height [expr {[$die dy] / double($dbu)}]
-    judge [expr {$width <= $max_width && $height <= $max_height}] \
-        [format "die %.2f x %.2f um within %s x %s um" $width $height $max_width $max_height]
-}
+# Hold the die within the grade's limits in each dimension
+lassign $::env(CHECK_DIE_MAX) max_width max_height
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+judge [expr {$max_height ne "" && $width <= $max_width + 0.0005 && $height <= $max_height + 0.0005}] \
+    [format "die %.2f x %.2f um within %s x %s um" $width $height $max_width $max_height]
 
 # Find the macros by master and wrapper
 proc find_macro {master pattern} {
