@@ -27,3 +27,17 @@ sdm_150,setup_slack_ns,0.254126
 sdm_150,synth_cells,34381
 sdm_150,timed_endpoints,40665
 sdm_150,wire_length_um,2.90581e+06
+sdm_compact,bench_llr_per_kcycle,1000
+sdm_compact,cell_area_um2,857937
+sdm_compact,core_area_um2,1.90563e+06
+sdm_compact,die_area_um2,1.9701e+06
+sdm_compact,excepted_endpoints,8560
+sdm_compact,exceptions,16
+sdm_compact,hold_slack_ns,0.054569
+sdm_compact,max_delays_ns,7.5
+sdm_compact,period_ns,7.5
+sdm_compact,power_mw,36.5843
+sdm_compact,setup_slack_ns,0.808483
+sdm_compact,synth_cells,33812
+sdm_compact,timed_endpoints,40665
+sdm_compact,wire_length_um,2.92237e+06
