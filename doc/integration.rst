@@ -838,6 +838,179 @@ Test
     ``build/sdm_150/scan_chains.txt`` and checked by ``make scan-shift
     GRADE=150``), so pattern sets must come from this grade's netlist.
 
+The compact derivative
+----------------------
+
+The compact derivative ``sdm_compact`` is the 133 MHz block in a smaller
+die: the same RTL, function, registers, register port, clocks, port budgets,
+resets, test access, layers and pin edges, with its own outline, pin places,
+straps and layout. Build it with ``make GRADE=compact``; ``make handoff
+GRADE=compact`` writes its views into ``build/handoff_compact/`` with the
+same names as the block's. Use one layout's set together, because the
+models, netlists and parasitics of one do not describe the other. Its
+figures come from run 21's ``make signoff GRADE=compact``, and ``make
+handoff-abstract GRADE=compact`` compares its ``sdm.lef`` with its own pin
+table (``flow/pin_table_compact.txt``).
+
+Outline and pins
+    The die is 1,659.84 x 1,186.92 um (1.398:1), with the origin at the lower
+    left corner, against the block's 1,795.20 x 1,281.42 um. Every pin keeps
+    its edge, layer, shape and order.
+
+    ====== ====== ===== ============================ ============================
+    Edge   Layer  Pins  Span (um)                    Against the block
+    ====== ====== ===== ============================ ============================
+    west   Metal3 27    y 977.76 to 1,030.68         94.5 um lower
+    east   Metal3 53    y 931.56 to 1,004.64         94.5 um lower, on the new
+                                                     east edge (x 1,659.84)
+    south  Metal2 185   x 714.72 to 973.92           unchanged
+    ====== ====== ===== ============================ ============================
+
+    The west and east pins keep their distance from the north edge, so that
+    they stay beside the input FIFO and in the LLR FIFO's channel.
+    ``core_clk`` is at x 844.32 and ``cfg_clk`` at x 912.48, as in the
+    block. Of the 139 inputs, 102 give ``ANTENNAGATEAREA`` 0.1807 um2 and 23
+    give 0.1092 um2; ``core_clk`` gives 1.4508 um2 and ``cfg_clk`` 1.4066
+    um2, as in the block.
+
+Supplies
+    ============ ========== ====== =========== ===================================
+    Net          Layer      Straps Width (um)  Place
+    ============ ========== ====== =========== ===================================
+    VDD          TopMetal1  22     2.2         vertical, x 29.32 to 1,616.92
+                                               every 75.6 um, y 11.12 to 1,175.8
+    VSS          TopMetal1  21     2.2         vertical, x 67.12 to 1,579.12
+                                               every 75.6 um, y 10.71 to 1,176.21
+    ============ ========== ====== =========== ===================================
+
+    The straps stand where the block's first 43 stand, and end 94.5 um
+    lower. The block's last four straps (x from 1,654.72) have no
+    counterpart.
+
+Clocks, budgets, latency and crossings
+    As in the 133 MHz block: ``core_clk`` 7.5 ns, ``cfg_clk`` 20 ns, the
+    ``shift`` mode, the port budgets counted from the mean clock arrival,
+    L of 15 cycles with the same rule, and the crossing bounds of one
+    ``core_clk`` period. ``sdm_func.sdc`` and ``sdm_shift.sdc`` are the
+    block's.
+
+Boundary timing (``build/handoff_compact/boundary_timing.txt``, same terms as
+the block's table, worst port of each group; every model lies within 10 ps of
+the routed block):
+
+==================== ======================= =========== ===========
+Ports                Figure                  Slow (ns)   Fast (ns)
+==================== ======================= =========== ===========
+``sym_*`` inputs     setup                   -0.806      -0.238
+``sym_*`` inputs     hold                    1.897       0.847
+``llr_ready``        setup                   0.264       0.209
+``llr_ready``        hold                    1.480       0.695
+``reg_*`` inputs     setup                   1.001       0.742
+``reg_*`` inputs     hold                    0.498       0.233
+``bist_*`` inputs    setup                   -0.530      -0.149
+``bist_*`` inputs    hold                    1.874       0.852
+``sym_ready``        clock to output, late   3.156       1.307
+``sym_ready``        clock to output, early  2.841       1.176
+``llr_*`` outputs    clock to output, late   3.178       1.325
+``llr_*`` outputs    clock to output, early  2.685       1.123
+``reg_ack``,         clock to output, late   1.603       0.637
+``reg_rdata``
+``reg_ack``,         clock to output, early  1.312       0.524
+``reg_rdata``
+``bist_dout``        clock to output, late   4.144       1.631
+``bist_dout``        clock to output, early  2.970       1.239
+==================== ======================= =========== ===========
+
+Insertion delay (``make insertion-delay GRADE=compact``, ns from the clock
+pin, midway between the early and late arrival). Balance the flops at your
+side of each interface to these means:
+
+============================== ========= ========= =========
+Neighbour                      Clock     Slow (ns) Fast (ns)
+============================== ========= ========= =========
+carrier recovery (west)        core_clk  2.278     0.961
+decoder (east)                 core_clk  2.295     0.969
+register port master           cfg_clk   0.752     0.307
+============================== ========= ========= =========
+
+========== ============================ ====== ===== ===== ===== =====
+Clock      Sinks                        Corner Count Min   Mean  Max
+========== ============================ ====== ===== ===== ===== =====
+core_clk   all flops                    slow   7,368 2.194 2.282 2.364
+core_clk   all flops                    fast   7,368 0.925 0.969 1.006
+core_clk   symbol port flops            slow   27    2.268 2.278 2.303
+core_clk   symbol port clock gate       slow   1     1.608 1.608 1.608
+core_clk   LLR port flops               slow   64    2.263 2.295 2.302
+core_clk   LLR clock gates              slow   2     1.557 1.575 1.594
+core_clk   SRAM read-port clock pins    slow   10    1.754 1.848 1.893
+core_clk   SRAM write-port clock pins   slow   10    2.178 2.241 2.275
+cfg_clk    all flops                    slow   144   0.746 0.765 0.789
+cfg_clk    all flops                    fast   144   0.304 0.312 0.320
+cfg_clk    register port flops          slow   83    0.746 0.752 0.776
+cfg_clk    register port flops          fast   83    0.304 0.307 0.317
+cfg_clk    register port clock gate     slow   1     0.066 0.066 0.066
+========== ============================ ====== ===== ===== ===== =====
+
+The flops count the 58 spare flops. The sign-off report's mean over all
+``core_clk`` flops is 2.275 ns at the slow corner, its clock skew 0.171 ns
+and its port register skew 0.046 ns, and every sink lies within the 2.7 ns
+cap.
+
+Power and IR drop (the workload run at the typical corner, an estimate as for
+the block):
+
+======================== =========
+Part                     Power
+======================== =========
+clock network            9.49 mW
+sequential cells         16.25 mW
+combinational cells      6.79 mW
+SRAMs                    4.05 mW
+total                    36.58 mW
+======================== =========
+
+=========================================== ==========
+Full rate, 133 MHz                          Power
+=========================================== ==========
+power check                                 62.47 mW
+SRAM clock energy from the accesses         62.47 mW
+goal, each figure                           66.0 mW
+=========================================== ==========
+
+As in the block, the point and hit SRAMs' ports are enabled in every cycle
+of the full-rate window and the FIFOs' SRAMs are idle, so the two figures
+agree. Of the full-rate total the clock network draws 11.82 mW, the
+sequential cells 26.32 mW, the combinational cells 11.53 mW and the SRAMs
+12.80 mW. The static IR drop over the whole run is 0.864 mV on ``VDD``
+(0.072%) and 0.757 mV on ``VSS`` (0.063%); at the full-rate power it is
+1.16 mV on ``VDD`` (0.097%) and 1.11 mV on ``VSS`` (0.093%), against 3% for
+each rail.
+
+Test
+    The ``shift`` mode is the block's. The chains are stitched for this
+    layout (8 chains of 931 or 932 flops, listed in
+    ``build/sdm_compact/scan_chains.txt`` and checked by ``make scan-shift
+    GRADE=compact``), so pattern sets must come from its netlist. The
+    layout carries 58 spare groups (754 cells) on the block's 150 um grid,
+    against the block's 63.
+
+What a chip that used the block must change
+    - Make the block's place 1,659.84 x 1,186.92 um, and move the nets to
+      the west and east pins 94.5 um down and those to the east pins to the
+      new east edge. The south pins and every pin's order stay.
+    - Connect your TopMetal2 grid to the 43 straps, which end 94.5 um lower
+      than the block's, and drop the four eastern ones.
+    - Balance your side of each interface to the means above. At the slow
+      corner ``core_clk`` arrives 49 ps earlier than in the block at the
+      west interface and 41 ps earlier at the east, and ``cfg_clk`` 41 ps
+      later at the register port.
+    - Take the Liberty models, netlists and parasitics of this layout. The
+      netlists hold 44,557 cells, the five SRAMs included (the block's:
+      46,009), with 638 hold buffers against the block's 1,711.
+    - Scan patterns, the spare cells' places and names, and the antenna
+      figures come from this layout. The registers, ``ID`` and the
+      software interface are the block's.
+
 Changes since release 1.4
 -------------------------
 
