@@ -88,7 +88,7 @@ $(STAMPS)/cts.settings: SETTINGS = $(FAST_LIB_FILES) $(CTS_SETUP_MARGIN) $(HOLD_
 $(STAMPS)/route.settings: SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) \
 	$(SRAM_HOLD_MARGIN) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(RCX_RULES) $(HOLD_REPAIR_ROUTE)
 $(STAMPS)/eco.settings: SETTINGS = $(ECO_SKEW_BAND) $(ECO_PORT_BAND) $(ECO_REHANG_REACH) $(ECO_HOLD_ROUNDS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_SKEW_TOLERANCE) $(ECO_DRIVE_CELLS) $(ECO_CLOCK_SLEW_AIM) $(ECO_SLEW_CELLS) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
-$(STAMPS)/finish.settings: SETTINGS = $(FILL_CELLS) $(RCX_RULES) $(FINISH_FROM)
+$(STAMPS)/finish.settings: SETTINGS = $(FILL_CELLS) $(RCX_RULES) $(FINISH_FROM) $(FINISH_FILL)
 
 # Clock tree
 cts: $(RESULTS_DIR)/4_cts.odb
@@ -123,10 +123,12 @@ $(RESULTS_DIR)/eco.odb: $(call stamp,$(RESULTS_DIR)/5_route.odb flow/eco.tcl flo
 	cp $(RESULTS_DIR)/eco_$(ECO_ROUNDS).odb $@
 
 # Fill, final database, netlist and parasitics
-# The final database is the timing ECO's. FINISH_FROM = metal_eco finishes a metal-only
-# change on a base layout instead (flow/metal_eco.mk), which keeps the base's fill.
+# The final database is the timing ECO's, or the hold trim's where a grade names it.
+# FINISH_FROM = metal_eco finishes a metal-only change on a base layout instead
+# (flow/metal_eco.mk), which keeps the base's fill. FINISH_FILL is read when it is used,
+# because a make started by this one takes FINISH_FROM from the environment.
 FINISH_FROM ?= eco
-FINISH_FILL := $(if $(filter eco,$(FINISH_FROM)),1,0)
+FINISH_FILL = $(if $(filter metal_eco,$(FINISH_FROM)),0,1)
 export FINISH_FROM FINISH_FILL
 
 finish: $(RESULTS_DIR)/final.odb
