@@ -740,11 +740,13 @@ strap pitch against IR, the tree's reach and spares against the macros.
        area is the area outside the macros (81.8% of the block's, not
        85.6%). Redone, the tightest area stands at 98 to 106%.
      - high
-     - The plan redoes the estimate (98%) and accepts a trial only with no
-       edge over capacity and its tightest area near 90% at global
-       routing. The trials then find the hot spots in the logic beside the
-       register file and the SRAMs, and the derivative places with timing
-       and routability aims and a target density of 0.68.
+     - The plan redoes the estimate (98%) and asks for no edge over
+       capacity and a tightest area of 90% or less at global routing. The
+       trials found the hot spots in the multiplexers beside the register
+       file and at the SRAMs' pins. The derivative places with timing and
+       routability aims at a target density of 0.68 and ends with no edge
+       over capacity, but at 95%, since no trial came under 94%. This
+       stays a listed open point.
      - global routing of each trial (runs, Run 21), and ``make
        goals-check`` in ``make signoff GRADE=compact`` (no overflow after
        the route stage's repair)
@@ -791,7 +793,9 @@ strap pitch against IR, the tree's reach and spares against the macros.
      - The floorplan depends on a stamp of the pin table that make writes
        when its recipe runs, and the table's name is one of the
        floorplan's settings.
-     - ``make -n floorplan GRADE=compact`` after a change to the table
+     - ``make floorplan GRADE=compact``, which ran the floorplan again
+       when the table took its straps from the abstract and did nothing
+       on a second call (runs, Run 21)
    * - 58
      - The plan leaves out the lock's limits, run 20's digests of both
        grades, ``SDM_GRADE`` 133, the derivative's goals and its own checks.

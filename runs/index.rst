@@ -39,6 +39,16 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 19  bbd568a 150 cand. m    +0.254   0        +0.093    0 j      0     1,313,797  r19_bypass
 20  23eb5f1 133 release n  +0.482   0        +0.058    0        0     1,313,510  r20_release
 20  23eb5f1 150 release n  +0.254   0        +0.093    0 j      0     1,313,797  r20_release
+21  (trial) compact T1 o   +0.669   0        -         1        -     -          r21_compact
+21  (trial) compact T3 o   +0.757   0        -         1        -     -          r21_compact
+21  (trial) compact T4 o   +0.789   0        -         1        -     -          r21_compact
+21  (trial) compact T5 o   +0.626   0        -         1        -     -          r21_compact
+21  (trial) compact T8 o   +0.732   0        -         0        -     -          r21_compact
+21  (trial) compact T6 o   +0.785   0        +0.062    0        0     1,306,287  r21_compact
+21  283f8a8 compact rec. o +0.808   0        +0.055    0        0     1,300,524  r21_compact
+21  88314ec 133 release o  +0.482   0        +0.058    0        0     1,313,510  r21_compact
+21  88314ec 150 release o  +0.254   0        +0.093    0 j      0     1,313,797  r21_compact
+21  88314ec compact rel. o +0.808   0        +0.055    0        0     1,300,524  r21_compact
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -81,4 +91,11 @@ runs three ECO rounds, and every own check passed in both grades (the 133 MHz
 layout is 430b9cc's, byte for byte). (n) Run 20 is release 1.5: both grades from
 one commit on the locked bench that checks the latency, with layouts equal
 to run 19's; ``make signoff`` ended SIGNOFF PASS with every own check
-passing, and ``make release`` passed the release bars, in both grades.
+passing, and ``make release`` passed the release bars, in both grades. (o) Run 21 is
+release 1.6: the compact derivative in a die of 1,659.84 x 1,186.92 um. Its
+placement trials stopped at global routing, where the WNS and the edges over
+capacity are the router's before its repair; T6, whose settings the
+derivative keeps, was also routed and signed off without the hold buffer
+trim (SIGNOFF FAIL on the record check alone, as no row existed), and the
+record run on the final layout inputs, with the trim, passed. At 88314ec
+``make signoff`` and ``make release`` passed in all three configurations.
