@@ -264,8 +264,10 @@ and ``make handoff-abstract GRADE=compact`` found no difference from
 ``flow/pin_table_compact.txt`` (267 pins, 308 shapes, 43 straps).
 
 The test command, ``.ci/run``, passed on a fresh clone of commit 283f8a8
-with an empty home folder in 510 s (8 minutes 30 seconds); the derivative's
-part (``make ci-compact``) took about 90 s of it. Its first run, on commit
+with an empty home folder in 510 s (8 minutes 30 seconds), and on a fresh
+clone of commit 34c6d4a (the release's documents) in 520 s on an idle
+machine; the derivative's part (``make ci-compact``) takes about 90 s of
+it. Its first run, on commit
 68e64e3, failed in ``check-floorplan-fault``: the die fault of 1,700 um at
 1.4:1 narrowed the 133 MHz grade's die, which no check held, and passed.
 Commit 283f8a8 holds every grade's die to its largest and makes the fault
