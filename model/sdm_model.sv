@@ -421,7 +421,8 @@ package sdm_model_pkg;
           for (int g = 0; g < 8; g++)
             if (ring_hits[g] != 0) begin
               refresh_pending[g] = 1;
-              refresh_weight[g] = (variance[g] <= 4096) ? 255 : (1 << 20) / variance[g];
+              // a variance above 2^20 gives the least weight, 1, so that distance still counts
+              refresh_weight[g] = (variance[g] <= 4096) ? 255 : (variance[g] > (1 << 20)) ? 1 : (1 << 20) / variance[g];
             end
           refresh_at = issued + REFRESH_DELAY;
         end

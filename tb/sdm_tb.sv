@@ -1391,6 +1391,7 @@ module sdm_tb;
 
   // 6: weight refresh boundary and a weight write while a refresh is pending
   task automatic test_refresh();
+    logic [31:0] weight;
     ring_step = 3;
     llr_shift = 10;
     load_shape(32, 64);
@@ -1441,6 +1442,20 @@ module sdm_tb;
     send(600);
     drain();
     check_weights();
+
+    // 8PSK at radius 95, so that a snapshot symbol at the origin sets v to about 1,149,000
+    $display("[%0.1f ns] snapshot variance above 2^20", $realtime);
+    ring_step = 0;
+    load_shape(8, 32);
+    tracked_since = 0;
+    send_until_tracked(1023);
+    send_symbol(0, 0, 0, track_modcod);
+    tracked_since++;
+    send(560);
+    drain();
+    check_weights();
+    read(ADDR_WEIGHT, weight);
+    if (weight !== 32'd1) fail($sformatf("RING_WEIGHT(0) %0d after a snapshot variance above 2^20, expected 1", weight));
   endtask
 
   // STATUS of a drained, idle block
