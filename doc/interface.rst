@@ -433,8 +433,10 @@ Ring variance
 Weight refresh
     Tracked symbols are counted from reset. After the update of every
     1,024th one (the snapshot symbol), each ring's variance is copied, and
-    its new weight is ``255`` when ``v <= 4096``, else ``floor(2^20 / v)``.
-    A ring whose hit count is 0 at the snapshot keeps its weight. The new
+    its new weight is ``255`` when ``v <= 4096``, ``1`` when ``v > 2^20``
+    (the least weight, so that distance still counts among the ring's
+    candidates), else ``floor(2^20 / v)``. A weight of 0 written by software
+    stays as written. A ring whose hit count is 0 at the snapshot keeps its weight. The new
     weights are used from the 512th symbol after the snapshot symbol on
     (snapshot symbol n, first user n + 512), counted in issued symbols of
     any kind. Until then the old weights stay in use. A write to

@@ -271,6 +271,8 @@ module sdm_ring_stats
   end
 
   // Divide 2^20 by each snapshot variance, one quotient bit per cycle
+  // The weight is 255 for a variance up to 4096 and 1, the least weight, above 2^20, where
+  // the quotient is 0, so that distance still counts among the ring's candidates.
   logic        divide_busy;
   logic [2:0]  divide_ring;
   logic [3:0]  divide_step;
@@ -286,7 +288,8 @@ module sdm_ring_stats
   assign remainder_doubled = {remainder, 1'b0};
   assign fits              = remainder_doubled >= {1'b0, divisor};
   assign divide_done       = divide_busy & (divide_step == 4'd8);
-  assign divide_result     = (divisor <= 24'd4096) ? 8'd255 : {quotient, fits};
+  assign divide_result     = (divisor <= 24'd4096)    ? 8'd255 :
+                             (divisor >  24'd1048576) ? 8'd1   : {quotient, fits};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
