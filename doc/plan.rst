@@ -50,9 +50,10 @@ BIST access           ``sdm_bist``           registers the BIST port and steers 
                                              one memory port
 memory wrappers       ``sdm_sram_256x32``,   the macros, with their outputs registered
                       ``sdm_sram_256x16``
-cell wrappers         ``sdm_clock_gate``,    the clock-gate cell, the two-flop
-                      ``sdm_sync``,          synchronizer and the reset
-                      ``sdm_reset_sync``     synchronizer
+cell wrappers         ``sdm_clock_gate``,    the clock-gate cell, alone and open in
+                      ``sdm_clock_gate_rst`` the reset for registers with a reset,
+                      ``sdm_sync``,          the two-flop synchronizer and the
+                      ``sdm_reset_sync``     reset synchronizer
 ===================== ====================== ==========================================
 
 ``LANES`` (3 to 5) sets the number of candidates and so the size. It is 3,
@@ -103,7 +104,14 @@ Cycle   Stage     Work
 13      Q         rounded mean enters the commit queue
 ======= ========= ==========================================================
 
-Data registers load only behind a valid bit, through clock gates.
+Data registers load only behind a valid bit, through clock gates. The
+registers that have a reset and sit behind a gate (the register map, the
+register file and the ring state) take ``sdm_clock_gate_rst``, whose gate
+also opens while the core reset holds. They then see clock edges under the
+reset and start from their reset values whatever state the flops powered up
+in: a simulator applies an asynchronous reset at its falling edge or at a
+clock edge, and a reset synchronizer that powers up low gives no falling
+edge. The other gates load registers without a reset and stay closed.
 
 A symbol accepted at edge a into an empty input FIFO is passed from the pin
 register into the prefetch buffer at edge a + 1 and can issue at a + 2. Its

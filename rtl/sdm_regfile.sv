@@ -40,22 +40,25 @@ module sdm_regfile #(
 
     assign selected = write_index == 7'(k);
 
-    sdm_clock_gate u_i_gate (
+    sdm_clock_gate_rst u_i_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_centroid & selected),
       .test_enable (scan_en),
       .gated_clk   (i_clk)
     );
 
-    sdm_clock_gate u_q_gate (
+    sdm_clock_gate_rst u_q_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_centroid & selected),
       .test_enable (scan_en),
       .gated_clk   (q_clk)
     );
 
-    sdm_clock_gate u_label_gate (
+    sdm_clock_gate_rst u_label_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_label & selected),
       .test_enable (scan_en),
       .gated_clk   (label_clk)

@@ -207,8 +207,9 @@ module sdm_regs #(
     end
   end
 
-  sdm_clock_gate u_place_gate (
+  sdm_clock_gate_rst u_place_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (issue_slot | config_land),
     .test_enable (scan_en),
     .gated_clk   (place_clk)
@@ -225,8 +226,9 @@ module sdm_regs #(
   // CTRL
   logic ctrl_clk;
 
-  sdm_clock_gate u_ctrl_gate (
+  sdm_clock_gate_rst u_ctrl_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (config_land & is_ctrl),
     .test_enable (scan_en),
     .gated_clk   (ctrl_clk)
@@ -247,8 +249,9 @@ module sdm_regs #(
   // MODE
   logic mode_clk;
 
-  sdm_clock_gate u_mode_gate (
+  sdm_clock_gate_rst u_mode_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (config_land & is_mode),
     .test_enable (scan_en),
     .gated_clk   (mode_clk)
@@ -285,8 +288,9 @@ module sdm_regs #(
     logic [15:0] radius2;
     logic [15:0] threshold;
 
-    sdm_clock_gate u_geom_gate (
+    sdm_clock_gate_rst u_geom_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (config_land & is_geom & (access_addr[2:0] == 3'(r))),
       .test_enable (scan_en),
       .gated_clk   (geom_clk)
@@ -304,8 +308,9 @@ module sdm_regs #(
       end
     end
 
-    sdm_clock_gate u_radius_gate (
+    sdm_clock_gate_rst u_radius_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (config_land & is_radius & (access_addr[2:0] == 3'(r))),
       .test_enable (scan_en),
       .gated_clk   (radius_clk)
@@ -384,8 +389,9 @@ module sdm_regs #(
 
   assign read_value = access_we ? 32'd0 : (is_slot ? slot_rdata : direct_value);
 
-  sdm_clock_gate u_rdata_gate (
+  sdm_clock_gate_rst u_rdata_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (done),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)

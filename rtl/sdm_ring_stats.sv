@@ -222,15 +222,17 @@ module sdm_ring_stats
     assign hit   = u2_update & (u2_ring == 3'(r));
     assign clear = weight_write & (weight_ring == 3'(r));
 
-    sdm_clock_gate u_variance_gate (
+    sdm_clock_gate_rst u_variance_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (hit),
       .test_enable (scan_en),
       .gated_clk   (variance_clk)
     );
 
-    sdm_clock_gate u_hits_gate (
+    sdm_clock_gate_rst u_hits_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (hit | clear),
       .test_enable (scan_en),
       .gated_clk   (hits_clk)
@@ -360,8 +362,9 @@ module sdm_ring_stats
 
     assign load = (weight_write & (weight_ring == 3'(r))) | (switch_now & pending[r]);
 
-    sdm_clock_gate u_weight_gate (
+    sdm_clock_gate_rst u_weight_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (weight_clk)
