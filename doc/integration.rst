@@ -190,8 +190,10 @@ Ports                               Clock       Input     Output    Mode
 ``scan_en``                         core_clk    20 ns     none      shift
 =================================== =========== ========= ========= =======
 
-At 7.5 ns, carrier recovery keeps 4.1 ns of the cycle for its own side of
-the symbol port, and the decoder 3.75 ns of the LLR port.
+An input or output delay is the neighbour's part of the cycle. Carrier
+recovery keeps 3.4 ns of the symbol port and the decoder 3.75 ns of the LLR
+port in both grades, which leaves the block 4.1 ns and 3.75 ns of them at
+7.5 ns.
 
 Both modes limit the transition on every data net to 0.64 ns and on every
 pin of both clock trees, the clock pins included, to 0.2 ns. The models give
@@ -696,8 +698,9 @@ Port budgets
     the 133 MHz grade: ``sym_*`` and ``sym_ready`` 3.4 ns, ``llr_*`` and
     ``llr_ready`` 3.75 ns, the register port 8 ns each way, the BIST port
     3.75 ns, and the scan ports as in the table of Clocks and constraints.
-    At 6.666 ns, carrier recovery keeps 3.27 ns of the cycle for its own
-    side, and the decoder 2.92 ns.
+    Carrier recovery keeps 3.4 ns of the symbol port and the decoder
+    3.75 ns of the LLR port, which leaves the block 3.27 ns and 2.92 ns of
+    them at 6.666 ns.
 
 Latency
     L is 15 cycles, as in the 133 MHz grade, and the rule is the same (see

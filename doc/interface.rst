@@ -195,21 +195,25 @@ LLR FIFO
 
 Register accesses
     The core captures a request through synchronizers, so its edge depends
-    on the phase of ``cfg_clk``. The block raises its request to the core
-    at a rising edge of ``cfg_clk``: the third one at which it sees
-    ``reg_req`` high, and not before the fourth after the one that raised
-    the previous access's ``reg_ack``, nor before the third after the first
-    one that follows the end of the previous service. The core captures
-    the request at the second ``core_clk`` edge after the first one at or
-    after that rising edge. A service ends at the second ``core_clk`` edge
-    after the first one at or after the rising edge of ``cfg_clk`` that
-    follows the one that raised ``reg_ack``. A ``cfg_rst_n`` that cuts an
-    access off keeps it where the core had captured the request by the edge
-    after the first one at or after the fall of ``cfg_rst_n``, and drops it
-    otherwise; the service of a kept direct read then ends at the edge
-    after its capture, a slot access's 15 edges after it, and a
-    configuration write's when it lands. Direct reads and writes that are
-    ignored take no issue edge.
+    on the phase of ``cfg_clk``. The block raises its request to the core at
+    a rising edge of ``cfg_clk``: the third one at which it sees ``reg_req``
+    high, and not before the fourth after the one that raised the previous
+    access's ``reg_ack``, nor before the third after the first one that
+    follows the end of the previous service. The core captures the request
+    at the second ``core_clk`` edge after the first one at or after that
+    rising edge. A service ends at the second ``core_clk`` edge after the
+    first one at or after the rising edge of ``cfg_clk`` that follows the
+    one that raised ``reg_ack``. The block raises ``reg_ack`` at the fourth
+    rising edge of ``cfg_clk`` after the ``core_clk`` edge that ends the
+    access in the core: the edge after the capture for a direct read or an
+    ignored write, the 15th edge after it for a slot access, and the landing
+    edge for a configuration write. Only edges from the third after a rise
+    of ``core_rst_n`` count. A ``cfg_rst_n`` that cuts an access off keeps
+    it where the core had captured the request by the edge after the first
+    one at or after the fall of ``cfg_rst_n``, and drops it otherwise; the
+    service of a kept direct read then ends at the edge after its capture, a
+    slot access's 15 edges after it, and a configuration write's when it
+    lands. Direct reads and writes that are ignored take no issue edge.
 
     Both crossings pass synchronizers, and where the two clocks' edges lie
     close together a synchronizer takes one edge more. This is the one
@@ -220,9 +224,14 @@ Register accesses
 
 Resets
     ``core_rst_n`` empties both FIFOs and the pipeline, so the words that
-    had not appeared are lost, and ``run`` is 0 again. A request that the
-    port still holds is captured again after the reset, no earlier than
-    the third edge after the reset ends.
+    had not appeared are lost, and ``run`` is 0 again. After ``core_rst_n``
+    rises, a request that the block had raised before the reset is
+    captured at the fourth ``core_clk`` edge after the first one at or
+    after the rise, and for any other request the rise counts as the end of
+    the previous service. After ``cfg_rst_n`` rises, the block sees
+    ``reg_req`` from the third rising edge of ``cfg_clk`` on. ``sym_ready``
+    rises at the second ``core_clk`` edge after the first one after
+    ``core_rst_n`` rises.
 
 What holds a word back, as cycles that the ports show
     ``run`` low holds every symbol for as long as it lasts, and ``hold``
@@ -292,12 +301,14 @@ Symbol and LLR streams
 
 Capacity
     The input FIFO holds 260 words: 256 in its SRAM and 4 in its prefetch
-    buffer. ``sym_ready`` counts the words in the SRAM, the word in the pin
-    register and the word that the edge may take, so the SRAM never
-    overflows. The LLR FIFO holds 261 words: 256 in its SRAMs, 3 in its
-    prefetch buffer, the skid entry and the output register. A symbol issues
-    only while fewer than 261 issued symbols' words have not been taken, so
-    every issued symbol has a place for its word.
+    buffer. At every edge ``sym_ready`` is set when the words in the SRAM,
+    the word in the pin register and ``sym_ready`` itself, as they stood
+    before that edge, are fewer than 256, so the SRAM never overflows. A
+    word leaves the SRAM's count at the edge that starts its read. The LLR
+    FIFO holds 261 words: 256 in its SRAMs, 3 in its prefetch buffer, the
+    skid entry and the output register. A symbol issues only while fewer
+    than 261 issued symbols' words have not been taken, so every issued
+    symbol has a place for its word.
 
 Register port
     You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``,
@@ -305,9 +316,9 @@ Register port
     ``reg_ack`` is high for exactly one cycle, and ``reg_rdata`` carries the
     read data in that cycle (zero after a write). After the edge at which
     you see ``reg_ack`` you lower ``reg_req``, or keep it high with the next
-    request's address and data. An access takes at least eight ``cfg_clk``
-    cycles. Addresses that the map below does not name read as zero and
-    ignore writes, and are acknowledged like any other.
+    request's address and data. Addresses that the map below does not name
+    read as zero and ignore writes, and are acknowledged like any other.
+    ``cfg_clk`` may stop between accesses, with ``reg_req`` low.
 
 Function
 --------
@@ -436,10 +447,11 @@ Weight refresh
     its new weight is ``255`` when ``v <= 4096``, ``1`` when ``v > 2^20``
     (the least weight, so that distance still counts among the ring's
     candidates), else ``floor(2^20 / v)``. A weight of 0 written by software
-    stays as written. A ring whose hit count is 0 at the snapshot keeps its weight. The new
-    weights are used from the 512th symbol after the snapshot symbol on
-    (snapshot symbol n, first user n + 512), counted in issued symbols of
-    any kind. Until then the old weights stay in use. A write to
+    stays as written. A ring whose hit count is 0 at the snapshot keeps its
+    weight. The new weights are used from the 512th symbol after the
+    snapshot symbol on (snapshot symbol n, first user n + 512), counted in
+    issued symbols of any kind. Until then the old weights stay in use. A
+    ``RING_WEIGHT`` read returns the weight in use. A write to
     ``RING_WEIGHT(r)`` takes effect at once, cancels ring r's pending
     refresh, clears g of ring r (so that its variance restarts on the next
     hit), and restarts the count of 1,024 tracked symbols.
@@ -454,7 +466,9 @@ access, and symbols after it see its effect. Three kinds exist.
 Direct read
     Reads of ``ID``, ``CTRL``, ``STATUS``, ``PLACE``, ``MODE``,
     ``RING_GEOM`` and ``RING_RADIUS`` return the register's value at once
-    and do not enter the stream.
+    and do not enter the stream. Reads of addresses that the map does not
+    name are direct reads. A direct read, and a write that is ignored, is
+    served at the edge after its capture.
 
 Slot access
     Readbacks of state (``POINT``, ``POINT_HITS``, ``POINT_PUB``,
@@ -485,7 +499,9 @@ at a time.
 Issue control
     Symbols issue while ``run`` is 1. When ``hold`` is 1, issue stops in
     front of the next symbol with ``sym_frame_start`` set, and
-    ``STATUS.held`` rises. That symbol and the symbols behind it wait in the
+    ``STATUS.held`` rises. ``STATUS.held`` is 1 while ``hold`` is 1 and the
+    word at the head of the prefetch buffer starts a frame, whatever
+    ``run`` is. That symbol and the symbols behind it wait in the
     input FIFO, and register accesses are still served. Clearing ``hold``
     lets it go. This lets you rewrite a whole constellation between two
     frames. A symbol also waits until the LLR FIFO has room for its word.
@@ -532,6 +548,14 @@ Address     Name             Kind  Fields
 
 r is 0 to 7 and k is 0 to 127. Writes to read-only registers are
 acknowledged and ignored. ``count`` 0 stands for 64.
+
+Idle and refresh flags
+    ``STATUS`` [1] is 1 when every accepted symbol has issued, [2] when the
+    decoder has taken the word of every issued symbol. [3] is set at the
+    14th edge after the snapshot symbol's issue edge and cleared at the 7th
+    edge after the issue edge of the 511th symbol after it, or at the
+    landing of a ``RING_WEIGHT`` write that cancels the last pending ring.
+    A read returns bits 0 to 3 as they stood before the edge that serves it.
 
 LLR stall flag
     ``STATUS.llr_stalled`` tells you that the decoder held the LLR stream

@@ -150,9 +150,10 @@ and the write port is free. It clears the queued entries of its point,
 remembers the point, and marks every item between R and U2, so that an
 entry of that point from an earlier symbol is emptied when it reaches Q. In
 U2 it writes the memories and loads the forwarding register like an update.
-Because a register access takes at least eight ``cfg_clk`` cycles (21
-``core_clk`` cycles), two point writes are always more than 12 cycles
-apart, and one register for the last point is enough. A configuration write
+Because the core captures a register access only after the service of the
+one before has ended, and a slot access's service ends 15 edges after its
+capture, two point writes are always more than 12 cycles apart, and one
+register for the last point is enough. A configuration write
 stops symbol issue until no symbol is left between issue and U2, then lands.
 
 The weight refresh is counted in symbols at R: the 1,024th tracked symbol to
