@@ -415,9 +415,10 @@ if {$::env(ECO_ROUND) < $::env(ECO_ROUNDS)} {
 # gate, or of no gate, within ECO_REHANG_REACH of it, that has fewer than eight loads and
 # whose loads arrive nearer the target; where the flop's leaf is the gate's only one, the
 # gate's clock pin moves to a leaf of the tap trees instead, and its flops with it. A sink
-# arrives at a new leaf as that leaf's loads do, plus the gate's own delay for a gate. An
-# early sink that finds no leaf takes a delay buffer of one of CTS_DELAY_CELLS, the size
-# that brings it nearest the target on the estimated new wires, or none. The next round
+# arrives at a new leaf as that leaf's loads do, plus the gate's own delay for a gate, and
+# no leaf takes a sink whose load would bring its edge past the clock slew aim. An early
+# sink that finds no leaf takes a delay buffer of one of CTS_DELAY_CELLS, the size that
+# brings it nearest the target on the estimated new wires, or none. The next round
 # extracts the new wires, sizes the buffers again and repairs.
 set rehung 0
 if {$::env(ECO_ROUND) < $::env(ECO_ROUNDS)} {
@@ -545,6 +546,19 @@ if {$::env(ECO_ROUND) < $::env(ECO_ROUNDS)} {
                 set best_arrival $new_arrival
             }
         }
+        # a leaf whose edge would pass the clock slew aim with the new load is no move
+        if {$best ne ""} {
+            set to_net [lindex [dict get $leaves $best] 0]
+            $sink disconnect
+            $sink connect $to_net
+            if {[buffer_slew [[$to_net getFirstOutput] getInst]] > $::env(ECO_CLOCK_SLEW_AIM)} {
+                $sink disconnect
+                $sink connect $from
+                puts [format "eco: %s finds no move to %s, which would pass the clock slew aim" \
+                    [expr {$sink eq $iterm ? $name : "$gate/CLK"}] $best]
+                set best ""
+            }
+        }
         if {$best eq "" && $arrival < $target} {
             # an early sink with no leaf takes a delay buffer of the size that brings it
             # nearest the target, or none where no size brings it nearer
@@ -589,17 +603,6 @@ if {$::env(ECO_ROUND) < $::env(ECO_ROUNDS)} {
         if {$best eq ""} {
             puts [format "eco: %s stays %+.3f ns off the target, no leaf within %.0f um brings it nearer" \
                 [expr {$sink eq $iterm ? $name : "$gate/CLK"}] [expr {$arrival - $target}] $reach]
-            continue
-        }
-        set to_net [lindex [dict get $leaves $best] 0]
-        $sink disconnect
-        $sink connect $to_net
-        # the leaf's edge must stay within the clock slew aim with the new load
-        if {[buffer_slew [[$to_net getFirstOutput] getInst]] > $::env(ECO_CLOCK_SLEW_AIM)} {
-            $sink disconnect
-            $sink connect $from
-            puts [format "eco: %s stays %+.3f ns off the target, %s would pass the clock slew aim" \
-                [expr {$sink eq $iterm ? $name : "$gate/CLK"}] [expr {$arrival - $target}] $best]
             continue
         }
         dict set leaves $best [lreplace [dict get $leaves $best] 1 1 [expr {[lindex [dict get $leaves $best] 1] + 1}]]
