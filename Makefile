@@ -295,6 +295,7 @@ include scripts/hold_buffers.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/bench.mk
+include tools/reset_starts.mk
 include tools/phase_fault.mk
 include tools/bypass_fault.mk
 
@@ -308,14 +309,14 @@ include flow/hold_trim.mk
 # The function checks of both grades first (the bench sets the cfg_clk phase against core_clk
 # and so behaves differently at each period), the crossing sections of their bench runs and
 # the fixed-phase fault, the stream FIFOs' bypass faults at 6.666 ns, the bench at other lane
-# counts, then the flow through placement with its checks, the equivalence of the placed
+# counts, the reset from 100 random start states with its fault, then the flow through placement with its checks, the equivalence of the placed
 # netlist, the early sign-off run and the reset check, and the compact derivative's flow
 # through placement with its own checks.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-grade-150 ci-phase-sections
 ci: ci-function ci-grade-150 ci-phase-sections bench-phase-fault bypass-faults bypass-faults-fault bench-lanes bench-lanes-fault \
-	ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault ci-compact
+	reset-starts reset-starts-fault ci-flow check-floorplan-fault equivalence early xcheck xcheck-fault ci-compact
 	@echo "ci: every step passed"
 
 # The compact derivative's flow through placement, with its floorplan checks held to its own
