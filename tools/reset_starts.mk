@@ -3,15 +3,17 @@
 # they act on any start state, and the sign-off command runs it from one random start
 # (+verilator+rand+reset+2 +verilator+seed+10). This check builds the bench as bench-lanes
 # does, at the block's own lane count, and runs that entry from RESET_STARTS random starts,
-# each with its own +verilator+seed. Every start must pass. The fault target builds it on a
-# copy of the RTL whose reset-open clock gates stay closed in the reset
-# (tests/faults/reset_gate_closed.patch), which must fail from at least one start.
+# each with its own +verilator+seed. Every start must pass. The fault target builds it on
+# copies of the RTL with one fault each, and every one must fail from at least one start:
+# the reset-open clock gates kept closed in the reset, and CTRL.freeze without its reset,
+# a mutant that the sign-off command's draw at 6.666 ns does not catch.
 
 RESET_STARTS ?= 100
 RESET_STARTS_JOBS ?= 4
 RESET_STARTS_TIMEOUT ?= 120
 RESET_STARTS_DIR ?= $(BUILD)/reset-starts
 RESET_STARTS_FAULT_DIR ?= $(BUILD)/reset-starts-fault
+RESET_STARTS_FAULTS ?= reset_gate_closed freeze_lost_reset
 RESET_STARTS_RUN = $(call DESIGN_FIELD,[a for a in d["bench"]["plusargs"] if "+test=both_resets" in a.split()][0])
 
 # Build the bench from the sources in folder $(1) into $(2)
@@ -59,19 +61,28 @@ reset-starts:
 	$(call reset_starts_run,$(RESET_STARTS_DIR))
 
 reset-starts-fault:
-	@rm -rf $(RESET_STARTS_FAULT_DIR) && mkdir -p $(RESET_STARTS_FAULT_DIR)/src
-	@cp -r rtl tb model $(RESET_STARTS_FAULT_DIR)/src/
-	@patch -s -d $(RESET_STARTS_FAULT_DIR)/src -p1 < tests/faults/reset_gate_closed.patch
-	@if cmp -s rtl/sdm_clock_gate.sv $(RESET_STARTS_FAULT_DIR)/src/rtl/sdm_clock_gate.sv; then \
-	  echo "reset-starts-fault: the patch changed nothing"; exit 1; fi
-	@echo "reset-starts-fault: building the bench on RTL whose reset-open gates stay closed"
-	$(call reset_starts_build,$(RESET_STARTS_FAULT_DIR)/src,$(RESET_STARTS_FAULT_DIR))
+	@for fault in $(RESET_STARTS_FAULTS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-starts-fault-one RESET_STARTS_FAULT=$$fault || exit 1; \
+	done
+
+# One fault: the bench built on a patched copy of the RTL must fail from some start
+.PHONY: reset-starts-fault-one
+reset-starts-fault-one:
+	@rm -rf $(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT) && mkdir -p $(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT)/src
+	@cp -r rtl tb model $(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT)/src/
+	@patch -s -d $(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT)/src -p1 < tests/faults/$(RESET_STARTS_FAULT).patch
+	@if diff -rq rtl $(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT)/src/rtl > /dev/null; then \
+	  echo "reset-starts-fault: $(RESET_STARTS_FAULT): the patch changed nothing"; exit 1; fi
+	@echo "reset-starts-fault: $(RESET_STARTS_FAULT): building the bench ($$(head -n 1 tests/faults/$(RESET_STARTS_FAULT).patch))"
+	$(call reset_starts_build,$(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT)/src,$(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT))
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-starts-only \
-	    RESET_STARTS_ONLY_DIR=$(RESET_STARTS_FAULT_DIR) > $(RESET_STARTS_FAULT_DIR)/run.log 2>&1; then \
-	  cat $(RESET_STARTS_FAULT_DIR)/run.log; echo "reset-starts-fault: the check passed on a bad input"; exit 1; fi
-	@grep '^reset-starts: FAIL' $(RESET_STARTS_FAULT_DIR)/run.log || \
-	  { cat $(RESET_STARTS_FAULT_DIR)/run.log; echo "reset-starts-fault: the check ended without its result line"; exit 1; }
-	@echo "reset-starts-fault: failed as expected"
+	    RESET_STARTS_ONLY_DIR=$(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT) > $(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT)/run.log 2>&1; then \
+	  cat $(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT)/run.log; \
+	  echo "reset-starts-fault: $(RESET_STARTS_FAULT): the check passed on a bad input"; exit 1; fi
+	@grep '^reset-starts: FAIL' $(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT)/run.log || \
+	  { cat $(RESET_STARTS_FAULT_DIR)/$(RESET_STARTS_FAULT)/run.log; \
+	    echo "reset-starts-fault: $(RESET_STARTS_FAULT): the check ended without its result line"; exit 1; }
+	@echo "reset-starts-fault: $(RESET_STARTS_FAULT): failed as expected"
 
 # The runs alone, on a bench already built in RESET_STARTS_ONLY_DIR
 .PHONY: reset-starts-only
