@@ -19,12 +19,15 @@ CHECK_DIE_MAX := 1660 1190
 
 # Placement: three sites of padding on either side of the register file's cells, a target
 # density of 0.68, and the second placement driven by timing and by routability, aiming at
-# 90% of the routing capacity (doc/plan.rst, Compact derivative; runs/r21_compact.rst)
+# 85% of the routing capacity (doc/plan.rst, Compact derivative; runs/r21_compact.rst). At 90%
+# release 1.7's netlist left one gcell edge one track over at the LLR FIFO's south-west corner
+# after the route stage's repair; at 85% none is over and the tightest area falls from 94% to
+# 92% (runs/r22_release.rst).
 PLACE_DENSITY := 0.68
 PLACE_PADDING_SITES := 3
 PLACE_SKIP_IO := 0
 PLACE_ROUTABILITY_DRIVEN := 1
-PLACE_ROUTABILITY_TARGET := 0.9
+PLACE_ROUTABILITY_TARGET := 0.85
 
 # Hold buffers: the routed database's hold buffers are taken out where the extracted timing
 # keeps each endpoint within the hold margins (flow/hold_trim.mk), and the finish stage
