@@ -29,6 +29,11 @@ PLACE_SKIP_IO := 0
 PLACE_ROUTABILITY_DRIVEN := 1
 PLACE_ROUTABILITY_TARGET := 0.85
 
+# Timing ECO: three rounds, as in the 150 MHz grade. With two, a clock leaf that the last
+# round left alone reached 0.2028 ns at the slow corner against the clock-path limit of
+# 0.2 ns; the second of three rounds strengthens it (runs/r22_release.rst).
+ECO_ROUNDS := 3
+
 # Hold buffers: the routed database's hold buffers are taken out where the extracted timing
 # keeps each endpoint within the hold margins (flow/hold_trim.mk), and the finish stage
 # reads the trimmed database
