@@ -28,16 +28,16 @@ sdm_150,synth_cells,34449
 sdm_150,timed_endpoints,40665
 sdm_150,wire_length_um,2.92955e+06
 sdm_compact,bench_llr_per_kcycle,1000
-sdm_compact,cell_area_um2,859372
+sdm_compact,cell_area_um2,859169
 sdm_compact,core_area_um2,1.90563e+06
 sdm_compact,die_area_um2,1.9701e+06
 sdm_compact,excepted_endpoints,9416
 sdm_compact,exceptions,16
-sdm_compact,hold_slack_ns,0.056078
+sdm_compact,hold_slack_ns,0.055748
 sdm_compact,max_delays_ns,7.5
 sdm_compact,period_ns,7.5
-sdm_compact,power_mw,35.9445
-sdm_compact,setup_slack_ns,0.67983
+sdm_compact,power_mw,35.9307
+sdm_compact,setup_slack_ns,0.679875
 sdm_compact,synth_cells,33996
 sdm_compact,timed_endpoints,40665
-sdm_compact,wire_length_um,2.92909e+06
+sdm_compact,wire_length_um,2.92907e+06
