@@ -11,17 +11,19 @@ registers and their behaviour are in the interface document (Demapper
 interface), and the implementation is in the design plan (Demapper design
 plan).
 
-This is the guide of release 1.5. Both grades have the same outline, pins,
+This is the guide of release 1.7. Both grades have the same outline, pins,
 straps, layers, resets, test access and register port, and the sections
 below give the figures of the 133 MHz grade. The 150 MHz grade's own
-figures are in The 150 MHz grade, and what a top level built for release
-1.4 must change is in Changes since release 1.4. Unless a figure names
-another run, it comes from run 20 at commit 23eb5f1: ``make signoff`` and
-``make signoff GRADE=150``, each from an empty build folder, with the
-sign-off report of each build, the project's own checks on it and ``make
-handoff`` on its routed layout. The layouts of run 20 equal those of run 19
-(``runs/r19_bypass.rst``) byte for byte. Figures marked as estimates rest on
-the SRAMs' abstracts or on their Liberty tables at the typical corner.
+figures are in The 150 MHz grade, and those of the smaller die in The
+compact derivative. What a top level built for release 1.6 must change is in
+Changes since release 1.6. Unless a figure names another run, it comes from
+run 22 at commit 59de136, the derivative's from its ``make signoff`` at
+commit 5faa795 and its release at commit 6c33355. These are
+``make signoff``, ``make signoff GRADE=150`` and ``make signoff GRADE=compact``,
+each from an empty build folder, with the sign-off report of each build, the
+project's own checks on it and ``make handoff`` on its routed layout.
+Figures marked as estimates rest on the SRAMs' abstracts or on their Liberty
+tables at the typical corner.
 
 Views
 -----
@@ -60,7 +62,7 @@ Both netlists leave out the fill cells, which hold no devices. The kit has
 no tap cells. Tie cells stay in, and so do the 819 spare cells (see
 Changes since release 1.0). In ``sdm_lvs.v`` the SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins are on ``VDD`` and ``VSS``. The netlists
-hold 46,009 cells, the five SRAMs included.
+hold 46,353 cells, the five SRAMs included.
 
 The two SDC files are written from the routed database. They name the
 register that each port budget counts from, so they need no helper script.
@@ -90,26 +92,28 @@ south  Metal2 185   x 714.72 to 973.92           clocks, resets, register port, 
 
 The spans run from the first pin's centre to the last one's. ``core_clk`` is
 at x 844.32 and ``cfg_clk`` at x 912.48 on the south edge. The LEF gives
-every pin's position. These figures are from ``sdm.lef`` of run 20, and
+every pin's position. These figures are from ``sdm.lef`` of run 22, and
 they are the same in both grades and in every release since 1.0.
 
 Each input pin carries ``ANTENNAGATEAREA``, the sum of the gate areas of the
 cell inputs on its net, and each output pin carries ``ANTENNADIFFAREA``,
 that of its driver. A pin whose net holds an antenna diode would also carry
 the diode's diffusion area as ``ANTENNADIFFAREA``, but no port net of this
-build has one. Most inputs have one cell at the pin, so 74 of the 139 give
-0.1807 um2 (an ``sg13g2_buf_1``) and 53 give 0.1092 um2 (a delay cell).
-Every output gives 0.7086 um2. The largest are ``core_clk`` (1.4508 um2, the
-root buffer of its tree) and ``cfg_clk`` (1.4066 um2, the root buffer of its
-tree and the register port's three clock gates). The pins also carry the
+layout has one. Most inputs have one cell at the pin, so 60 of the 139 give
+0.1807 um2 (an ``sg13g2_buf_1``) and 68 give 0.1092 um2 (a delay cell).
+Every output gives 0.7086 um2. The largest are ``cfg_clk`` (1.5210 um2, the
+root buffer of its tree, an ``sg13g2_buf_8``, and two of the register port's
+clock gates), ``core_clk`` (1.4508 um2, the root buffer of its tree) and
+``llr_ready`` (1.4508 um2, an ``sg13g2_buf_16``). The pins also carry the
 block's own metal on their nets (``ANTENNAPARTIALMETALAREA`` and
 ``ANTENNAMAXAREACAR``). Let your router's antenna repair read these figures,
 and put any diode it needs on your side of the pin.
 
 ``make handoff`` writes these figures from the cells' LEFs in place of those
-of the layout tool's own abstract, which gave ``cfg_clk`` only 0.3978 um2,
-one clock gate's input. Take them from ``sdm.lef`` and not from an abstract
-written afresh from the database.
+of the layout tool's own abstract, which can leave cells out. In run 22 it
+gave the 150 MHz grade's ``cfg_clk`` 0.7254 um2, the root buffer's input
+alone. Take the figures from ``sdm.lef`` and not from an abstract written
+afresh from the database.
 
 Supplies and layers
 -------------------
@@ -143,8 +147,8 @@ TopMetal2    nothing                                      free
 ============ ============================================ =======================
 
 Each pin is opened by 0.21 um, its layer's minimum spacing. Route your
-signals over the block on TopMetal2 only. The sign-off runs of run 20 found
-no signal wire of the block above Metal5 in either grade.
+signals over the block on TopMetal2 only. The sign-off runs of run 22 found
+no signal wire of the block above Metal5 in any of the three layouts.
 
 Clocks and constraints
 ----------------------
@@ -166,8 +170,8 @@ hold arcs already hold the block's derate, and their clock-to-output arcs
 take it from your constraints. Without it, the models' clock-to-output
 times read optimistic on both sides, too early for setup and too late for
 hold. The error grows with the delay, so it is largest at ``bist_dout``,
-whose latest clock to output is 3.594 ns at the slow corner
-(``bist_dout[1]``).
+whose latest clock to output is 3.798 ns at the slow corner
+(``bist_dout[10]``).
 
 The port budgets below count from the mean clock arrival over all the
 block's flops of their clock (see Insertion delay), and every minimum delay
@@ -248,8 +252,8 @@ four or more symbols and goes on doing so until gaps in the input empty it.
 Only the register port's crossings make the edge depend on the phase of
 ``cfg_clk``. The interface document (Demapper interface, Latency) gives the
 rule edge by edge, and the bench checks every LLR word of every run
-against it. In run 20 all 10,700 words of the workload run came exactly
-15 cycles after their symbols in both grades.
+against it. In run 22 all 10,700 words of the workload run came exactly
+15 cycles after their symbols in both grades and in the compact derivative.
 
 If your top level carries side information beside the stream (frame or
 ring flags, for example) in a delay line, set that line to 15 cycles. A
@@ -274,24 +278,24 @@ group.
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ns)   Fast (ns)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup                   -0.886      -0.271
-``sym_*`` inputs     hold                    1.843       0.811
-``llr_ready``        setup                   0.565       0.339
-``llr_ready``        hold                    1.683       0.747
-``reg_*`` inputs     setup                   0.878       0.707
-``reg_*`` inputs     hold                    0.481       0.227
-``bist_*`` inputs    setup                   -0.715      -0.228
-``bist_*`` inputs    hold                    1.799       0.811
-``sym_ready``        clock to output, late   3.331       1.376
-``sym_ready``        clock to output, early  2.996       1.237
-``llr_*`` outputs    clock to output, late   3.376       1.412
-``llr_*`` outputs    clock to output, early  2.822       1.201
-``reg_ack``,         clock to output, late   1.538       0.606
+``sym_*`` inputs     setup                   -0.961      -0.310
+``sym_*`` inputs     hold                    1.933       0.860
+``llr_ready``        setup                   0.368       0.268
+``llr_ready``        hold                    1.870       0.835
+``reg_*`` inputs     setup                   0.924       0.720
+``reg_*`` inputs     hold                    0.430       0.214
+``bist_*`` inputs    setup                   -0.766      -0.260
+``bist_*`` inputs    hold                    1.915       0.846
+``sym_ready``        clock to output, late   3.426       1.408
+``sym_ready``        clock to output, early  3.086       1.268
+``llr_*`` outputs    clock to output, late   3.743       1.539
+``llr_*`` outputs    clock to output, early  3.027       1.283
+``reg_ack``,         clock to output, late   1.603       0.637
 ``reg_rdata``
-``reg_ack``,         clock to output, early  1.249       0.503
+``reg_ack``,         clock to output, early  1.250       0.506
 ``reg_rdata``
-``bist_dout``        clock to output, late   3.594       1.474
-``bist_dout``        clock to output, early  2.916       1.240
+``bist_dout``        clock to output, late   3.798       1.561
+``bist_dout``        clock to output, early  3.107       1.308
 ==================== ======================= =========== ===========
 
 ``make handoff`` times these figures from each Liberty model in a wrapper
@@ -302,14 +306,14 @@ differences, model less block, were these.
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ps)   Fast (ps)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup, hold             -2.5, +2.8  -1.5, +1.7
-``llr_ready``        setup, hold             -2.4, +2.7  -1.5, +1.7
-``reg_*`` inputs     setup, hold             -2.9, +4.4  -2.0, +2.8
-``bist_*`` inputs    setup, hold             -2.5, +2.8  -1.5, +1.7
-``sym_ready``        late, early             +4.5, +1.2  +2.3, +1.4
-``llr_*`` outputs    late, early             +4.4, +1.2  +2.3, +1.4
-``reg_*`` outputs    late, early             +5.4, +4.0  +3.2, +2.3
-``bist_dout``        late, early             +4.4, +2.4  +2.5, +1.4
+``sym_*`` inputs     setup, hold             -2.1, +2.3  -1.2, +1.3
+``llr_ready``        setup, hold             -0.8, +1.2  -0.7, +0.8
+``reg_*`` inputs     setup, hold             -2.5, +3.6  -1.6, +2.2
+``bist_*`` inputs    setup, hold             -2.1, +2.3  -1.2, +1.3
+``sym_ready``        late, early             +4.1, +0.8  +1.9, +1.0
+``llr_*`` outputs    late, early             +3.9, +2.0  +2.0, +1.1
+``reg_*`` outputs    late, early             +4.5, +3.3  +2.7, +1.9
+``bist_dout``        late, early             +4.3, +2.1  +2.0, +1.1
 ==================== ======================= =========== ===========
 
 The remaining few picoseconds come from the port drivers, which see a
@@ -340,15 +344,15 @@ block's port flops of that interface (``make insertion-delay``).
 ============================== ========= ========= =========
 Neighbour                      Clock     Slow (ns) Fast (ns)
 ============================== ========= ========= =========
-carrier recovery (west)        core_clk  2.327     0.978
-decoder (east)                 core_clk  2.336     1.005
-register port master           cfg_clk   0.711     0.293
+carrier recovery (west)        core_clk  2.488     1.046
+decoder (east)                 core_clk  2.487     1.069
+register port master           cfg_clk   0.753     0.311
 ============================== ========= ========= =========
 
 The port budgets count from the mean over all the block's flops of their
-clock instead, which is 2.326 ns and 0.987 ns for ``core_clk`` and 0.728 ns
-and 0.300 ns for ``cfg_clk``. The ``core_clk`` mean includes the 63 spare
-flops. The interface means lie within 18 ps of it. The models' arcs hold the
+clock instead, which is 2.498 ns and 1.054 ns for ``core_clk`` and 0.752 ns
+and 0.309 ns for ``cfg_clk``. The ``core_clk`` mean includes the 63 spare
+flops. The interface means lie within 15 ps of it. The models' arcs hold the
 block's real arrivals, so timing your top level with them accounts for the
 difference. ``make insertion-delay`` traces no BIST port registers, so
 balance your BIST controller to the ``core_clk`` mean over all flops, from
@@ -361,30 +365,30 @@ and the sign-off report).
 ========== ============================ ====== ===== ===== ===== ===== ========================
 Clock      Sinks                        Corner Count Min   Mean  Max   Source
 ========== ============================ ====== ===== ===== ===== ===== ========================
-core_clk   symbol port flops            slow   27    2.324 2.327 2.360 ``make insertion-delay``
-core_clk   symbol port flops            fast   27    0.977 0.978 0.982 ``make insertion-delay``
-core_clk   symbol port clock gate       slow   1     1.742 1.742 1.742 ``make insertion-delay``
-core_clk   symbol port clock gate       fast   1     0.737 0.737 0.737 ``make insertion-delay``
-core_clk   LLR port flops               slow   64    2.303 2.336 2.342 ``make insertion-delay``
-core_clk   LLR port flops               fast   64    0.964 1.005 1.014 ``make insertion-delay``
-core_clk   LLR clock gates              slow   2     1.691 1.691 1.691 ``make insertion-delay``
-core_clk   LLR clock gates              fast   2     0.742 0.742 0.742 ``make insertion-delay``
-core_clk   all port registers           slow   186   \-    2.315 2.368 sign-off report
-core_clk   all port registers           fast   186   \-    0.983 1.010 sign-off report
-core_clk   all flops                    slow   7,373 2.234 2.326 2.421 ``make insertion-delay``
-core_clk   all flops                    fast   7,373 0.939 0.987 1.030 ``make insertion-delay``
-core_clk   SRAM read-port clock pins    slow   10    1.830 1.911 1.987 ``make insertion-delay``
-core_clk   SRAM read-port clock pins    fast   10    0.793 0.820 0.860 ``make insertion-delay``
-core_clk   SRAM write-port clock pins   slow   10    2.231 2.286 2.319 ``make insertion-delay``
-core_clk   SRAM write-port clock pins   fast   10    0.949 0.965 0.976 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    0.689 0.711 0.729 ``make insertion-delay``
-cfg_clk    register port flops          fast   83    0.285 0.293 0.304 ``make insertion-delay``
-cfg_clk    register port clock gate     slow   1     0.041 0.041 0.041 ``make insertion-delay``
+core_clk   symbol port flops            slow   27    2.485 2.488 2.494 ``make insertion-delay``
+core_clk   symbol port flops            fast   27    1.036 1.046 1.048 ``make insertion-delay``
+core_clk   symbol port clock gate       slow   1     1.849 1.849 1.849 ``make insertion-delay``
+core_clk   symbol port clock gate       fast   1     0.784 0.784 0.784 ``make insertion-delay``
+core_clk   LLR port flops               slow   64    2.447 2.487 2.519 ``make insertion-delay``
+core_clk   LLR port flops               fast   64    1.023 1.069 1.081 ``make insertion-delay``
+core_clk   LLR clock gates              slow   2     1.862 1.862 1.863 ``make insertion-delay``
+core_clk   LLR clock gates              fast   2     0.820 0.820 0.820 ``make insertion-delay``
+core_clk   all port registers           slow   186   2.441 2.486 \-    sign-off report
+core_clk   all port registers           fast   186   \-    1.050 1.093 sign-off report
+core_clk   all flops                    slow   7,373 2.403 2.498 2.573 ``make insertion-delay``
+core_clk   all flops                    fast   7,373 0.987 1.054 1.122 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    slow   10    1.989 2.087 2.136 ``make insertion-delay``
+core_clk   SRAM read-port clock pins    fast   10    0.838 0.898 0.933 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   slow   10    2.425 2.455 2.502 ``make insertion-delay``
+core_clk   SRAM write-port clock pins   fast   10    1.007 1.036 1.073 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.703 0.753 0.794 ``make insertion-delay``
+cfg_clk    register port flops          fast   83    0.291 0.311 0.331 ``make insertion-delay``
+cfg_clk    register port clock gate     slow   1     0.038 0.038 0.038 ``make insertion-delay``
 cfg_clk    register port clock gate     fast   1     0.017 0.017 0.017 ``make insertion-delay``
-cfg_clk    register port flops          slow   83    0.683 0.719 \-    sign-off report
-cfg_clk    register port flops          fast   83    0.283 0.297 \-    sign-off report
-cfg_clk    all flops                    slow   144   0.689 0.728 0.761 ``make insertion-delay``
-cfg_clk    all flops                    fast   144   0.285 0.300 0.312 ``make insertion-delay``
+cfg_clk    register port flops          slow   83    0.693 0.742 \-    sign-off report
+cfg_clk    register port flops          fast   83    \-    0.306 0.329 sign-off report
+cfg_clk    all flops                    slow   144   0.702 0.752 0.794 ``make insertion-delay``
+cfg_clk    all flops                    fast   144   0.290 0.309 0.331 ``make insertion-delay``
 ========== ============================ ====== ===== ===== ===== ===== ========================
 
 The clock-gate rows are the gates whose enable comes from a port. Their
@@ -396,11 +400,11 @@ which share one net.
 
 A dash marks a figure that the sign-off report does not give. It gives the
 mean over the registers on the port paths and the one register farthest
-from it, which in this grade is the latest for ``core_clk`` and the
-earliest for ``cfg_clk``. The sign-off report and the script extract the
-layout separately. The sign-off report's clock skew over all flops is
-0.179 ns and its port register skew 0.054 ns (``core_clk``) and 0.036 ns
-(``cfg_clk``).
+from it, which in this grade is the earliest at the slow corner and the
+latest at the fast corner, for both clocks. The sign-off report and the
+script extract the layout separately. The sign-off report's clock skew over
+all flops is 0.171 ns and its port register skew 0.045 ns (``core_clk``)
+and 0.049 ns (``cfg_clk``).
 
 Resets
 ------
@@ -420,8 +424,8 @@ Test
 Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 ``scan_out[n]``. In the ``shift`` mode hold ``scan_en`` and ``scan_mode`` at
 1 and clock both ``core_clk`` and ``cfg_clk`` from one tester clock at
-40 ns. The shift mode met setup and recovery with at least 1.873 ns to
-spare at the slow corner, and hold with 0.058 ns at the fast corner. The
+40 ns. The shift mode met setup and recovery with at least 1.950 ns to
+spare at the slow corner, and hold with 0.084 ns at the fast corner. The
 recovery figure is the slack against the resets' 7.5 ns bound, which in
 this mode runs from the reset pins straight to the flops.
 
@@ -429,7 +433,7 @@ this mode runs from the reset pins straight to the flops.
 gates) through a buffer tree of equal depth, five buffers from the pin to
 every one of them. ``sdm_shift.sdc`` gives it 20 ns of input delay, half
 the tester period, for your own enable tree. From that budget it reaches
-every pin with at least 15.256 ns to spare in the 40 ns shift period at the
+every pin with at least 15.043 ns to spare in the 40 ns shift period at the
 slow corner (``make scan-enable``). The 63 spare flops have their scan pins
 tied low, so they are in no chain and off the tree.
 
@@ -450,8 +454,9 @@ flops, ``scan_in[0]`` is timed on ``cfg_clk``. No chain ends on a
 synchronizer's first stage. The chains are listed flop by flop in
 ``build/sdm/scan_chains.txt``, and ``make scan-shift`` found that every
 chain of the final netlist gives its pattern back after exactly its length.
-Release 1.5 is placed and stitched anew in both grades, so generate your
-pattern sets from its netlists, each grade from its own.
+Release 1.7 is placed and stitched anew in all three configurations, so
+generate your pattern sets from its netlists, each configuration from its
+own.
 
 The BIST port runs the five SRAMs at speed on ``core_clk`` with 3.75 ns of
 input and output delay. Hold ``bist_en`` at 0 in function. The memory
@@ -483,11 +488,11 @@ tables.
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            9.24 mW
-sequential cells         16.09 mW
-combinational cells      7.01 mW
+clock network            9.01 mW
+sequential cells         16.16 mW
+combinational cells      7.06 mW
 SRAMs                    4.05 mW
-total                    36.38 mW
+total                    36.28 mW
 ======================== =========
 
 Leakage is 0.012 mW of the total. The workload's stream enters an empty
@@ -517,17 +522,17 @@ product (``build/power/full_rate_sram.txt``). Both are estimates.
 =========================================== ==========
 Full rate, 133 MHz                          Power
 =========================================== ==========
-power check                                 62.23 mW
-SRAM clock energy from the accesses         62.23 mW
+power check                                 61.92 mW
+SRAM clock energy from the accesses         61.92 mW
 goal, each figure                           66.0 mW
 =========================================== ==========
 
 In every cycle of this window the point and hit SRAMs' ports are enabled
 and the FIFOs' SRAMs are idle, so the two figures agree. The clock network
-draws 11.52 mW of the total, the sequential cells 26.01 mW, the
-combinational cells 11.90 mW and the SRAMs 12.79 mW.
+draws 11.12 mW of the total, the sequential cells 26.01 mW, the
+combinational cells 12.00 mW and the SRAMs 12.80 mW.
 
-Budget 62.2 mW for a block that streams one symbol per cycle into empty
+Budget 61.9 mW for a block that streams one symbol per cycle into empty
 FIFOs. A stream that keeps four or more symbols queued in the input
 FIFO makes it write and read its SRAM in every cycle, and such a stream
 drew 66.94 mW in run 19 with the SRAMs' clock energy from their accesses
@@ -537,9 +542,9 @@ recovery can run ahead of a stalled block for long stretches.
 
 The static IR drop was computed with an ideal source on each of the 24
 ``VDD`` and 23 ``VSS`` TopMetal1 straps. Over the whole workload run
-``VDD`` drops 0.721 mV (0.060%) and ``VSS`` 0.709 mV (0.059%). At the
-full-rate power ``VDD`` drops 1.06 mV (0.089%) and ``VSS`` 1.18 mV
-(0.098%), against the specification's 3% for each rail.
+``VDD`` drops 0.706 mV (0.059%) and ``VSS`` 0.729 mV (0.061%). At the
+full-rate power ``VDD`` drops 1.04 mV (0.087%) and ``VSS`` 1.22 mV
+(0.101%), against the specification's 3% for each rail.
 This is an estimate too, because the SRAMs enter as abstracts that draw
 their current at their pins. Your grid above TopMetal1 adds its own drop,
 so budget the two together.
@@ -671,7 +676,7 @@ The 150 MHz grade
 The 150 MHz grade is the same block, with the same RTL, function, outline,
 pins, TopMetal1 straps, SRAM placement and spare groups, laid out for
 ``core_clk`` at 6.666 ns. Its figures come from ``make signoff GRADE=150``
-in run 20, and ``make handoff-abstract GRADE=150`` found no difference from
+in run 22, and ``make handoff-abstract GRADE=150`` found no difference from
 release 1.0's abstract.
 
 Views
@@ -682,10 +687,12 @@ Views
     ``boundary_timing.txt``). Use one grade's set together. The layouts
     differ, so the models, netlists and parasitics of one grade do not
     describe the other. ``sdm.lef`` has the same pins and straps in both,
-    but the antenna figures differ: 61 inputs give 0.1807 um2 and 65 give
-    0.1092 um2, and ``cfg_clk`` gives 1.5210 um2 (the root buffer, an
-    ``sg13g2_buf_8``, and two clock gates). The netlists hold 46,473 cells,
-    the five SRAMs included.
+    but the antenna figures differ: 33 inputs give 0.1807 um2 and 94 give
+    0.1092 um2. ``scan_en`` also carries an ``ANTENNADIFFAREA`` of
+    2.0154 um2, from the antenna diode (``sg13g2_antennanp``) that the
+    router's antenna repair placed on its net. ``cfg_clk`` gives 1.5210 um2,
+    as in the 133 MHz grade. The netlists hold 46,324 cells, the five SRAMs
+    and the diode included.
 
 Clocks
     ``core_clk`` 6.666 ns with 0.225 ns of setup and 0.05 ns of hold
@@ -718,24 +725,24 @@ the 133 MHz grade's table, worst port of each group):
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ns)   Fast (ns)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup                   -0.766      -0.214
-``sym_*`` inputs     hold                    1.822       0.796
-``llr_ready``        setup                   0.155       0.171
-``llr_ready``        hold                    1.619       0.737
-``reg_*`` inputs     setup                   0.871       0.704
-``reg_*`` inputs     hold                    0.320       0.170
-``bist_*`` inputs    setup                   -0.469      -0.111
-``bist_*`` inputs    hold                    1.848       0.801
-``sym_ready``        clock to output, late   3.055       1.265
-``sym_ready``        clock to output, early  2.749       1.138
-``llr_*`` outputs    clock to output, late   3.205       1.346
-``llr_*`` outputs    clock to output, early  2.751       1.162
-``reg_ack``,         clock to output, late   1.656       0.656
+``sym_*`` inputs     setup                   -0.629      -0.170
+``sym_*`` inputs     hold                    1.646       0.744
+``llr_ready``        setup                   0.274       0.225
+``llr_ready``        hold                    1.636       0.743
+``reg_*`` inputs     setup                   0.813       0.678
+``reg_*`` inputs     hold                    0.399       0.192
+``bist_*`` inputs    setup                   -0.411      -0.118
+``bist_*`` inputs    hold                    1.734       0.783
+``sym_ready``        clock to output, late   3.140       1.289
+``sym_ready``        clock to output, early  2.824       1.160
+``llr_*`` outputs    clock to output, late   3.174       1.317
+``llr_*`` outputs    clock to output, early  2.710       1.138
+``reg_ack``,         clock to output, late   1.605       0.625
 ``reg_rdata``
-``reg_ack``,         clock to output, early  1.230       0.500
+``reg_ack``,         clock to output, early  1.279       0.509
 ``reg_rdata``
-``bist_dout``        clock to output, late   3.538       1.416
-``bist_dout``        clock to output, early  2.759       1.150
+``bist_dout``        clock to output, late   3.520       1.443
+``bist_dout``        clock to output, early  2.908       1.206
 ==================== ======================= =========== ===========
 
 The worst differences of the models from the routed block, model less
@@ -744,14 +751,14 @@ block (``make handoff GRADE=150``, limit 10 ps):
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ps)   Fast (ps)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup, hold             -3.3, +3.6  -2.1, +2.3
-``llr_ready``        setup, hold             -2.7, +3.1  -1.9, +2.1
-``reg_*`` inputs     setup, hold             -2.7, +3.8  -1.7, +2.4
-``bist_*`` inputs    setup, hold             -3.3, +3.6  -2.1, +2.3
-``sym_ready``        late, early             +5.1, +3.1  +2.7, +1.9
-``llr_*`` outputs    late, early             +5.2, +1.9  +3.0, +1.9
-``reg_*`` outputs    late, early             +4.8, +3.5  +2.8, +2.0
-``bist_dout``        late, early             +5.3, +3.2  +3.1, +1.9
+``sym_*`` inputs     setup, hold             -2.9, +3.2  -1.8, +2.0
+``llr_ready``        setup, hold             -1.7, +1.8  -1.3, +1.5
+``reg_*`` inputs     setup, hold             -3.0, +3.3  -1.8, +2.0
+``bist_*`` inputs    setup, hold             -2.9, +3.2  -1.8, +2.0
+``sym_ready``        late, early             +4.4, +1.6  +2.6, +1.6
+``llr_*`` outputs    late, early             +4.7, +2.7  +2.5, +1.6
+``reg_*`` outputs    late, early             +4.1, +3.0  +2.3, +1.7
+``bist_dout``        late, early             +5.0, +2.8  +2.8, +1.6
 ==================== ======================= =========== ===========
 
 Insertion delay (``make insertion-delay GRADE=150``, ns from the clock pin,
@@ -761,35 +768,35 @@ of each interface to these means:
 ============================== ========= ========= =========
 Neighbour                      Clock     Slow (ns) Fast (ns)
 ============================== ========= ========= =========
-carrier recovery (west)        core_clk  2.198     0.924
-decoder (east)                 core_clk  2.201     0.947
-register port master           cfg_clk   0.766     0.315
+carrier recovery (west)        core_clk  2.170     0.924
+decoder (east)                 core_clk  2.190     0.934
+register port master           cfg_clk   0.792     0.326
 ============================== ========= ========= =========
 
 ========== ============================ ====== ===== ===== ===== =====
 Clock      Sinks                        Corner Count Min   Mean  Max
 ========== ============================ ====== ===== ===== ===== =====
-core_clk   all flops                    slow   7,373 2.123 2.207 2.280
-core_clk   all flops                    fast   7,373 0.881 0.936 0.989
-core_clk   symbol port flops            slow   27    2.191 2.198 2.207
-core_clk   symbol port clock gate       slow   1     1.570 1.570 1.570
-core_clk   LLR port flops               slow   64    2.195 2.201 2.213
-core_clk   LLR clock gates              slow   2     1.564 1.585 1.605
-core_clk   SRAM read-port clock pins    slow   10    1.751 1.799 1.827
-core_clk   SRAM write-port clock pins   slow   10    2.048 2.127 2.152
-cfg_clk    all flops                    slow   144   0.702 0.759 0.821
-cfg_clk    all flops                    fast   144   0.290 0.312 0.340
-cfg_clk    register port flops          slow   83    0.712 0.766 0.821
-cfg_clk    register port flops          fast   83    0.294 0.315 0.340
-cfg_clk    register port clock gate     slow   1     0.042 0.042 0.042
+core_clk   all flops                    slow   7,373 2.106 2.177 2.243
+core_clk   all flops                    fast   7,373 0.884 0.923 0.956
+core_clk   symbol port flops            slow   27    2.161 2.170 2.176
+core_clk   symbol port clock gate       slow   1     1.505 1.505 1.505
+core_clk   LLR port flops               slow   64    2.166 2.190 2.198
+core_clk   LLR clock gates              slow   2     1.516 1.517 1.517
+core_clk   SRAM read-port clock pins    slow   10    1.720 1.762 1.791
+core_clk   SRAM write-port clock pins   slow   10    2.067 2.141 2.186
+cfg_clk    all flops                    slow   144   0.715 0.773 0.845
+cfg_clk    all flops                    fast   144   0.295 0.318 0.346
+cfg_clk    register port flops          slow   83    0.748 0.792 0.845
+cfg_clk    register port flops          fast   83    0.303 0.326 0.346
+cfg_clk    register port clock gate     slow   1     0.159 0.159 0.159
 ========== ============================ ====== ===== ===== ===== =====
 
-The sign-off report's means over the port registers are 2.198 ns
-(``core_clk``) and 0.750 ns (``cfg_clk``) at the slow corner. Every
-``core_clk`` port register lies within 0.028 ns of its mean, and every
-``cfg_clk`` one within 0.063 ns, the latest being ``reg_rdata[22]``. The
-clock skew over all flops is 0.157 ns, and every sink lies within the
-2.7 ns cap.
+The sign-off report's means over the port registers are 2.170 ns
+(``core_clk``) and 0.764 ns (``cfg_clk``) at the slow corner. Every
+``core_clk`` port register lies within 0.050 ns of its mean, and every
+``cfg_clk`` one within 0.071 ns, the latest being
+``u_cfg_port.req_pin``. The clock skew over all flops is 0.142 ns, and
+every sink lies within the 2.7 ns cap.
 
 Power and IR drop (workload run at 6.666 ns, typical corner, an estimate as
 for the 133 MHz grade):
@@ -797,11 +804,11 @@ for the 133 MHz grade):
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            10.48 mW
-sequential cells         17.17 mW
-combinational cells      7.64 mW
+clock network            11.30 mW
+sequential cells         17.31 mW
+combinational cells      7.68 mW
 SRAMs                    3.55 mW
-total                    38.84 mW
+total                    39.84 mW
 ======================== =========
 
 The FIFOs' SRAMs draw 0.19 mW of the SRAMs' share, and the point and hit
@@ -814,29 +821,29 @@ Full-rate power over the same 8,000-cycle window as in the 133 MHz grade
 =========================================== ==========
 Full rate, 150 MHz                          Power
 =========================================== ==========
-power check                                 65.88 mW
-SRAM clock energy from the accesses         67.14 mW
+power check                                 66.92 mW
+SRAM clock energy from the accesses         68.18 mW
 goal, each figure                           75.0 mW
 =========================================== ==========
 
 Here the point and hit SRAMs are enabled in 89.6% of the window's cycles,
 only for tracked frames, so the power check counts them short. Budget
-67.1 mW for a block that streams one symbol per cycle into empty FIFOs. The
-clock network draws 12.89 mW of the power check's total, the sequential
-cells 28.09 mW, the combinational cells 13.21 mW and the SRAMs 11.70 mW.
+68.2 mW for a block that streams one symbol per cycle into empty FIFOs. The
+clock network draws 13.79 mW of the power check's total, the sequential
+cells 28.15 mW, the combinational cells 13.28 mW and the SRAMs 11.70 mW.
 For a stream that keeps a backlog in the input FIFO, run 19
 gave 75.99 mW (74.53 mW by the power check) on release 1.4's bench.
 
-The static IR drop over the whole run is 0.852 mV on ``VDD`` (0.071%) and
-0.761 mV on ``VSS`` (0.063%). At the full-rate power it is 1.02 mV on
-``VDD`` (0.085%) and 1.07 mV on ``VSS`` (0.089%), against 3% for each
+The static IR drop over the whole run is 0.826 mV on ``VDD`` (0.069%) and
+1.01 mV on ``VSS`` (0.084%). At the full-rate power it is 1.08 mV on
+``VDD`` (0.090%) and 1.45 mV on ``VSS`` (0.121%), against 3% for each
 rail.
 
 Test
     The ``shift`` mode is the 133 MHz grade's. It met setup and recovery
-    with at least 2.474 ns to spare at the slow corner and hold with
-    0.093 ns at the fast corner, and ``scan_en`` reaches every pin with at
-    least 15.323 ns to spare (``make scan-enable GRADE=150``). The chains
+    with at least 2.428 ns to spare at the slow corner and hold with
+    0.096 ns at the fast corner, and ``scan_en`` reaches every pin with at
+    least 15.467 ns to spare (``make scan-enable GRADE=150``). The chains
     are stitched for this layout (8 chains of 931 or 932 flops, listed in
     ``build/sdm_150/scan_chains.txt`` and checked by ``make scan-shift
     GRADE=150``), so pattern sets must come from this grade's netlist.
@@ -851,7 +858,7 @@ straps and layout. Build it with ``make GRADE=compact``; ``make handoff
 GRADE=compact`` writes its views into ``build/handoff_compact/`` with the
 same names as the block's. Use one layout's set together, because the
 models, netlists and parasitics of one do not describe the other. Its
-figures come from run 21's ``make signoff GRADE=compact``, and ``make
+figures come from run 22's ``make signoff GRADE=compact``, and ``make
 handoff-abstract GRADE=compact`` compares its ``sdm.lef`` with its own pin
 table (``flow/pin_table_compact.txt``).
 
@@ -872,9 +879,11 @@ Outline and pins
     The west and east pins keep their distance from the north edge, so that
     they stay beside the input FIFO and in the LLR FIFO's channel.
     ``core_clk`` is at x 844.32 and ``cfg_clk`` at x 912.48, as in the
-    block. Of the 139 inputs, 102 give ``ANTENNAGATEAREA`` 0.1807 um2 and 23
-    give 0.1092 um2; ``core_clk`` gives 1.4508 um2 and ``cfg_clk`` 1.4066
-    um2, as in the block.
+    block. Of the 139 inputs, 67 give ``ANTENNAGATEAREA`` 0.1807 um2 and 54
+    give 0.1092 um2. ``core_clk`` gives 1.4508 um2, as in the block, and
+    ``cfg_clk`` 1.5080 um2 (the root buffer, an ``sg13g2_buf_4``, and the
+    register port's three clock gates). Unlike in the 150 MHz grade, no port
+    net holds an antenna diode.
 
 Supplies
     ============ ========== ====== =========== ===================================
@@ -904,24 +913,24 @@ the routed block):
 ==================== ======================= =========== ===========
 Ports                Figure                  Slow (ns)   Fast (ns)
 ==================== ======================= =========== ===========
-``sym_*`` inputs     setup                   -0.806      -0.238
-``sym_*`` inputs     hold                    1.897       0.847
-``llr_ready``        setup                   0.264       0.209
-``llr_ready``        hold                    1.480       0.695
-``reg_*`` inputs     setup                   1.001       0.742
-``reg_*`` inputs     hold                    0.498       0.233
-``bist_*`` inputs    setup                   -0.530      -0.149
-``bist_*`` inputs    hold                    1.874       0.852
-``sym_ready``        clock to output, late   3.156       1.307
-``sym_ready``        clock to output, early  2.841       1.176
-``llr_*`` outputs    clock to output, late   3.178       1.325
-``llr_*`` outputs    clock to output, early  2.685       1.123
-``reg_ack``,         clock to output, late   1.603       0.637
+``sym_*`` inputs     setup                   -0.617      -0.156
+``sym_*`` inputs     hold                    1.858       0.820
+``llr_ready``        setup                   0.606       0.327
+``llr_ready``        hold                    1.814       0.797
+``reg_*`` inputs     setup                   0.871       0.704
+``reg_*`` inputs     hold                    0.475       0.226
+``bist_*`` inputs    setup                   -0.577      -0.173
+``bist_*`` inputs    hold                    1.794       0.805
+``sym_ready``        clock to output, late   3.266       1.322
+``sym_ready``        clock to output, early  2.925       1.186
+``llr_*`` outputs    clock to output, late   3.315       1.351
+``llr_*`` outputs    clock to output, early  2.572       1.072
+``reg_ack``,         clock to output, late   1.568       0.619
 ``reg_rdata``
-``reg_ack``,         clock to output, early  1.312       0.524
+``reg_ack``,         clock to output, early  1.202       0.485
 ``reg_rdata``
-``bist_dout``        clock to output, late   4.144       1.631
-``bist_dout``        clock to output, early  2.970       1.239
+``bist_dout``        clock to output, late   3.530       1.421
+``bist_dout``        clock to output, early  2.889       1.193
 ==================== ======================= =========== ===========
 
 Insertion delay (``make insertion-delay GRADE=compact``, ns from the clock
@@ -931,32 +940,32 @@ side of each interface to these means:
 ============================== ========= ========= =========
 Neighbour                      Clock     Slow (ns) Fast (ns)
 ============================== ========= ========= =========
-carrier recovery (west)        core_clk  2.278     0.961
-decoder (east)                 core_clk  2.295     0.969
-register port master           cfg_clk   0.752     0.307
+carrier recovery (west)        core_clk  2.230     0.931
+decoder (east)                 core_clk  2.195     0.923
+register port master           cfg_clk   0.725     0.298
 ============================== ========= ========= =========
 
 ========== ============================ ====== ===== ===== ===== =====
 Clock      Sinks                        Corner Count Min   Mean  Max
 ========== ============================ ====== ===== ===== ===== =====
-core_clk   all flops                    slow   7,368 2.194 2.282 2.364
-core_clk   all flops                    fast   7,368 0.925 0.969 1.006
-core_clk   symbol port flops            slow   27    2.268 2.278 2.303
-core_clk   symbol port clock gate       slow   1     1.608 1.608 1.608
-core_clk   LLR port flops               slow   64    2.263 2.295 2.302
-core_clk   LLR clock gates              slow   2     1.557 1.575 1.594
-core_clk   SRAM read-port clock pins    slow   10    1.754 1.848 1.893
-core_clk   SRAM write-port clock pins   slow   10    2.178 2.241 2.275
-cfg_clk    all flops                    slow   144   0.746 0.765 0.789
-cfg_clk    all flops                    fast   144   0.304 0.312 0.320
-cfg_clk    register port flops          slow   83    0.746 0.752 0.776
-cfg_clk    register port flops          fast   83    0.304 0.307 0.317
-cfg_clk    register port clock gate     slow   1     0.066 0.066 0.066
+core_clk   all flops                    slow   7,368 2.150 2.211 2.267
+core_clk   all flops                    fast   7,368 0.902 0.933 0.965
+core_clk   symbol port flops            slow   27    2.196 2.230 2.237
+core_clk   symbol port clock gate       slow   1     1.432 1.432 1.432
+core_clk   LLR port flops               slow   64    2.190 2.195 2.219
+core_clk   LLR clock gates              slow   2     1.364 1.432 1.499
+core_clk   SRAM read-port clock pins    slow   10    1.751 1.764 1.787
+core_clk   SRAM write-port clock pins   slow   10    2.148 2.169 2.196
+cfg_clk    all flops                    slow   144   0.713 0.726 0.733
+cfg_clk    all flops                    fast   144   0.296 0.299 0.303
+cfg_clk    register port flops          slow   83    0.713 0.725 0.730
+cfg_clk    register port flops          fast   83    0.296 0.298 0.300
+cfg_clk    register port clock gate     slow   1     0.041 0.041 0.041
 ========== ============================ ====== ===== ===== ===== =====
 
 The flops count the 58 spare flops. The sign-off report's mean over all
-``core_clk`` flops is 2.275 ns at the slow corner, its clock skew 0.171 ns
-and its port register skew 0.046 ns, and every sink lies within the 2.7 ns
+``core_clk`` flops is 2.204 ns at the slow corner, its clock skew 0.122 ns
+and its port register skew 0.058 ns, and every sink lies within the 2.7 ns
 cap.
 
 Power and IR drop (the workload run at the typical corner, an estimate as for
@@ -965,28 +974,28 @@ the block):
 ======================== =========
 Part                     Power
 ======================== =========
-clock network            9.49 mW
-sequential cells         16.25 mW
-combinational cells      6.79 mW
+clock network            8.83 mW
+sequential cells         16.32 mW
+combinational cells      6.73 mW
 SRAMs                    4.05 mW
-total                    36.58 mW
+total                    35.93 mW
 ======================== =========
 
 =========================================== ==========
 Full rate, 133 MHz                          Power
 =========================================== ==========
-power check                                 62.47 mW
-SRAM clock energy from the accesses         62.47 mW
+power check                                 61.78 mW
+SRAM clock energy from the accesses         61.78 mW
 goal, each figure                           66.0 mW
 =========================================== ==========
 
 As in the block, the point and hit SRAMs' ports are enabled in every cycle
 of the full-rate window and the FIFOs' SRAMs are idle, so the two figures
-agree. Of the full-rate total the clock network draws 11.82 mW, the
-sequential cells 26.32 mW, the combinational cells 11.53 mW and the SRAMs
-12.80 mW. The static IR drop over the whole run is 0.864 mV on ``VDD``
-(0.072%) and 0.757 mV on ``VSS`` (0.063%); at the full-rate power it is
-1.16 mV on ``VDD`` (0.097%) and 1.11 mV on ``VSS`` (0.093%), against 3% for
+agree. Of the full-rate total the clock network draws 11.24 mW, the
+sequential cells 26.31 mW, the combinational cells 11.42 mW and the SRAMs
+12.80 mW. The static IR drop over the whole run is 1.155 mV on ``VDD``
+(0.096%) and 0.840 mV on ``VSS`` (0.070%). At the full-rate power it is
+1.89 mV on ``VDD`` (0.158%) and 1.23 mV on ``VSS`` (0.102%), against 3% for
 each rail.
 
 Test
@@ -1004,15 +1013,94 @@ What a chip that used the block must change
     - Connect your TopMetal2 grid to the 43 straps, which end 94.5 um lower
       than the block's, and drop the four eastern ones.
     - Balance your side of each interface to the means above. At the slow
-      corner ``core_clk`` arrives 49 ps earlier than in the block at the
-      west interface and 41 ps earlier at the east, and ``cfg_clk`` 41 ps
-      later at the register port.
+      corner ``core_clk`` arrives 258 ps earlier than in the block at the
+      west interface and 292 ps earlier at the east, and ``cfg_clk`` 28 ps
+      earlier at the register port.
     - Take the Liberty models, netlists and parasitics of this layout. The
-      netlists hold 44,557 cells, the five SRAMs included (the block's:
-      46,009), with 638 hold buffers against the block's 1,711.
+      netlists hold 44,953 cells, the five SRAMs included (the block's:
+      46,353), with 709 hold buffers against the block's 2,101.
     - Scan patterns, the spare cells' places and names, and the antenna
       figures come from this layout. The registers, ``ID`` and the
       software interface are the block's.
+
+Changes since release 1.6
+-------------------------
+
+Release 1.7 keeps release 1.6's outline, pins, TopMetal1 straps, layers,
+SRAM placement and spare groups in all three configurations, and its
+register map. ``make handoff-abstract`` compared each ``sdm.lef`` with its
+pin table and found no difference (267 pins, with 312 shapes in both grades
+and 308 in the derivative, the straps included), so a floorplan, pin access
+and grid connection made for release 1.6 still fit. ``ID[7:0]`` still reads
+0x02. The figures of release 1.6 below are those of run 20 (commit
+23eb5f1) for the grades, whose layouts release 1.6 kept, and of run 21
+(commit 88314ec) for the derivative.
+
+Views and scan patterns
+    The RTL changed, and all three configurations are laid out anew, with a
+    new netlist, placement, clock tree and scan stitching. Replace every
+    view of release 1.6 with the views of this release (GDS, LEF, both
+    models, both netlists, both SPEF files and both SDC files), and time
+    your interfaces again with the new models. The chains keep their
+    lengths, but their order is new, so generate your scan patterns again
+    from each configuration's new netlist. The antenna figures changed too,
+    among them ``cfg_clk`` in the 133 MHz grade and the derivative (1.5210
+    and 1.5080 um2, against 1.4066 um2 in both) and ``scan_en`` in the
+    150 MHz grade, which now carries an antenna diode. Let your router's
+    antenna repair read the new ``sdm.lef``.
+
+Insertion delay and boundary timing
+    In the 133 MHz grade ``core_clk`` arrives about 0.16 ns later at the port
+    flops of both stream interfaces, and ``cfg_clk`` 42 ps later at the
+    register port. In the 150 MHz grade the interface means moved by 28 ps
+    at most. In the derivative ``core_clk`` arrives 48 ps earlier at the
+    symbol port flops and 100 ps earlier at the LLR port flops, and
+    ``cfg_clk`` 27 ps earlier at the register port. Balance your interface
+    flops to the new means of Insertion delay, The 150 MHz grade and The
+    compact derivative. The port budgets are unchanged. The boundary figures
+    moved by up to 0.61 ns, most at the latest clock to output of
+    ``bist_dout`` in the derivative. At the slow corner, with the largest
+    moves of each configuration:
+
+    ============================== ======= ======= ======= ======= ======= =======
+    Slow corner (ns)               133 MHz         150 MHz         Derivative
+    ------------------------------ --------------- --------------- ---------------
+    Release                        1.6     1.7     1.6     1.7     1.6     1.7
+    ============================== ======= ======= ======= ======= ======= =======
+    carrier recovery (west) mean   2.327   2.488   2.198   2.170   2.278   2.230
+    decoder (east) mean            2.336   2.487   2.201   2.190   2.295   2.195
+    register port master mean      0.711   0.753   0.766   0.792   0.752   0.725
+    ``sym_*`` inputs, setup        -0.886  -0.961  -0.766  -0.629  -0.806  -0.617
+    ``sym_*`` inputs, hold         1.843   1.933   1.822   1.646   1.897   1.858
+    ``llr_ready``, setup           0.565   0.368   0.155   0.274   0.264   0.606
+    ``llr_ready``, hold            1.683   1.870   1.619   1.636   1.480   1.814
+    ``llr_*`` outputs, late        3.376   3.743   3.205   3.174   3.178   3.315
+    ``bist_dout``, late            3.594   3.798   3.538   3.520   4.144   3.530
+    ``bist_dout``, early           2.916   3.107   2.759   2.908   2.970   2.889
+    ============================== ======= ======= ======= ======= ======= =======
+
+Power
+    The 150 MHz grade draws 39.84 mW over the workload run and 68.18 mW at
+    full rate with the SRAMs' clock energy from their accesses, against
+    38.84 and 67.14 mW. The 133 MHz grade and the derivative draw less
+    than in release 1.6 (36.28 and 35.93 mW over the run, 61.92 and
+    61.78 mW at full rate). Take the new figures for your power budget.
+
+Weight refresh
+    A ring whose snapshot variance lies above 2^20 now gets the weight 1 at
+    a refresh, where release 1.6 gave it 0 (Demapper interface, Weight
+    refresh). Software that relied on reading a weight of 0 after a refresh
+    sees 1. A weight of 0 written by software stays as written.
+
+Reset
+    The clock gates of the registers that have a reset (the register map,
+    the register file and the ring state, 428 of the 516 gates) now also
+    open while the core reset holds. Keep both clocks running through every
+    reset, as the minimum lengths in Resets already require, so that these
+    registers start from their reset values in simulation. A simulator
+    applies an asynchronous reset at an edge of the reset or of the clock,
+    and a register behind a closed gate could keep the value that it
+    powered up with. In silicon the reset acts by level.
 
 Changes since release 1.4
 -------------------------
