@@ -826,16 +826,90 @@ strap pitch against IR, the tree's reach and spares against the macros.
      - The plan's figures are corrected.
      - none needed
 
+Release 1.7
+-----------
+
+These cases came from the locked bench's new end of ``test=refresh`` and
+from the sign-off command's mutant check, and were worked through the RTL,
+the model and bench runs from random start states (runs, Run 22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 62
+     - A snapshot variance above 2^20 gave the ring the weight
+       ``floor(2^20 / v)`` = 0, so every candidate of the ring cost 0
+       whatever its distance, its lowest lane was decided, and the LLR of
+       every bit on which those candidates differ was 0.
+     - high
+     - The refresh gives 1, the least weight, above 2^20
+       (``sdm_ring_stats``), as the interface's Weight refresh now states.
+     - the locked bench's ``test=refresh``, which ends with a snapshot
+       variance of about 1,149,000 and reads ``RING_WEIGHT(0)``
+   * - 63
+     - From a random start state, a register with a reset behind a clock
+       gate that the reset keeps closed kept its power-up value where the
+       core reset synchronizer powered up low: a simulator applies an
+       asynchronous reset at its falling edge or at a clock edge, and the
+       synchronized reset then has no falling edge. ``RING_VAR`` of an
+       unused ring read nonzero, or ``CTRL.run`` started at 1, in 9 to 16
+       of 60 starts.
+     - medium
+     - The gates of the registers with a reset (the register map, the
+       register file and the ring state) also open while the core reset
+       holds (``sdm_clock_gate_rst``). Silicon applies the reset by level,
+       and both clocks run during the reset, as the interface's minimum
+       lengths require.
+     - ``make reset-starts`` (100 random starts, and its fault with the
+       gates kept closed), and the locked bench's ``both_resets`` run in
+       the bench, mutant and gate-level checks
+   * - 64
+     - The new layouts spread the flops' clock arrivals by 0.202 ns (133
+       MHz) and 0.205 ns (derivative) against the goal of 0.19 ns: the
+       timing ECO left an early sink in place when its best leaf would pass
+       the clock slew aim, and sinks inside its 0.07 ns band drifted in the
+       last round.
+     - medium
+     - An early sink that the slew aim refuses a leaf takes a delay buffer,
+       and the 133 MHz grade re-hangs flops from 0.05 ns off the target.
+     - the sign-off command's goals check and ``make goals-check`` in each
+       configuration
+   * - 65
+     - On release 1.7's netlist the derivative's placement (aim 0.90) left
+       one gcell edge one track over at the LLR FIFO's south-west corner
+       after the route stage's repair, against the goal of none.
+     - medium
+     - The derivative's routability aim is 0.85: no edge over, and the
+       tightest area at 92%.
+     - ``make goals-check GRADE=compact``, which counts the route stage's
+       edges over capacity after its repair
+   * - 66
+     - With two ECO rounds the derivative's clock leaf
+       ``clkbuf_leaf_43_cts_tap_south_west_clk`` drove five sinks at 0.2028
+       ns at the slow corner against the clock-path limit of 0.2 ns, since
+       the last round strengthens no clock buffer.
+     - medium
+     - The derivative's ECO runs three rounds, as the 150 MHz grade's does.
+     - ``make clock-slew GRADE=compact``
+
 Mutants that no port can see
 ----------------------------
 
 Three of the 30 mutants that the sign-off command draws survive every bench
-run of release 1.5 at both periods (runs, Run 20), and a fourth survived in
-release 1.4. Each was analysed, and none changes what the block's ports
-show. The rows give the argument and the test that was tried. The second
-row, the forwarding-match flag that is never reset, is now set aside by the
-sign-off command's rule for registers that are never reset, so it no longer
-counts as a survivor.
+run of release 1.5 at both periods (runs, Run 20) and of release 1.7 at 7.5
+ns (runs, Run 22), and a fourth survived in release 1.4. Each was analysed,
+and none of them changes what the block's ports show. The rows give the
+argument and the test that was tried. The second row, the forwarding-match
+flag that is never reset, is now set aside by the sign-off command's rule
+for registers that are never reset, so it no longer counts as a survivor.
+The last row survives release 1.7's runs at 6.666 ns alone, and it does
+change a port from some start states.
 
 .. list-table::
    :header-rows: 1
@@ -876,6 +950,16 @@ counts as a survivor.
        does not show.
      - ``mixed``: port-A writes read back through both ports, back to back
        and with gaps of 1 to 6 cycles
+   * - ``sdm_regs``: ``CTRL.freeze`` keeps its value through a core reset
+     - Its clock gate opens in the reset, so the register loads bit 2 of
+       the last write data that the port captured, which has no reset. A
+       ``CTRL`` read after the reset then returns ``freeze`` as 1 where that
+       bit was 1. In the locked bench's ``both_resets`` run the last write
+       before the second reset differs with the period, and the run shows
+       it at 7.5 ns and not at 6.666 ns.
+     - ``make reset-starts-fault``: ``both_resets`` from 100 random starts
+       fails from 46 of them (``CTRL`` read as 0x00000004 after the second
+       reset)
 
 Checked and found sound in the first review: the memory word widths, the
 update-distance margin (an entry is ready 7 cycles after its register-file

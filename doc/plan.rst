@@ -780,7 +780,7 @@ Placement
     either side instead of one, 36,300 um2 of footprint in all. The target
     density is 0.68, 1.07 times the padded footprint of about 857,000 um2
     (the block placed at 0.55, 1.105 times its own). The second placement
-    is timing-driven and routability-driven, aiming at 90% of the routing
+    is timing-driven and routability-driven, aiming at 85% of the routing
     capacity, with the placer's own repair left out, since the flow's
     repair follows it and the placer would buffer ``scan_en`` ahead of the
     scan enable tree. The block's placement passes ``-skip_io``, which
@@ -795,7 +795,9 @@ Placement
     padding the four-input cells, six sites of padding and a target of 0.70
     moved the tightest area elsewhere at 94 to 98%, so the derivative takes
     95% with no edge over capacity, and detailed routing clean, as its
-    acceptance.
+    acceptance. On release 1.7's netlist the aim of 90% left one edge one
+    track over at the LLR FIFO's south-west corner, and an aim of 85%
+    leaves none, with the tightest area at 92% (runs, Run 22).
 
 Routing
     Signals route on Metal1 to Metal5 with the block's layer adjustments.
@@ -850,9 +852,9 @@ Build and checks
     repair and 66.0 mW at full rate by both methods. It runs the block's
     own checks (insertion delay at both corners, clock slew, utilization,
     scan shift, the reset run and the floorplan check), with ``SDM_GRADE``
-    at 133. Both grades keep release 1.5's layouts, so the digests of their
-    ``synth.v``, ``final.def`` and ``final.v`` are compared with run 20's
-    after every change to a script that they share. The floorplan tracks
+    at 133. A change to a script that the grades share is checked by the
+    digests of their ``synth.v``, ``final.def`` and ``final.v`` against the
+    released builds' (run 22 for release 1.7). The floorplan tracks
     the pin table that a grade's settings name by a stamp that make writes
     when the recipe runs, because the grade's settings are read after the
     floorplan rule.

@@ -49,6 +49,14 @@ Run Commit  Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
 21  88314ec 133 release o  +0.482   0        +0.058    0        0     1,313,510  r21_compact
 21  88314ec 150 release o  +0.254   0        +0.093    0 j      0     1,313,797  r21_compact
 21  88314ec compact rel. o +0.808   0        +0.055    0        0     1,300,524  r21_compact
+22  81a28ee 133 first p    +0.349   0        +0.084    0        0     1,315,961  r22_release
+22  81a28ee 150 first p    +0.243   0        +0.096    0 j      0     1,317,012  r22_release
+22  81a28ee compact 1st p  +0.433   0        +0.052    0        0     1,299,824  r22_release
+22  59de136 133 release p  +0.384   0        +0.084    0        0     1,316,222  r22_release
+22  59de136 150 release p  +0.243   0        +0.096    0 j      0     1,317,012  r22_release
+22  6aa175e compact p      +0.436   0        +0.051    1        0     1,299,820  r22_release
+22  59de136 compact p      +0.680   0        +0.056    0        0     1,301,959  r22_release
+22  6c33355 compact rel. p +0.680   0        +0.056    0        0     1,301,756  r22_release
 === ======= ============== ======== ======== ========= ======== ===== ========== ======================
 
 Notes: (a) the synthesis tool's layout estimate; (b) ideal clocks, before the
@@ -98,4 +106,16 @@ capacity are the router's before its repair; T6, whose settings the
 derivative keeps, was also routed and signed off without the hold buffer
 trim (SIGNOFF FAIL on the record check alone, as no row existed), and the
 record run on the final layout inputs, with the trim, passed. At 88314ec
-``make signoff`` and ``make release`` passed in all three configurations.
+``make signoff`` and ``make release`` passed in all three configurations. (p) Run 22 is
+release 1.7: the weight floor and the reset-open clock gates, all three
+configurations laid out anew. The first layouts (81a28ee) failed the clock
+skew goal in the 133 MHz grade and the derivative (0.202 and 0.205 ns) and
+passed in the 150 MHz grade; the timing ECO's delay fallback and the 133 MHz
+grade's narrower band brought them to 0.171 and 0.128 ns, and the 150 MHz
+layout did not change. At 6aa175e the derivative failed its own overflow
+goal (one edge one track over after the route stage's repair), at 59de136,
+with the routability aim of 0.85, its own clock-path slew check (0.2028 ns
+against 0.2 ns), and at 6c33355, with three ECO rounds, it passed. The
+figures are the sign-off command's; ``make signoff`` and ``make release``
+passed at 59de136 for the grades and at 5faa795 and 6c33355 for the
+derivative.
