@@ -272,8 +272,10 @@ its views up to date, and ``make handoff-abstract`` found no difference from
 the pin tables (267 pins, 312 shapes in the grades and 308 in the
 derivative).
 
-The test command, ``.ci/run``, passed on a fresh clone of commit 59de136
-with an empty home folder in 966 s beside the three sign-off runs; on commit
+The test command, ``.ci/run``, passed on a fresh clone of commit 1a80b66
+(the release's documents) with an empty home folder in 489 s on an idle
+machine, on commit 59de136 in 966 s beside the three sign-off runs, and on
+commit
 328587c, before the second fault of ``make reset-starts-fault``, it passed in
 844 s beside two record runs.
 
